@@ -1,0 +1,22 @@
+// -----------------------------------------------------------------------------
+// sky130_fd_sc_hd__sdlclkp_2.v
+// Behavioural clock gate for local RTL runs
+// -----------------------------------------------------------------------------
+
+// Sign-off brings the kit's own model; this one serves quick runs outside it.
+module sky130_fd_sc_hd__sdlclkp_2 (
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) enable_latch = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
