@@ -65,9 +65,9 @@ module rfi_ring_node #(
   logic [15:0]      drops_shadow;
   logic             overflow;
 
-  // slot registers sit at 0x10 + 4s + field, field 3 reserved
+  // slot registers sit at 0x10 + 4s + field, field 3 reserved, 0x30 up unmapped
   function automatic logic is_slot_reg(input logic [5:0] addr);
-    return (addr[5:4] != 2'b00) && (addr[1:0] != 2'b11);
+    return (addr[5] != addr[4]) && (addr[1:0] != 2'b11);
   endfunction
 
   function automatic logic is_rw_reg(input logic [5:0] addr);

@@ -207,7 +207,7 @@ module rfi_ring_sample #(
         ADDR_STATUS_CLR: ;
         ADDR_TIME_SET:   ;
         default: begin
-          if (word_addr[5:4] != 2'b00) begin
+          if (word_addr[5] != word_addr[4]) begin
             case (word_addr[1:0])
               2'd0:    cfg_slot_pri[apply_slot]   <= word_data[23:0];
               2'd1:    cfg_slot_rot[apply_slot]   <= word_data[29:0];
