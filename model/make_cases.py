@@ -139,6 +139,9 @@ ACCEPT_TYP  = 2000
 STATUS_TYP  = 3200
 CFG_READY   = 4000
 RESET_EDGES = 32
+SWEEP_FIRST = 62
+SWEEP_LAST  = 80
+SWEEP_STEP  = 3000
 
 # ------------------------------------------------------------------------------
 # Templates and pulses
@@ -588,7 +591,7 @@ def run_saturated(lead=0):
 def run_reload():
     old = SHAPES["flat"]
     new = SHAPES["step"]
-    case = Case("reload", 90000, seed=14)
+    case = Case("reload", 120000, seed=14)
     first = start_run(case, {3: (old, 24)})
 
     # a write to the active slot is refused and leaves its template alone
@@ -631,6 +634,38 @@ def run_reload():
     case.checkpoint(det - 100)
     case.add_pulse(Pulse(new, det, 180 * np.exp(2.5j), 260 * np.exp(-0.7j), offset=0.045, chirp=-8e-5))
     case.add_pulse(Pulse(new, det + 1300, 150 * np.exp(-2.5j), 210 * np.exp(1.7j), offset=-0.066))
+
+    # rst_n falls in each clock around the crossing and store write of a
+    # template word. The sweep step is 400 ring periods, so the ring phase
+    # stays put and each step moves the reset by one clock.
+    other = SHAPES["hump"]
+    case.wait(det + 1300 + 1600)
+    case.write(SLOT_EN, 0)
+    case.write(slot_pri(3), 0)
+    case.write(slot_pri(5), 5000)
+    case.write(STATUS_CLR, STICKY_BITS)
+    gate = case.cursor + 200
+    for offset in range(SWEEP_FIRST, SWEEP_LAST):
+        case.write(tpl(3, 9), 0x4000A000 + offset, gate=gate)
+        case.reset_sample(gate + offset)
+        gate += SWEEP_STEP
+    release = gate - SWEEP_STEP + SWEEP_LAST - 1 + RESET_EDGES
+    case.wait(release)
+    case.config_event(release, "slot_active", 0)
+    case.poll(STATUS, CFG_VALID, CFG_VALID | 0xFF00FF | STICKY_BITS)
+
+    # another slot loaded and fitted after the sweep
+    other_points = other.points(24)
+    case.load_template(5, other_points)
+    case.config_event(case.cursor + CROSSING, "template", (5, other_points))
+    case.write(SLOT_EN, active(5))
+    ready = case.settle()
+    case.config_event(ready, "slot_active", active(5))
+    case.config_event(ready, "cfg_valid", True)
+    case.poll(STATUS, CFG_VALID | active(5) | loaded(5), CFG_VALID | 0xFF00FF | STICKY_BITS)
+    det = max(case.cursor, ready) + 300
+    case.checkpoint(det - 100)
+    case.add_pulse(Pulse(other, det, 220 * np.exp(-0.4j), 170 * np.exp(1.3j), offset=0.03, chirp=4e-5))
     finish_run(case)
     return case
 
@@ -677,6 +712,22 @@ def run_backpressure():
         det += 420
     toggles = rng.integers(0, 2, case.length)
     case.ev_ready[stall_to + 400:det + 1200] = toggles[stall_to + 400:det + 1200]
+
+    # Five disjoint unfitted windows are live at once, one sample apart. A
+    # sixth cannot be, because the oldest leaves 1,263 clocks after its
+    # trigger, so the queue is never full and no gap is flagged.
+    det += 1600
+    for index in range(6):
+        amp = rng.uniform(150, 250) * np.exp(2j * np.pi * rng.uniform())
+        case.add_pulse(Pulse(shape, det, amp, amp * 0.7j, offset=rng.uniform(-0.05, 0.05), exact=True))
+        det += gm.WINDOW + 1
+
+    # A dip shorter than REARM keeps the detector disarmed, a longer one rearms it
+    det += 1600
+    for gap in (36, 48):
+        twin = Shape("twin", 72 + gap, lambda u, gap=gap: 1.0 if u < 36 or u >= 36 + gap else 0.0)
+        case.add_pulse(Pulse(twin, det, 200 * np.exp(0.7j), 160 * np.exp(-1.2j), offset=0.02))
+        det += 600
     finish_run(case)
     return case
 
@@ -729,6 +780,32 @@ def run_ring_framing():
         for addr in RW_REGS[:5] + [slot_pri(5), slot_rot(7)]:
             case.read_reg(addr)
         case.read(STATUS, CFG_VALID, CFG_VALID | 0xFF)
+
+    # Every RW register gets its own pattern, then every hole in the map is
+    # written. The holes read 0, and the registers keep their patterns in the
+    # ring domain and, after a ring reset refills them, in the sample domain.
+    holes = ([0x000A + k for k in range(6)] + [slot_pri(s) + 3 for s in range(8)]
+             + [0x0030 + k for k in range(16)] + [0x0040, 0x0800])
+    case.write(CTRL, DET_EN)
+    case.write(THRESH, 0x00003C2A)
+    case.write(DETECT, 0x00602A06)
+    case.write(SLOT_EN, 0)
+    case.write(TRACK_TOL, 0x00001357)
+    for index, addr in enumerate(RW_REGS[5:]):
+        case.write(addr, 0x00100000 + 0x01010 * index + addr)
+    case.settle()
+    for addr in holes + [tpl(5, 0), tpl(7, 63)]:
+        case.write(addr, 0xC300003C | addr << 8)
+    for addr in holes + [tpl(5, 0), tpl(5, 1), tpl(7, 63), 0x1200, 0x3000]:
+        case.read(addr, 0)
+    case.read(ID, ID_VALUE)
+    for addr in RW_REGS:
+        case.read_reg(addr)
+    case.reset_ring()
+    case.accept()
+    for addr in RW_REGS:
+        case.read_reg(addr)
+    case.read(STATUS, CFG_VALID, CFG_VALID | 0xFF00FF)
     case.read(STATUS, 0, STREAM_OVERFLOW)
     finish_run(case)
     return case
