@@ -26,10 +26,12 @@ HOLD_OFF       = 2048
 RELEASE_EDGES  = 2
 TIME_MASK      = 0xFFFFFFFF
 
+FIT_WIDTH      = 12
+
 # Edge offsets that the block does not fix at its ports. They only order a
 # fitted record against unfitted ones and place a cleared window against a
 # TIME_SET, and the test cases keep every such event well away from them.
-HANDOVER_DELAY = 941
+HANDOVER_DELAY = 861 + 5 * FIT_WIDTH
 REJECT_DELAY   = 13
 COMPARE_DELAY  = 1036
 RECORD_DELAY   = 2
@@ -138,7 +140,7 @@ class GurlaModel:
     'template' ((slot, points)), 'cfg_valid' (bool) and 'time_set' (value).
     """
 
-    def __init__(self, fit_width=16, detect_only=False):
+    def __init__(self, fit_width=FIT_WIDTH, detect_only=False):
         self.fit_width = fit_width
         self.detect_only = detect_only
 

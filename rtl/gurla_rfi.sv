@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module gurla_rfi #(
-  parameter int FIT_WIDTH = 16
+  parameter int FIT_WIDTH = 12
 ) (
   input  logic        clk,
   input  logic        ring_clk,
