@@ -139,6 +139,7 @@ ACCEPT_TYP  = 2000
 STATUS_TYP  = 3200
 CFG_READY   = 4000
 RESET_EDGES = 32
+SAMPLE_ZERO = 40 + gm.RELEASE_EDGES
 SWEEP_FIRST = 62
 SWEEP_LAST  = 80
 SWEEP_STEP  = 3000
@@ -252,6 +253,7 @@ class Case:
         self.events = []
         self.options = 0
         self.residuals = []
+        self.tracking = []
         self.ring = dict(RW_RESET)
         self.cursor = 0
         self.abandoned = 0
@@ -522,6 +524,17 @@ def start_run(case, slots, ctrl=DET_EN | FIT_EN, tracking=None, thresh=None):
     return first
 
 
+def tracked(case, pulse, slot, matched):
+    case.add_pulse(pulse)
+    case.tracking.append((pulse, slot, matched))
+
+
+def expiry_scan(high, slot):
+    """Edge at which the tracker checks a slot whose window ends at edge high."""
+    edge = high + 1
+    return edge + (slot - (edge - SAMPLE_ZERO)) % 8
+
+
 def finish_run(case):
     case.end()
     if case.options & OPTION_CYCLIC:
@@ -684,7 +697,39 @@ def run_spacing():
     det += 1299 + 1300 + 1400
     case.add_pulse(Pulse(short, det, amp, amp, offset=0.0, exact=True))
     case.add_pulse(Pulse(short, det + 100, -amp, amp * 1j, offset=0.05, exact=True))
-    case.add_pulse(Pulse(shape, det + 1300, amp * 1j, amp, offset=-0.04, exact=True))
+    det += 1300
+    case.add_pulse(Pulse(shape, det, amp * 1j, amp, offset=-0.04, exact=True))
+
+    # Tracker timing. Slot 0 still holds the acquisition of the last pulse.
+    # Slot 1 is configured only now, because earlier the unmatched pulses
+    # would take it and the spacing rule would no longer be what rejects them.
+    # Its rotation keeps it in WAIT past the last pulse below.
+    tol = case.ring[TRACK_TOL]
+    pri = case.ring[slot_pri(0)]
+    high = det + pri + tol
+    case.wait(det + 300)
+    case.write(slot_pri(1), 3000)
+    case.write(slot_rot(1), 20000)
+    case.settle()
+    det = high + 3
+    case.checkpoint(det - 200)
+    if det >= expiry_scan(high, 0):
+        raise RuntimeError("spacing: pulse at %d is not ahead of the expiry scan" % det)
+
+    # expired but not yet scanned, so no match and slot 1 is acquired
+    tracked(case, Pulse(short, det, amp * 0.8, amp * 1j, offset=0.02, exact=True), 1, False)
+    det += case.ring[slot_pri(1)]
+    tracked(case, Pulse(short, det, -amp, amp * 0.7, offset=-0.03, exact=True), 1, True)
+
+    # Slot 1 misses and takes six clocks to move to WAIT. The pulse two clocks
+    # into that update acquires slot 0 from the queue.
+    det = expiry_scan(det + case.ring[slot_pri(1)] + tol, 1) + 2
+    tracked(case, Pulse(short, det, amp * 1j, -amp * 0.9, offset=0.04, exact=True), 0, False)
+
+    # slot 0 misses and can be acquired again six clocks after its scan
+    det = expiry_scan(det + pri + tol, 0) + 6
+    tracked(case, Pulse(short, det, amp, amp * 0.6j, offset=-0.01, exact=True), 0, False)
+    tracked(case, Pulse(short, det + pri, -amp * 1j, amp, offset=0.03, exact=True), 0, True)
     finish_run(case)
     return case
 
@@ -1036,6 +1081,18 @@ def check_residuals(case, result, ranges):
     return notes
 
 
+def check_tracking(case, result):
+    notes = []
+    for pulse, slot, matched in case.tracking:
+        window = [w for w in result.triggers if w.det_edge == pulse.det]
+        if not window or (window[0].slot, window[0].matched) != (slot, matched):
+            notes.append("%s: trigger at %d is not on slot %d with matched %d" % (case.name, pulse.det, slot, matched))
+        elif window[0].det_edge - window[0].det_time != SAMPLE_ZERO:
+            notes.append("%s: trigger at %d has sample time %d, so expiry scans are misplaced"
+                         % (case.name, pulse.det, window[0].det_time))
+    return notes
+
+
 def write_case(case, result, folder):
     stim = case.stim()
     name = case.name
@@ -1134,6 +1191,9 @@ def main():
             print("  error: the model abandons %d records, the run %d" % (result.abandoned, case.abandoned))
             failed = True
         for note in result.notes:
+            print("  error: %s" % note)
+            failed = True
+        for note in check_tracking(case, result):
             print("  error: %s" % note)
             failed = True
         for note in check_residuals(case, result, ranges):
