@@ -1,0 +1,188 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Implementation flow and checks for gurla_rfi
+# -----------------------------------------------------------------------------
+
+SHELL       = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+include flow/config.mk
+
+BUILD_ROOT ?= build
+BUILD      ?= $(BUILD_ROOT)/$(DESIGN)
+THIN        = $(BUILD_ROOT)/$(DESIGN)_thin
+VIEWS       = $(BUILD_ROOT)/views
+STAMPS      = $(BUILD)/stamps
+LOGS        = $(BUILD)/logs
+REPORTS     = $(BUILD)/reports
+NETLIST    ?= $(BUILD)/synth.v
+
+VIEW_LIBS = $(foreach macro,$(SRAMS),$(VIEWS)/$(macro).lib)
+VIEW_LEFS = $(foreach macro,$(SRAMS),$(VIEWS)/$(macro).lef)
+SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+OPENROAD = openroad -no_init -no_splash -exit
+SIGNOFF  = signoff
+
+# $(call openroad,LOG,SCRIPT): the log keeps every line, errors included.
+openroad = $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+
+export DESIGN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST LIB_TYP RCX_SLOW RCX_FAST
+export SRAM_LARGE SRAM_SMALL SRAMS DONT_USE RTL_FILES SYNTH_PERIOD_PS CLOCK_GATE_MIN_BITS
+export UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y NORTH_ROW NORTH_GAPS SOUTH_ROW SOUTH_GAPS
+export MACRO_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF MACRO_HALO
+export NARROW_GAP PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST CORNER_KEEPOUT
+export PIN_LAYER_HOR PIN_LAYER_VER RAIL_WIDTH MET4_WIDTH MET4_PITCH MET4_OFFSET
+export MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH TAP_DISTANCE PLACE_DENSITY PLACE_TIMING_DRIVEN
+export SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL MIN_ROUTE_LAYER MAX_ROUTE_LAYER
+export STAGE_DIR = $(BUILD)
+export REPORT_DIR = $(REPORTS)
+export SRAM_LIBS = $(VIEW_LIBS)
+export SRAM_LEFS = $(VIEW_LEFS)
+export ABC_SCRIPT = flow/abc.script
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# $(call stage,NAME,OUTPUT,INPUT FILES,VARIABLES,COMMAND)
+# The command runs when the output is missing or when the hash of the input
+# files, the named variables and the command itself differs from the one kept
+# for the last run. File dates play no part, so a fresh checkout or a touched
+# file rebuilds nothing whose inputs are the same.
+define stage
+	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
+	@hash=$$( { cat $(3); $(foreach name,$(4),echo '$(name)=$($(name))';) printf '%s' '$(subst ','\'',$(5))'; } | sha256sum | cut -c1-64 ); \
+	stamp=$(STAMPS)/$(1).sha256; \
+	if [[ -f $(2) && "$$(cat $$stamp 2>/dev/null)" == "$$hash" ]]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1): running"; \
+	  $(5); \
+	  echo "$$hash" > $$stamp; \
+	fi
+endef
+
+.PHONY: views synth floorplan pdn global-place place place-thin reports picture \
+        ci-flow check-floorplan check-floorplan-bad bench signoff-ci signoff-early clean
+
+# -----------------------------------------------------------------------------
+# Run-time views
+# -----------------------------------------------------------------------------
+
+# The SRAM Liberty limits address and mask pins to 0.04 ns of slew, which no
+# cell meets and which stops repair_design. The copy holds them to 0.5 ns, the
+# macro's default limit. The SRAM LEF has no antenna values, so its copy gives
+# every input a gate area.
+views:
+	$(call stage,views,$(lastword $(VIEW_LEFS)),$(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(macro).lef),SRAMS, \
+	  mkdir -p $(VIEWS); \
+	  for macro in $(SRAMS); do \
+	    sed -e 's/^\( *max_transition *: *\)0\.04 *;/\10.5 ;/' $(SRAM_DIR)/lib/$${macro}_TT_1p8V_25C.lib > $(VIEWS)/$$macro.lib; \
+	    awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(SRAM_DIR)/lef/$$macro.lef > $(VIEWS)/$$macro.lef; \
+	  done)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth: views
+	$(call stage,synth,$(BUILD)/synth.v,$(RTL_FILES) flow/synth.tcl flow/abc.script $(VIEW_LIBS),RTL_FILES SYNTH_PERIOD_PS CLOCK_GATE_MIN_BITS DONT_USE LIB_SLOW, \
+	  yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl; \
+	  grep -E "Chip area|cells$$" $(REPORTS)/synth_stat.txt | tail -3)
+
+# -----------------------------------------------------------------------------
+# Floorplan, power grid and placement
+# -----------------------------------------------------------------------------
+
+FLOORPLAN_VARIABLES = UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y NORTH_ROW NORTH_GAPS SOUTH_ROW \
+                      SOUTH_GAPS MACRO_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF \
+                      MACRO_HALO NARROW_GAP PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST CORNER_KEEPOUT \
+                      PIN_LAYER_HOR PIN_LAYER_VER TAP_DISTANCE DONT_USE
+
+floorplan: $(if $(filter $(BUILD)/synth.v,$(NETLIST)),synth,views)
+	$(call stage,floorplan,$(BUILD)/floorplan.odb,$(NETLIST) flow/floorplan.tcl $(VIEW_LEFS),$(FLOORPLAN_VARIABLES), \
+	  NETLIST=$(NETLIST) $(call openroad,floorplan,flow/floorplan.tcl); \
+	  grep -E "^(outline|core|utilization)" $(LOGS)/floorplan.log)
+
+pdn: floorplan
+	$(call stage,pdn,$(BUILD)/pdn.odb,$(BUILD)/floorplan.odb flow/pdn.tcl,RAIL_WIDTH MET4_WIDTH MET4_PITCH MET4_OFFSET MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH, \
+	  $(call openroad,pdn,flow/pdn.tcl))
+
+global-place: pdn
+	$(call stage,global_place,$(BUILD)/global_place.odb,$(BUILD)/pdn.odb flow/global_place.tcl $(SDC_FILES),PLACE_DENSITY PLACE_TIMING_DRIVEN SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL MIN_ROUTE_LAYER MAX_ROUTE_LAYER DONT_USE, \
+	  $(call openroad,global_place,flow/global_place.tcl); \
+	  grep -E "^chain" $(LOGS)/global_place.log)
+
+place: global-place
+	$(call stage,detail_place,$(BUILD)/detail_place.odb,$(BUILD)/global_place.odb flow/detail_place.tcl $(SDC_FILES),DONT_USE, \
+	  $(call openroad,detail_place,flow/detail_place.tcl))
+
+# The thin revision places the base revision's netlist in the thinner outline.
+place-thin: synth
+	$(MAKE) --no-print-directory place reports BUILD=$(THIN) NETLIST=$(BUILD)/synth.v UTILIZATION=$(UTILIZATION_THIN)
+
+# -----------------------------------------------------------------------------
+# Reports and picture
+# -----------------------------------------------------------------------------
+
+reports: place
+	$(call stage,reports,$(REPORTS)/summary.txt,$(BUILD)/detail_place.odb flow/reports.tcl flow/regions.tcl $(SDC_FILES),NORTH_ROW SOUTH_ROW MIN_ROUTE_LAYER MAX_ROUTE_LAYER, \
+	  for mode in func shift; do \
+	    for corner in ss ff; do \
+	      MODE=$$mode CORNER=$$corner $(call openroad,reports_$${mode}_$$corner,flow/reports.tcl); \
+	    done; \
+	  done; \
+	  MODE=congestion $(call openroad,reports_congestion,flow/reports.tcl); \
+	  { cat $(REPORTS)/timing_*_??.txt $(REPORTS)/regions.txt; grep -E "^Total|overflow" $(REPORTS)/global_route.txt | tail -8; } > $(REPORTS)/summary.txt; \
+	  cat $(REPORTS)/summary.txt)
+
+# The GUI draws into an offscreen surface, so no display is needed.
+picture: reports
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+	cp $(REPORTS)/placement.png runs/$(notdir $(BUILD))_placement.png
+	cp $(REPORTS)/congestion.png runs/$(notdir $(BUILD))_congestion.png
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci-flow: global-place
+	@for mode in func shift; do \
+	  MODE=$$mode $(call openroad,ci_checks_$$mode,flow/ci_checks.tcl); \
+	  grep -E "^(ci|FAIL)" $(LOGS)/ci_checks_$$mode.log; \
+	done
+
+CHECK_ODB ?= $(BUILD)/global_place.odb
+
+check-floorplan:
+	@mkdir -p $(LOGS)
+	@CHECK_ODB=$(CHECK_ODB) $(call openroad,check_floorplan,flow/check_floorplan.tcl)
+	@grep -E "^(FAIL|check_floorplan)" $(LOGS)/check_floorplan.log
+
+# The settings in the case put the event link on the north edge. The check
+# must refuse them and say why.
+check-floorplan-bad:
+	@! $(MAKE) --no-print-directory check-floorplan SETTINGS_CASE=tests/cases/floorplan_wrong_pin_side.mk
+	@grep -q "^FAIL pin side" $(LOGS)/check_floorplan.log
+	@echo "check-floorplan refused tests/cases/floorplan_wrong_pin_side.mk"
+
+ifdef SETTINGS_CASE
+include $(SETTINGS_CASE)
+endif
+
+bench:
+	tb/run_bench.sh
+
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+
+signoff-ci:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
+
+signoff-early: global-place
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/global_place.odb
+
+clean:
+	rm -rf $(BUILD) $(THIN) $(VIEWS)

@@ -1,0 +1,103 @@
+# -----------------------------------------------------------------------------
+# config.mk
+# Flow settings for gurla_rfi on sky130hd
+# -----------------------------------------------------------------------------
+
+DESIGN = gurla_rfi
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+CELL_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TECH_LEF   = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF   = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+LIB_SLOW   = $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST   = $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_TYP    = $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+RCX_SLOW   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_FAST   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+SRAM_LARGE = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_SMALL = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAMS      = $(SRAM_LARGE) $(SRAM_SMALL)
+
+# Probe cells carry metal on every layer, and the lpflow cells belong to
+# power-gated domains, which this block does not have.
+DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
+           sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_* \
+           sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedfxtp_* \
+           sky130_fd_sc_hd__sedfxbp_*
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+RTL_FILES           = $(sort $(wildcard rtl/*.sv))
+SYNTH_PERIOD_PS     = 13333
+CLOCK_GATE_MIN_BITS = 4
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+UTILIZATION      = 43
+UTILIZATION_THIN = 47
+
+# Die margin around the core, in sites and rows
+CORE_MARGIN_X = 12
+CORE_MARGIN_Y = 4
+
+# Macro rows, west to east. A gap list gives the west end, the gap after each
+# macro but the last, and the east end, in um. The north row sets the core width.
+NORTH_ROW  = u_dly_h0 u_dly_h1 u_dly_v0 u_dly_v1
+NORTH_GAPS = 0 60 170 60 0
+SOUTH_ROW  = u_template u_cap_h u_model u_cap_v
+SOUTH_GAPS = 130 60 60 520
+MACRO_ORIENT = MX
+
+INPUT_STRIP   = 45
+SOUTH_MARGIN  = 10
+MACRO_TOP_MOD = 6.9
+MACRO_TOP_OFF = 0.8
+MACRO_HALO    = 4
+NARROW_GAP    = 100
+
+# Pins by edge, and none on the west or east edge this close to a south corner
+PINS_NORTH     = dc_*
+PINS_SOUTH     = ch_*
+PINS_EAST      = ev_*
+PINS_WEST      = clk ring_clk rst_n ring_rst_n ring_* test_mode scan_*
+CORNER_KEEPOUT = 80
+PIN_LAYER_HOR  = met3
+PIN_LAYER_VER  = met2
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+RAIL_WIDTH    = 0.48
+MET4_WIDTH    = 1.6
+MET4_PITCH    = 27.14
+MET4_OFFSET   = 13.57
+MET5_WIDTH    = 1.6
+MET5_PITCH    = 27.2
+MET5_OFFSET   = 13.6
+SUPPLY_PIN_LENGTH = 4.0
+TAP_DISTANCE  = 14
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+PLACE_DENSITY       = 0.60
+PLACE_TIMING_DRIVEN = 0
+SCAN_CHAINS         = 8
+SCAN_CHAINS_RING    = 1
+SCAN_END_POOL       = 112
+MIN_ROUTE_LAYER     = met1
+MAX_ROUTE_LAYER     = met4

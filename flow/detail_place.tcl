@@ -1,0 +1,65 @@
+# -----------------------------------------------------------------------------
+# detail_place.tcl
+# Port buffers, electrical repair and legal placement
+# -----------------------------------------------------------------------------
+
+set_thread_count 8
+
+read_db $::env(STAGE_DIR)/global_place.odb
+read_liberty $::env(LIB_SLOW)
+foreach lib $::env(SRAM_LIBS) {
+  read_liberty $lib
+}
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) \
+  -clock $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER)
+set_wire_rc -signal -layer met2
+set_wire_rc -clock  -layer met4
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+# buffer_ports passes over inputs under case analysis. scan_en switches in
+# shift mode, so it gets its buffer here.
+foreach name {scan_en test_mode} {
+  set net [[$block findBTerm $name] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set masters [lsort -unique [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]]
+  if {[llength $loads] == 1 && [string match *buf* $masters]} continue
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [$net getName]] \
+    -buffer_name ${name}_port_buffer
+}
+
+# -----------------------------------------------------------------------------
+# Electrical repair
+# -----------------------------------------------------------------------------
+
+# repair_design passes over nets that case analysis holds. The functional
+# SDC holds scan_en and test_mode, whose nets reach every scan flop and every
+# bypass mux, so their constants are lifted for the repair.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+
+# -----------------------------------------------------------------------------
+# Legal placement
+# -----------------------------------------------------------------------------
+
+# A tie cell beside some cells breaks the npc.2 spacing rule, so it keeps one
+# free site on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+report_design_area
+odb::dbBoolProperty_create $block legalized 1
+write_db $::env(STAGE_DIR)/detail_place.odb

@@ -1,0 +1,237 @@
+# -----------------------------------------------------------------------------
+# global_place.tcl
+# Global placement and scan chain stitching
+# -----------------------------------------------------------------------------
+
+set_thread_count 8
+
+read_db $::env(STAGE_DIR)/pdn.odb
+read_liberty $::env(LIB_SLOW)
+foreach lib $::env(SRAM_LIBS) {
+  read_liberty $lib
+}
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) \
+  -clock $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER)
+set_wire_rc -signal -layer met2
+set_wire_rc -clock  -layer met4
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+
+# Timing-driven placement repeats repair_design inside the placer. At this
+# size it ran for over twenty minutes, against one minute without it, so it
+# is a setting and off by default. The electrical repair follows in the
+# detailed placement step.
+set options {}
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  lappend options -timing_driven
+}
+global_placement -density $::env(PLACE_DENSITY) {*}$options
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# The clock port that reaches a register pin, through buffers, inverters and
+# clock gates.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A chain must not end on the first stage of a synchronizer, whose output may
+# drive only the second stage, nor on a port register, whose output net
+# already belongs to a port.
+proc can_end {inst} {
+  if {[string match "*stage1_reg*" [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm Q] getNet]
+  return [expr {$net eq "NULL" || [llength [$net getBTerms]] == 0}]
+}
+
+# Flops in bands by height, each band ordered as a U: every second flop
+# eastward, the others back westward, so that both ends lie at its west end.
+proc bands_of {flops count} {
+  set flops [lsort -integer -index 2 [lmap inst $flops {concat [list $inst] [centre $inst]}]]
+  set size  [expr {double([llength $flops]) / $count}]
+  set bands {}
+  for {set band 0} {$band < $count} {incr band} {
+    set members [lrange $flops [expr {round($band * $size)}] [expr {round(($band + 1) * $size) - 1}]]
+    set outward {}
+    set inward  {}
+    foreach {east west} [lsort -integer -index 1 $members] {
+      lappend outward [lindex $east 0]
+      if {$west ne ""} {
+        set inward [linsert $inward 0 [lindex $west 0]]
+      }
+    }
+    lappend bands [concat $outward $inward]
+  }
+  return $bands
+}
+
+proc end_clear {chain} {
+  set last [expr {[llength $chain] - 1}]
+  while {$last > 0 && ![can_end [lindex $chain $last]]} {
+    incr last -1
+  }
+  return [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$inst findITerm CLK_N]
+  }
+  dict lappend domains [clock_root $clock_pin] $inst
+}
+foreach root [dict keys $domains] {
+  if {$root ni {clk ring_clk}} {
+    error "[llength [dict get $domains $root]] scan flops are clocked from '$root'"
+  }
+}
+
+# The ring chain is scan_in[0] to scan_out[0]. The clk chains take the other
+# scan ports in the order of their pins along the west edge.
+proc pin_y {name} {
+  set box [[$::block findBTerm $name] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set clock_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] && $index != 0} {
+    lappend clock_ports [list $index [pin_y [$bterm getName]]]
+  }
+}
+set clock_ports [lsort -integer -index 1 $clock_ports]
+if {$::env(SCAN_CHAINS_RING) != 1 || [llength $clock_ports] + 1 != $::env(SCAN_CHAINS)} {
+  error "the scan ports give one ring chain and [llength $clock_ports] clk chains"
+}
+set clock_bands [bands_of [dict get $domains clk] [llength $clock_ports]]
+
+# The north row and the template store reach the west edge, and the ring node
+# takes most of the strip beside it. Each clk chain therefore starts and ends
+# on flops drawn from the westmost clk flops, nearest its own scan pins.
+set eligible  [lmap inst [dict get $domains clk] {
+  expr {[can_end $inst] ? [list $inst [lindex [centre $inst] 0]] : [continue]}
+}]
+set near_west [lmap entry [lrange [lsort -integer -index 1 $eligible] 0 [expr {$::env(SCAN_END_POOL) - 1}]] {
+  lindex $entry 0
+}]
+
+proc take_nearest {y} {
+  set best ""
+  foreach inst $::near_west {
+    set distance [expr {abs([lindex [centre $inst] 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set ::near_west [lsearch -all -inline -not -exact $::near_west $best]
+  return $best
+}
+
+set ends {}
+foreach port $clock_ports {
+  set index [lindex $port 0]
+  lappend ends [take_nearest [pin_y "scan_in\[$index\]"]] [take_nearest [pin_y "scan_out\[$index\]"]]
+}
+
+set order  0
+set chains [list [end_clear [lindex [bands_of [dict get $domains ring_clk] 1] 0]]]
+foreach port $clock_ports band $clock_bands {first last} $ends {
+  foreach inst $ends {
+    set band [lsearch -all -inline -not -exact $band $inst]
+  }
+  lappend order [lindex $port 0]
+  lappend chains [concat [list $first] $band [list $last]]
+}
+
+# The scan output ports are tied low in the RTL. The tie and its buffer give
+# way to the last flop of the chain.
+proc sweep {net} {
+  if {[llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    set busy   0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal]} {
+        set busy 1
+      } else {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {$busy} continue
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      sweep $input
+    }
+  }
+}
+
+foreach index $order chain $chains {
+  set scan_in  [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set source   [$scan_in getNet]
+  foreach inst $chain {
+    [$inst findITerm SCD] connect $source
+    set output [$inst findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+    }
+    set source [$output getNet]
+  }
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  sweep $tied
+  $scan_out connect $source
+
+  set first [centre [lindex $chain 0]]
+  set last  [centre [lindex $chain end]]
+  puts [format "chain %d: %-8s %5d flops, first at (%.1f %.1f), last at (%.1f %.1f) %s" $index \
+    [clock_root [[lindex $chain 0] findITerm CLK]] [llength $chain] \
+    [expr {[lindex $first 0] / double($dbu)}] [expr {[lindex $first 1] / double($dbu)}] \
+    [expr {[lindex $last 0] / double($dbu)}] [expr {[lindex $last 1] / double($dbu)}] \
+    [[lindex $chain end] getName]]
+}
+
+write_db $::env(STAGE_DIR)/global_place.odb

@@ -1,0 +1,98 @@
+# -----------------------------------------------------------------------------
+# synth.tcl
+# Yosys synthesis of gurla_rfi to sky130hd
+# -----------------------------------------------------------------------------
+
+yosys -import
+
+set top        $::env(DESIGN)
+set cell_lib   $::env(LIB_SLOW)
+set out_dir    $::env(STAGE_DIR)
+set report_dir $::env(REPORT_DIR)
+
+set dont_use {}
+foreach cell $::env(DONT_USE) {
+  lappend dont_use -dont_use $cell
+}
+
+# ---------------------------------------------------------------------------
+# Read
+# ---------------------------------------------------------------------------
+
+# Cells and SRAMs are black boxes, so the wrappers' macro instances are kept.
+read_liberty -overwrite -setattr liberty_cell -lib $cell_lib {*}$::env(SRAM_LIBS)
+
+read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $top
+
+# ---------------------------------------------------------------------------
+# Coarse synthesis
+# ---------------------------------------------------------------------------
+
+synth -top $top -flatten -booth -run :fine
+
+# ---------------------------------------------------------------------------
+# Fine synthesis
+# ---------------------------------------------------------------------------
+
+# Carry chains as Kogge-Stone prefix trees, and no full-adder cells, which
+# take about 1.2 ns each at the slow corner.
+synth -top $top -run fine:check -noabc -extra-map +/choices/kogge-stone.v
+
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+
+# Counted in single bits here. Enables shared by fewer registers stay as
+# feedback muxes.
+select -set rtl_gates t:sky130_fd_sc_hd__sdlclkp_2
+clockgate -pos sky130_fd_sc_hd__sdlclkp_2 GATE:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_BITS)
+
+# clockgate leaves the test enable open. Scan shift must open every gate, so
+# each new gate gets scan_en like the gates in the RTL.
+set inferred [tee -q -s result.string select -list t:sky130_fd_sc_hd__sdlclkp_2 @rtl_gates %d]
+set inferred [split [string trim $inferred] "\n"]
+foreach gate $inferred {
+  connect -port [lindex [split $gate "/"] end] SCE scan_en
+}
+puts "inferred clock gates: [llength $inferred]"
+
+# ---------------------------------------------------------------------------
+# Mapping
+# ---------------------------------------------------------------------------
+
+# Register cells take the name of the register they hold.
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+dfflibmap -liberty $cell_lib {*}$dont_use
+opt
+
+set constr [file join $out_dir abc.constr]
+set handle [open $constr w]
+puts $handle "set_driving_cell sky130_fd_sc_hd__buf_2"
+puts $handle "set_load 0.015"
+close $handle
+
+abc -script $::env(ABC_SCRIPT) -liberty $cell_lib {*}$dont_use -constr $constr -D $::env(SYNTH_PERIOD_PS)
+
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+insbuf -buf sky130_fd_sc_hd__buf_4 A X
+
+# ---------------------------------------------------------------------------
+# Check and write
+# ---------------------------------------------------------------------------
+
+tee -o [file join $report_dir synth_check.txt] check
+set stat_libs [list -liberty $cell_lib]
+foreach lib $::env(SRAM_LIBS) {
+  lappend stat_libs -liberty $lib
+}
+tee -o [file join $report_dir synth_stat.txt] stat {*}$stat_libs
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec [file join $out_dir synth.v]

@@ -1,0 +1,111 @@
+# ------------------------------------------------------------------------------
+# gurla_rfi.toml
+# Sign-off configuration of gurla_rfi
+# ------------------------------------------------------------------------------
+
+include = "signoff/gurla_rfi.limits.toml"
+design  = "design.json"
+
+# The database that is judged. CI judges the globally placed one with
+# -D stage=global_place and --early.
+[vars]
+stage = "final"
+
+[files]
+synth = "build/gurla_rfi/synth.v"
+odb   = "build/gurla_rfi/$stage.odb"
+gds   = "build/gurla_rfi/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The LEF copies add an antenna gate area to every SRAM input, which the kit's
+# LEF lacks. The flow builds them under build/views.
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name   = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
+reason = "The SRAM Liberty limits these pins to 0.04 ns of slew, which no cell of the kit reaches. They are held to the SDC's limit instead."
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flops replace the flip-flops at the floorplan, and eight chains are stitched after global placement. The RTL ties the scan outputs low."
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Each macro counts at least 4 mW at 75 MHz. The SRAM Liberty gives each clock
+# edge a fixed internal energy, whatever the port does:
+#   32x512: 13.81 pJ an edge, 2 x 13.81 pJ x 75 MHz = 2.07 mW for each clock pin
+#   32x256:  9.59 pJ an edge, 2 x  9.59 pJ x 75 MHz = 1.44 mW for each clock pin
+# The delay banks run both clock pins (4.14 mW, no shortfall). The template
+# store, the capture buffers and the model buffer tie clk1 off, so each type's
+# largest shortfall is that of an instance with clk0 alone:
+#   32x512: 4.0 - 2.07 = 1.93 mW
+#   32x256: 4.0 - 1.44 = 2.56 mW
+# These assume that clk0 runs on every cycle. The gated macros' clocks stop
+# when idle, so the workload's power report can show a larger shortfall, and
+# these figures must then follow it.
+[power]
+macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 1.93, sky130_sram_1kbyte_1rw1r_32x256_8 = 2.56 }
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Handshake requests and acknowledges, one two-stage synchronizer each
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_node.stream_req", "u_ring.u_node.readback_ack",
+          "u_ring.u_sample.stream_ack", "u_ring.u_sample.readback_req",
+          "u_ring.u_sample.sample_alive"]
+reason = "Single-bit handshake levels between clk and ring_clk, each through its own rfi_sync."
+
+# Configuration and template words, and the readback words, held from request to acknowledge
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_node.stream_addr", "u_ring.u_node.stream_data",
+          "u_ring.u_sample.readback_addr", "u_ring.u_sample.readback_data"]
+reason = "Each word register has no reset and holds its word from the request until the synchronized acknowledge; the receiving side takes it only after its synchronized request."
+
+# Resets, through their own synchronizers in operation
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "Asynchronous assertion, release through a two-stage reset synchronizer of each domain."
+
+# In test mode the synchronizers are bypassed, so that scan drives the resets.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode routes the raw reset ports to the reset nets so that the tester controls them; no clock edge and reset change together in a test pattern."
