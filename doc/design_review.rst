@@ -92,9 +92,10 @@ m8  Leaving test mode can start a domain      Minor     Both resets are held for
                                                                                                       start (not yet written)
 
 m9  The ``cells`` limit at twice the          Minor     Not adopted. The limit is only a ceiling      Cell count of the first
-    estimate admits 120,000 cells through               against a runaway synthesis, and the size     synthesis in the runs
-    sign-off's factor of 1.5.                           table holds the count near 40,000 through     table
-                                                        ``FIT_WIDTH``.
+    estimate admits 120,000 cells through               against a runaway synthesis. The first        synthesis in the runs
+    sign-off's factor of 1.5.                           synthesis gave 53,395 cells at                table
+                                                        ``FIT_WIDTH`` 12, the width nearest the
+                                                        plan, and the planned size was corrected.
 ==  ========================================  ========  ============================================  ========================
 
 The review found no fault in the north row's width (2,912 um in a 3,021 um

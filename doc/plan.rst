@@ -193,8 +193,8 @@ a model still in use.
 ---------------
 
 Samples are 10-bit I and Q. Model and amplitude words are ``FIT_WIDTH`` bits,
-12 to 16, planned 16. A complex model word must fit one 32-bit word of the
-model buffer, which sets the upper limit.
+12 to 16, and set to 12 by the first synthesis (section 5.2). A complex model
+word must fit one 32-bit word of the model buffer, which sets the upper limit.
 
 Each projection accumulator adds one real part of x[n] times the conjugate of
 m[n] per clock over 256 terms. A term is the sum of two products of a sample
@@ -221,8 +221,7 @@ of the accumulators and in the canceller.
 5.2 Size
 --------
 
-The planned cell counts are given in the table below. They are estimates to be
-replaced by the first synthesis.
+The plan estimated 40,000 cells, split as in the table below.
 
 =====================================================================  ======
 Part                                                                   Cells
@@ -236,10 +235,24 @@ Ring, configuration, crossings, event link, delay and capture control  2,500
 Total                                                                  40,000
 =====================================================================  ======
 
-After the first synthesis ``FIT_WIDTH`` is set within 12 to 16 to come nearest
-40,000 cells. If the count at 16 is still short, the planned size is corrected
-and nothing is added to reach it. If the count is over, the outline and the
-region table follow from the measured cell area.
+The first synthesis of the complete RTL gave the counts in the next table
+(flow synthesis at ss_100C_1v60, clock gates inferred, before scan). The run
+record of the first synthesis holds the details.
+
+=========  ======  ==========================
+Width      Cells   Standard-cell area (mm2)
+=========  ======  ==========================
+16         65,001  0.622
+14         59,373  0.577
+12         53,395  0.536
+=========  ======  ==========================
+
+No width reaches 40,000 cells, so ``FIT_WIDTH`` is 12, the width nearest to
+it, and the planned size is corrected to about 53,000 cells and 0.54 mm2
+before scan. Nothing was added or removed to reach a size. The difference lies
+mostly in registers (11,540 flip-flops at 12 bits): both clock domains hold a
+full copy of the configuration, the detector and tracker carry sample times
+through their pipelines, and every multiplier is pipelined in two stages.
 
 6. Memories
 ===========
@@ -303,20 +316,21 @@ is about 3.02 mm. The core height follows as
 
    H = (1.995 mm\ :sup:`2` + A\ :sub:`cells` / U) / 3.02 mm
 
-for a cell area A\ :sub:`cells` and utilization U. The estimate of
-0.45 mm\ :sup:`2` from the size table gives the heights in the table below. The
-cell area is taken from the first synthesis, see the run record, and the outline
-that follows from it joins the limits at RTL freeze.
+for a cell area A\ :sub:`cells` and utilization U. The scan-inserted netlist
+holds 0.608 mm\ :sup:`2` of standard cells, which gives the outlines in the
+table below (run record of the base placement).
 
-==============  ===========  ============  ============  ==============
-Revision        Utilization  Core (mm)     Aspect ratio  Channel height
-==============  ===========  ============  ============  ==============
-gurla_rfi       43%          3.02 x 1.007  3.0           174 um
-gurla_rfi_thin  47%          3.02 x 0.978  3.1           144 um
-==============  ===========  ============  ============  ==============
+==============  ===========  ===============  ===============  ============  ==============
+Revision        Utilization  Core (um)        Die (um)         Aspect ratio  Centre channel
+==============  ===========  ===============  ===============  ============  ==============
+gurla_rfi       43%          3023.1 x 1128.8  3034.2 x 1150.6  2.6           232 um
+gurla_rfi_thin  47%          3023.1 x 1088.0  3034.2 x 1109.8  2.7           191 um
+==============  ===========  ===============  ===============  ============  ==============
 
-The channel height is the core height less the two macro rows of 416.5 um. The
-thin revision loses about 30 um from its south edge.
+The cell area is a third larger than the plan's 0.45 mm\ :sup:`2`, so the
+core is 120 um taller than planned and the aspect ratio is about 2.6 rather
+than 3. The core width stays set by the north macro row. The thin revision
+loses 40.8 um from its south edge. The outline joins the limits at RTL freeze.
 
 7.2 Macro rows
 --------------
