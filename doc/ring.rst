@@ -217,14 +217,20 @@ op           hop          Forwarded header
 6.2 Reads
 ~~~~~~~~~
 
-Bytes 1 and 2 are stored as the packet address. At the edge of byte 3 one
-shared 32-bit select multiplexer, addressed by the packet address, gives the
+Bytes 1 and 2 are stored as the packet address. At the edge of byte 3 a
+32-bit select multiplexer, addressed by the stored packet address, gives the
 register value. Its top byte leaves at once and its lower 24 bits are stored
 for bytes 4 to 6, so a read never returns a torn value. STATUS is read as the
 readback copy with bit 26 taken from the ring-domain STREAM_OVERFLOW flag, and
 EV_DROPS as its readback copy. Addresses above 0x003F, the template area,
-write-only and reserved addresses read 0. The same multiplexer serves the
-configuration copy in every cycle that is not byte 3 of a read.
+write-only and reserved addresses read 0. The configuration copy has a second
+multiplexer of its own, addressed by the copy address.
+
+The byte that leaves is chosen from registered state (the position in the
+packet and the stored header), and ``ring_in_valid`` gates it last. Writes
+are armed at byte 5, so at byte 6 the input only qualifies the write. The
+input ports thus pass at most a few gates to their first registers, which
+the 45 ns input budget of the shift mode requires.
 
 6.3 Writes
 ~~~~~~~~~~

@@ -74,34 +74,32 @@ module rfi_ring_node #(
     return ((addr >= ADDR_CTRL) && (addr <= ADDR_TRACK_TOL)) || is_slot_reg(addr);
   endfunction
 
-  logic [5:0]  select_addr;
-  logic [31:0] select_value;
-  logic [2:0]  select_slot;
-
-  assign select_slot = 3'(select_addr[5:2] - 4'd4);
-
-  always_comb begin
-    select_value = '0;
-    case (select_addr)
-      ADDR_ID:        select_value = ID_VALUE;
-      ADDR_CTRL:      select_value = {30'd0, ctrl};
-      ADDR_THRESH:    select_value = thresh;
-      ADDR_DETECT:    select_value = detect;
-      ADDR_SLOT_EN:   select_value = {24'd0, slot_en};
-      ADDR_TRACK_TOL: select_value = {16'd0, track_tol};
-      ADDR_STATUS:    select_value = {status_shadow[31:27], overflow, status_shadow[25:0]};
-      ADDR_EV_DROPS:  select_value = {16'd0, drops_shadow};
+  // Call this only from always_comb, which also wakes on the registers read
+  // inside the function. A continuous assignment would miss their updates.
+  function automatic logic [31:0] register_read(input logic [5:0] addr);
+    logic [2:0] slot;
+    slot = 3'(addr[5:2] - 4'd4);
+    register_read = '0;
+    case (addr)
+      ADDR_ID:        register_read = ID_VALUE;
+      ADDR_CTRL:      register_read = {30'd0, ctrl};
+      ADDR_THRESH:    register_read = thresh;
+      ADDR_DETECT:    register_read = detect;
+      ADDR_SLOT_EN:   register_read = {24'd0, slot_en};
+      ADDR_TRACK_TOL: register_read = {16'd0, track_tol};
+      ADDR_STATUS:    register_read = {status_shadow[31:27], overflow, status_shadow[25:0]};
+      ADDR_EV_DROPS:  register_read = {16'd0, drops_shadow};
       default: begin
-        if (is_slot_reg(select_addr)) begin
-          case (select_addr[1:0])
-            2'd0:    select_value = {8'd0, slot_pri[select_slot]};
-            2'd1:    select_value = {2'd0, slot_rot[select_slot]};
-            default: select_value = {8'd0, slot_dwell[select_slot]};
+        if (is_slot_reg(addr)) begin
+          case (addr[1:0])
+            2'd0:    register_read = {8'd0, slot_pri[slot]};
+            2'd1:    register_read = {2'd0, slot_rot[slot]};
+            default: register_read = {8'd0, slot_dwell[slot]};
           endcase
         end
       end
     endcase
-  end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Packet state
@@ -116,17 +114,40 @@ module rfi_ring_node #(
   logic [23:0] response_data;
   logic        packet_mapped;
   logic        responding;
+  logic        read_slot;
   logic        reading;
-  logic        executing;
   logic [31:0] write_value;
-  logic [7:0]  forward_byte;
+  logic [31:0] read_value;
+  logic        header_slot;
+  logic        response_slot;
+  logic [7:0]  response_byte;
   logic [7:0]  header_out;
+  logic [7:0]  forward_byte;
 
   assign packet_mapped = (packet_addr[15:6] == 10'd0);
   assign responding    = command_here & command_read;
-  assign reading       = listening & ring_in_valid & (position == 3'd3);
-  assign executing     = listening & ring_in_valid & (position == 3'd6) & command_here & ~command_read;
+  assign read_slot     = listening & (position == 3'd3);
+  assign reading       = read_slot & ring_in_valid;
   assign write_value   = {packet_data, ring_in_data};
+
+  // The read response has a register mux of its own, separate from the
+  // copy, so ring_in_valid never steers a mux address.
+  always_comb begin
+    read_value = register_read(packet_addr[5:0]);
+  end
+
+  // next byte from registered state
+  assign header_slot   = (position == 3'd0);
+  assign response_slot = responding & (position >= 3'd3) & (position <= 3'd6);
+
+  always_comb begin
+    case (position)
+      3'd3:    response_byte = packet_mapped ? read_value[31:24] : 8'd0;
+      3'd4:    response_byte = response_data[23:16];
+      3'd5:    response_byte = response_data[15:8];
+      default: response_byte = response_data[7:0];
+    endcase
+  end
 
   // header rewrite
   always_comb begin
@@ -139,16 +160,15 @@ module rfi_ring_node #(
     end
   end
 
+  // input byte picks
   always_comb begin
-    forward_byte = ring_in_data;
-    case (position)
-      3'd0: forward_byte = header_out;
-      3'd3: forward_byte = responding ? (packet_mapped ? select_value[31:24] : 8'd0) : ring_in_data;
-      3'd4: forward_byte = responding ? response_data[23:16] : ring_in_data;
-      3'd5: forward_byte = responding ? response_data[15:8] : ring_in_data;
-      3'd6: forward_byte = responding ? response_data[7:0] : ring_in_data;
-      default: forward_byte = ring_in_data;
-    endcase
+    if (response_slot) begin
+      forward_byte = response_byte;
+    end else if (header_slot) begin
+      forward_byte = header_out;
+    end else begin
+      forward_byte = ring_in_data;
+    end
   end
 
   // The output registers take the input at the same edge, so every byte
@@ -193,7 +213,7 @@ module rfi_ring_node #(
       endcase
     end
     if (reading) begin
-      response_data <= packet_mapped ? select_value[23:0] : 24'd0;
+      response_data <= packet_mapped ? read_value[23:0] : 24'd0;
     end
   end
 
@@ -204,16 +224,35 @@ module rfi_ring_node #(
   logic       write_template;
   logic       write_register;
   logic       write_command;
+  logic       write_next;
+  logic       write_armed;
+  logic       register_armed;
   logic       write_streamed;
   logic       queue_full;
+  logic       push_ready;
   logic       queue_push;
   logic [9:0] queue_push_addr;
 
   assign write_template = (packet_addr[15:9] == 7'b0001_000);
   assign write_register = packet_mapped & is_rw_reg(packet_addr[5:0]);
   assign write_command  = packet_mapped & ((packet_addr[5:0] == ADDR_STATUS_CLR) || (packet_addr[5:0] == ADDR_TIME_SET));
-  assign write_streamed = executing & (write_template | write_register | write_command);
-  assign queue_push     = write_streamed & ~queue_full;
+  assign write_next     = listening & (position == 3'd5) & command_here & ~command_read;
+
+  // A write is qualified at byte 5, when its header and address are
+  // complete, so the last byte only gates the flags below.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      write_armed    <= 1'b0;
+      register_armed <= 1'b0;
+    end else begin
+      write_armed    <= ring_in_valid & write_next & (write_template | write_register | write_command);
+      register_armed <= ring_in_valid & write_next & write_register;
+    end
+  end
+
+  assign push_ready     = write_armed & ~queue_full;
+  assign write_streamed = write_armed & ring_in_valid;
+  assign queue_push     = push_ready & ring_in_valid;
 
   assign queue_push_addr = write_template ? {1'b1, packet_addr[8:0]} : {4'd0, packet_addr[5:0]};
 
@@ -363,12 +402,14 @@ module rfi_ring_node #(
 
   // One write port serves ring writes and the refill, which never overlap
   // because packets are taken only after the refill has ended.
+  logic        register_ready;
   logic        register_write;
   logic [5:0]  register_addr;
   logic [31:0] register_value;
   logic [2:0]  register_slot;
 
-  assign register_write = refill_write | (queue_push & write_register);
+  assign register_ready = register_armed & ~queue_full;
+  assign register_write = refill_write | (register_ready & ring_in_valid);
   assign register_addr  = refill_write ? readback_word_addr : packet_addr[5:0];
   assign register_value = refill_write ? readback_word_data : write_value;
   assign register_slot  = 3'(register_addr[5:2] - 4'd4);
@@ -451,11 +492,12 @@ module rfi_ring_node #(
   // Stream sender
   // ---------------------------------------------------------------------------
 
-  logic stream_acked;
-  logic stream_from_copy;
-  logic stream_idle;
-  logic send_queue;
-  logic send_copy;
+  logic        stream_acked;
+  logic        stream_from_copy;
+  logic        stream_idle;
+  logic        send_queue;
+  logic        send_copy;
+  logic [31:0] copy_value;
 
   rfi_sync u_sync_stream_ack (
     .clk   (ring_clk),
@@ -464,9 +506,9 @@ module rfi_ring_node #(
     .q     (stream_acked)
   );
 
-  // The shared select mux serves a read response at byte 3 and the copy
-  // otherwise.
-  assign select_addr = reading ? packet_addr[5:0] : copy_addr;
+  always_comb begin
+    copy_value = register_read(copy_addr);
+  end
 
   assign stream_idle  = ~stream_req & ~stream_acked & alive;
   assign send_queue   = stream_idle & (queue_count != 3'd0);
@@ -494,7 +536,7 @@ module rfi_ring_node #(
       {stream_addr, stream_data} <= queue[queue_read_ptr];
     end else if (send_copy) begin
       stream_addr <= {4'd0, copy_addr};
-      stream_data <= select_value;
+      stream_data <= copy_value;
     end
   end
 
