@@ -33,7 +33,7 @@ export UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y NORTH_ROW NORTH_GAPS SOUTH_ROW SO
 export MACRO_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF MACRO_HALO
 export NARROW_GAP PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST CORNER_KEEPOUT
 export PIN_LAYER_HOR PIN_LAYER_VER RAIL_WIDTH MET4_WIDTH MET4_PITCH MET4_OFFSET
-export MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH TAP_DISTANCE PLACE_DENSITY PLACE_TIMING_DRIVEN
+export MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH TAP_DISTANCE PLACE_DENSITY PLACE_TIMING_DRIVEN REPAIR_BUFFER_GAIN
 export SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL MIN_ROUTE_LAYER MAX_ROUTE_LAYER
 export STAGE_DIR = $(BUILD)
 export REPORT_DIR = $(REPORTS)
@@ -64,7 +64,7 @@ define stage
 	fi
 endef
 
-.PHONY: views synth floorplan pdn global-place place place-thin reports picture \
+.PHONY: views synth floorplan pdn global-place place place-thin cts route reports picture \
         ci-flow check-floorplan check-floorplan-bad bench signoff-ci signoff-early clean
 
 # -----------------------------------------------------------------------------
@@ -116,12 +116,28 @@ global-place: pdn
 	  grep -E "^chain" $(LOGS)/global_place.log)
 
 place: global-place
-	$(call stage,detail_place,$(BUILD)/detail_place.odb,$(BUILD)/global_place.odb flow/detail_place.tcl $(SDC_FILES),DONT_USE, \
+	$(call stage,detail_place,$(BUILD)/detail_place.odb,$(BUILD)/global_place.odb flow/detail_place.tcl $(SDC_FILES),DONT_USE REPAIR_BUFFER_GAIN, \
 	  $(call openroad,detail_place,flow/detail_place.tcl))
 
 # The thin revision places the base revision's netlist in the thinner outline.
 place-thin: synth
 	$(MAKE) --no-print-directory place reports BUILD=$(THIN) NETLIST=$(BUILD)/synth.v UTILIZATION=$(UTILIZATION_THIN)
+
+# -----------------------------------------------------------------------------
+# Clock trees and routing
+# -----------------------------------------------------------------------------
+
+cts: place
+	$(call stage,cts,$(BUILD)/cts.odb,$(BUILD)/detail_place.odb flow/cts.tcl $(SDC_FILES) $(VIEW_LIBS),DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER, \
+	  $(call openroad,cts,flow/cts.tcl); \
+	  cat $(REPORTS)/cts_timing.txt)
+
+route: cts
+	$(call stage,global_route,$(BUILD)/global_route.odb,$(BUILD)/cts.odb flow/global_route.tcl $(SDC_FILES),DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER, \
+	  $(call openroad,global_route,flow/global_route.tcl); \
+	  cat $(REPORTS)/global_route_timing.txt)
+	@grep -q "^global route overflow 0$$" $(REPORTS)/global_route_timing.txt \
+	  || { echo "route: global route overflows, detailed routing not started"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Reports and picture
@@ -138,12 +154,13 @@ reports: place
 	  { cat $(REPORTS)/timing_*_??.txt $(REPORTS)/regions.txt; grep -E "^Total|overflow" $(REPORTS)/global_route.txt | tail -8; } > $(REPORTS)/summary.txt; \
 	  cat $(REPORTS)/summary.txt)
 
-# The GUI draws into an offscreen surface, so no display is needed.
+# KLayout finds LEF files relative to the DEF, so their paths are absolute.
 picture: reports
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
-	  || { tail -20 $(LOGS)/picture.log; exit 1; }
-	cp $(REPORTS)/placement.png runs/$(notdir $(BUILD))_placement.png
-	cp $(REPORTS)/congestion.png runs/$(notdir $(BUILD))_congestion.png
+	klayout -b -r flow/picture.py -rd layout_def=$(BUILD)/detail_place.def \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(VIEW_LEFS))" \
+	  -rd congestion=$(REPORTS)/congestion.rpt \
+	  -rd placement_png=runs/$(notdir $(BUILD))_placement.png \
+	  -rd congestion_png=runs/$(notdir $(BUILD))_congestion.png
 
 # -----------------------------------------------------------------------------
 # Continuous integration

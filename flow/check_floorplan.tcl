@@ -10,7 +10,9 @@ set_thread_count 8
 # -----------------------------------------------------------------------------
 
 # Utilization by revision, the edge of each port group, and the limits that
-# the plan sets for regions, keep-outs, chains and layers.
+# the plan sets for regions, keep-outs, chains and layers. A chain end counts
+# as near the west edge within 250 um, since the ring node takes the strip
+# beside that edge and the clk flops start east of it.
 set target_utilization {gurla_rfi 43 gurla_rfi_thin 47}
 set target_sides {
   dc_*       north

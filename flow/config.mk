@@ -52,20 +52,23 @@ UTILIZATION_THIN = 47
 CORE_MARGIN_X = 12
 CORE_MARGIN_Y = 4
 
-# Macro rows, west to east. A gap list gives the west end, the gap after each
-# macro but the last, and the east end, in um. The north row sets the core width.
-NORTH_ROW  = u_dly_h0 u_dly_h1 u_dly_v0 u_dly_v1
-NORTH_GAPS = 0 60 170 60 0
-SOUTH_ROW  = u_template u_cap_h u_model u_cap_v
-SOUTH_GAPS = 130 60 60 520
+# Macro rows, west to east. A gap list gives the west end and the gap after
+# each macro, in um. The north row sets the core width, and the south row's
+# east end takes what is left. Gaps up to NARROW_GAP get soft blockages.
+NORTH_ROW    = u_dly_h0 u_dly_h1 u_dly_v0 u_dly_v1
+NORTH_GAPS   = 0 60 170 60 0
+SOUTH_ROW    = u_template u_cap_h u_model u_cap_v
+SOUTH_GAPS   = 130 60 60 520
 MACRO_ORIENT = MX
+NARROW_GAP   = 100
 
+# Strip above the north row and margin below the south row, in um. Macro top
+# edges lie MACRO_TOP_OFF above a multiple of MACRO_TOP_MOD.
 INPUT_STRIP   = 45
 SOUTH_MARGIN  = 10
 MACRO_TOP_MOD = 6.9
 MACRO_TOP_OFF = 0.8
 MACRO_HALO    = 4
-NARROW_GAP    = 100
 
 # Pins by edge, and none on the west or east edge this close to a south corner
 PINS_NORTH     = dc_*
@@ -80,15 +83,15 @@ PIN_LAYER_VER  = met2
 # Power grid
 # -----------------------------------------------------------------------------
 
-RAIL_WIDTH    = 0.48
-MET4_WIDTH    = 1.6
-MET4_PITCH    = 27.14
-MET4_OFFSET   = 13.57
-MET5_WIDTH    = 1.6
-MET5_PITCH    = 27.2
-MET5_OFFSET   = 13.6
+RAIL_WIDTH        = 0.48
+MET4_WIDTH        = 1.6
+MET4_PITCH        = 27.14
+MET4_OFFSET       = 13.57
+MET5_WIDTH        = 1.6
+MET5_PITCH        = 27.2
+MET5_OFFSET       = 13.6
 SUPPLY_PIN_LENGTH = 4.0
-TAP_DISTANCE  = 14
+TAP_DISTANCE      = 14
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -96,6 +99,7 @@ TAP_DISTANCE  = 14
 
 PLACE_DENSITY       = 0.60
 PLACE_TIMING_DRIVEN = 0
+REPAIR_BUFFER_GAIN  = 4.0
 SCAN_CHAINS         = 8
 SCAN_CHAINS_RING    = 1
 SCAN_END_POOL       = 112

@@ -27,8 +27,9 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
-# buffer_ports passes over inputs under case analysis. scan_en switches in
-# shift mode, so it gets its buffer here.
+# buffer_ports passes over inputs under case analysis, which the functional
+# SDC puts on scan_en and test_mode. Both switch in test, so they get their
+# buffers here.
 foreach name {scan_en test_mode} {
   set net [[$block findBTerm $name] getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -47,7 +48,26 @@ foreach name {scan_en test_mode} {
 # bypass mux, so their constants are lifted for the repair.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design
+
+# Gain-based buffering builds balanced trees for the scan enable and the
+# resets. Left to slew alone the repair strung one chain of twenty buffers
+# across the die, and a plain fanout limit gave trees of weak buffers, which
+# missed the shift mode by 16 and by 4.8 ns. Delay cells are left to the hold
+# repair of later stages.
+set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+repair_design -buffer_gain $::env(REPAIR_BUFFER_GAIN)
+
+# -----------------------------------------------------------------------------
+# Setup repair
+# -----------------------------------------------------------------------------
+
+# The functional constants return before the timing repair, so that scan
+# paths are not sized for a mode that the repair does not judge.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+report_worst_slack -max
 
 # -----------------------------------------------------------------------------
 # Legal placement

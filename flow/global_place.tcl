@@ -143,7 +143,7 @@ set clock_bands [bands_of [dict get $domains clk] [llength $clock_ports]]
 
 # The north row and the template store reach the west edge, and the ring node
 # takes most of the strip beside it. Each clk chain therefore starts and ends
-# on flops drawn from the westmost clk flops, nearest its own scan pins.
+# on flops drawn from the westmost clk flops, near its own scan pins.
 set eligible  [lmap inst [dict get $domains clk] {
   expr {[can_end $inst] ? [list $inst [lindex [centre $inst] 0]] : [continue]}
 }]
@@ -151,13 +151,16 @@ set near_west [lmap entry [lrange [lsort -integer -index 1 $eligible] 0 [expr {$
   lindex $entry 0
 }]
 
+# The nearest by distance from the west edge plus distance in height
 proc take_nearest {y} {
-  set best ""
+  set west  [[$::block getCoreArea] xMin]
+  set best  ""
   foreach inst $::near_west {
-    set distance [expr {abs([lindex [centre $inst] 1] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    lassign [centre $inst] x inst_y
+    set cost [expr {($x - $west) + abs($inst_y - $y)}]
+    if {$best eq "" || $cost < $best_cost} {
       set best $inst
-      set best_distance $distance
+      set best_cost $cost
     }
   }
   set ::near_west [lsearch -all -inline -not -exact $::near_west $best]

@@ -66,6 +66,9 @@ puts $table
 # Global-route congestion
 # -----------------------------------------------------------------------------
 
+# The DEF serves the layout picture.
+write_def $::env(STAGE_DIR)/detail_place.def
+
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1

@@ -84,17 +84,17 @@ macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 1.93, sky130_sram_1kbyte_1rw1r_
 # Handshake requests and acknowledges, one two-stage synchronizer each
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.u_node.stream_req", "u_ring.u_node.readback_ack",
-          "u_ring.u_sample.stream_ack", "u_ring.u_sample.readback_req",
-          "u_ring.u_sample.sample_alive"]
+from   = ["u_ring.u_node.stream_req_reg", "u_ring.u_node.readback_ack_reg",
+          "u_ring.u_sample.stream_ack_reg", "u_ring.u_sample.readback_req_reg",
+          "u_ring.u_sample.sample_alive_reg"]
 reason = "Single-bit handshake levels between clk and ring_clk, each through its own rfi_sync."
 
 # Configuration and template words, and the readback words, held from request to acknowledge
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.u_node.stream_addr", "u_ring.u_node.stream_data",
-          "u_ring.u_sample.readback_addr", "u_ring.u_sample.readback_data"]
-reason = "Each word register has no reset and holds its word from the request until the synchronized acknowledge; the receiving side takes it only after its synchronized request."
+from   = ["u_ring.u_node.stream_addr[*]_reg", "u_ring.u_node.stream_data[*]_reg",
+          "u_ring.u_sample.readback_addr[*]_reg", "u_ring.u_sample.readback_data[*]_reg"]
+reason = "Each word register has no reset and holds its word from the request until the synchronized acknowledge. The receiving side takes it only after its synchronized request."
 
 # Resets, through their own synchronizers in operation
 [[crossing]]

@@ -1,0 +1,173 @@
+# -----------------------------------------------------------------------------
+# cts.tcl
+# Clock trees, timing repair and legal placement
+# -----------------------------------------------------------------------------
+
+set_thread_count 8
+
+read_db $::env(STAGE_DIR)/detail_place.odb
+
+define_corners ss ff
+read_liberty -corner ss $::env(LIB_SLOW)
+read_liberty -corner ff $::env(LIB_FAST)
+foreach lib $::env(SRAM_LIBS) {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff $lib
+}
+read_sdc constraints/func.sdc
+
+set block  [ord::get_db_block]
+set report $::env(REPORT_DIR)
+
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) \
+  -clock $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER)
+set_wire_rc -signal -layer met2
+set_wire_rc -clock  -layer met4
+
+proc report_corners {title} {
+  set lines {}
+  foreach corner {ss ff} {
+    set setup [sta::worst_slack -scene $corner -max]
+    set hold  [sta::worst_slack -scene $corner -min]
+    lappend lines [format "%-10s %-3s setup WNS %8.3f ns, TNS %10.3f ns, hold WNS %8.3f ns, TNS %10.3f ns" \
+      $title $corner [expr {min(0, $setup)}] [sta::total_negative_slack -scene $corner -max] \
+      [expr {min(0, $hold)}] [sta::total_negative_slack -scene $corner -min]]
+    lappend lines [format "%-10s %-3s worst slack setup %8.3f ns, hold %8.3f ns" $title $corner $setup $hold]
+  }
+  puts [join $lines "\n"]
+  return $lines
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# The tree builder gives macro clock pins a tree of their own and balances it
+# coarsely against the registers. The SRAM clock pins that sit on a port's
+# clock net leave it here and join the nearest leaf of the register tree once
+# it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match clk* [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+    if {![llength [$net getBTerms]]} continue
+    lappend sram_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "sram clock pins moved off the port nets: [llength $sram_clock_pins]"
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_clock_inverters
+
+clock_tree_synthesis \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -dont_use_dummy_load
+
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance inf
+  foreach inst [$block getInsts] {
+    if {![string match "clkbuf_leaf_*_${root}_regs" [$inst getName]]} continue
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set leaf_net [[$best findITerm X] getNet]
+  $iterm connect $leaf_net
+  puts [format "sram clock %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$leaf_net getName] [expr {$best_distance / 1000.0}]]
+}
+
+# The clock ports sit on the west edge, far from the tree roots, and the SDC
+# drives them with a small buffer. A root buffer at each port carries the
+# trunk to the tree. It goes in after the tree is built, because the tree
+# builder passes over a net that a clock buffer already drives (CTS-0105).
+foreach name {clk ring_clk} {
+  set rect [[$block findBTerm $name] getBBox]
+  set x [expr {[$rect xMax] / 1000.0 + 2}]
+  set y [expr {([$rect yMin] + [$rect yMax]) / 2000.0}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $name] \
+    -location [list $x $y] -buffer_name ${name}_root_buffer -net_name ${name}_trunk
+}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Port budgets on the built tree
+# -----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, which exists
+# only once the tree is built, so the SDC is read a second time.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set before [report_corners "clock tree"]
+
+# -----------------------------------------------------------------------------
+# Setup and hold repair
+# -----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set after [report_corners "repaired"]
+
+foreach clock {clk ring_clk} {
+  foreach corner {ss ff} {
+    lappend after [format "%-10s %-3s mean clock arrival %-8s %6.3f ns" "repaired" $corner $clock \
+      [mean_clock_arrival $clock $corner]]
+  }
+}
+set handle [open $report/cts_timing.txt w]
+puts $handle [join [concat $before $after] "\n"]
+close $handle
+
+file delete $report/cts_clocks.txt
+foreach corner {ss ff} {
+  set handle [open $report/cts_clocks.txt a]
+  puts $handle "corner $corner"
+  close $handle
+  report_clock_skew -setup -scenes $corner >> $report/cts_clocks.txt
+  report_clock_skew -hold -scenes $corner >> $report/cts_clocks.txt
+  report_clock_latency -scenes $corner >> $report/cts_clocks.txt
+}
+report_cts -out_file $report/cts_tree.txt
+puts [exec cat $report/cts_timing.txt $report/cts_clocks.txt $report/cts_tree.txt]
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $report/cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $report/cts_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report/cts_paths.txt
+
+report_design_area
+write_db $::env(STAGE_DIR)/cts.odb

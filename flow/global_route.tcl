@@ -1,0 +1,93 @@
+# -----------------------------------------------------------------------------
+# global_route.tcl
+# Global routing, antenna repair and routed timing
+# -----------------------------------------------------------------------------
+
+set_thread_count 8
+
+read_db $::env(STAGE_DIR)/cts.odb
+
+define_corners ss ff
+read_liberty -corner ss $::env(LIB_SLOW)
+read_liberty -corner ff $::env(LIB_FAST)
+foreach lib $::env(SRAM_LIBS) {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff $lib
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+set block  [ord::get_db_block]
+set report $::env(REPORT_DIR)
+
+set_dont_use $::env(DONT_USE)
+
+proc report_corners {title} {
+  set lines {}
+  foreach corner {ss ff} {
+    set setup [sta::worst_slack -scene $corner -max]
+    set hold  [sta::worst_slack -scene $corner -min]
+    lappend lines [format "%-12s %-3s setup WNS %8.3f ns, TNS %10.3f ns, hold WNS %8.3f ns, TNS %10.3f ns" \
+      $title $corner [expr {min(0, $setup)}] [sta::total_negative_slack -scene $corner -max] \
+      [expr {min(0, $hold)}] [sta::total_negative_slack -scene $corner -min]]
+  }
+  puts [join $lines "\n"]
+  return $lines
+}
+
+# -----------------------------------------------------------------------------
+# Global routing
+# -----------------------------------------------------------------------------
+
+set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) \
+  -clock $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER)
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# Congestion is allowed so that a crowded run still leaves its database and
+# reports. The overflow is recorded, and detailed routing refuses to start
+# while it is not zero. Thirty congestion iterations ended with more overflow
+# than ten on this block, and took six times as long.
+tee -quiet -file $report/global_route_final.txt "global_route -allow_congestion \
+  -congestion_iterations 10 \
+  -congestion_report_file $report/global_route_congestion.rpt -verbose"
+
+set overflow unknown
+foreach line [split [exec cat $report/global_route_final.txt] "\n"] {
+  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow]} break
+}
+puts "global route overflow $overflow"
+
+# -----------------------------------------------------------------------------
+# Antenna repair
+# -----------------------------------------------------------------------------
+
+# The SRAM LEF copies give every macro input a gate area, so the nets into the
+# SRAMs are judged too.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if {$overflow == 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  check_antennas -report_file $report/global_route_antennas.txt
+}
+
+# -----------------------------------------------------------------------------
+# Timing on the global routes
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set lines [report_corners "global route"]
+lappend lines "global route overflow $overflow"
+set handle [open $report/global_route_timing.txt w]
+puts $handle [join $lines "\n"]
+close $handle
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $report/global_route_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $report/global_route_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report/global_route_paths.txt
+
+write_db $::env(STAGE_DIR)/global_route.odb
