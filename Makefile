@@ -193,7 +193,7 @@ endif
 bench:
 	tb/run_bench.sh
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
