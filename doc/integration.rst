@@ -18,8 +18,8 @@ join the limits at RTL freeze and may still move until then.
 ==============  ===============  ===============
 Revision        Die (um)         Core (um)
 ==============  ===============  ===============
-gurla_rfi       3034.2 x 1150.6  3023.1 x 1128.8
-gurla_rfi_thin  3034.2 x 1109.8  3023.1 x 1088.0
+gurla_rfi       3034.2 x 1153.3  3023.1 x 1131.5
+gurla_rfi_thin  3034.2 x 1112.5  3023.1 x 1090.7
 ==============  ===============  ===============
 
 2. Pins

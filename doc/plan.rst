@@ -317,18 +317,18 @@ is about 3.02 mm. The core height follows as
    H = (1.995 mm\ :sup:`2` + A\ :sub:`cells` / U) / 3.02 mm
 
 for a cell area A\ :sub:`cells` and utilization U. The scan-inserted netlist
-holds 0.608 mm\ :sup:`2` of standard cells, which gives the outlines in the
+holds 0.612 mm\ :sup:`2` of standard cells, which gives the outlines in the
 table below (run record of the base placement).
 
 ==============  ===========  ===============  ===============  ============  ==============
 Revision        Utilization  Core (um)        Die (um)         Aspect ratio  Centre channel
 ==============  ===========  ===============  ===============  ============  ==============
-gurla_rfi       43%          3023.1 x 1128.8  3034.2 x 1150.6  2.6           232 um
-gurla_rfi_thin  47%          3023.1 x 1088.0  3034.2 x 1109.8  2.7           191 um
+gurla_rfi       43%          3023.1 x 1131.5  3034.2 x 1153.3  2.6           232 um
+gurla_rfi_thin  47%          3023.1 x 1090.7  3034.2 x 1112.5  2.8           198 um
 ==============  ===========  ===============  ===============  ============  ==============
 
 The cell area is a third larger than the plan's 0.45 mm\ :sup:`2`, so the
-core is 120 um taller than planned and the aspect ratio is about 2.6 rather
+core is 125 um taller than planned and the aspect ratio is about 2.6 rather
 than 3. The core width stays set by the north macro row. The thin revision
 loses 40.8 um from its south edge. The outline joins the limits at RTL freeze.
 
