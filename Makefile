@@ -64,7 +64,7 @@ define stage
 	fi
 endef
 
-.PHONY: views synth floorplan pdn global-place place place-thin cts route reports picture \
+.PHONY: views synth floorplan pdn global-place place place-thin cts route reports paths picture \
         ci-flow check-floorplan check-floorplan-bad bench signoff-ci signoff-early clean
 
 # -----------------------------------------------------------------------------
@@ -153,6 +153,12 @@ reports: place
 	  MODE=congestion $(call openroad,reports_congestion,flow/reports.tcl); \
 	  { cat $(REPORTS)/timing_*_??.txt $(REPORTS)/regions.txt; grep -E "^Total|overflow" $(REPORTS)/global_route.txt | tail -8; } > $(REPORTS)/summary.txt; \
 	  cat $(REPORTS)/summary.txt)
+
+# Slack of the paths that the plan names: SRAM reads, accumulator loops and
+# multiplier stages, at ss in the functional mode.
+paths: place
+	@$(call openroad,named_paths,flow/named_paths.tcl)
+	@grep -E "^(read|pins|accumulator|multiplier|canceller)" $(LOGS)/named_paths.log | tee $(REPORTS)/named_paths.txt
 
 # KLayout finds LEF files relative to the DEF, so their paths are absolute.
 picture: reports

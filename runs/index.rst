@@ -1,0 +1,29 @@
+===================
+Gurla-RFI run table
+===================
+
+Every run that decided something is listed below, failed ones too. WNS and
+TNS are functional setup at ss_100C_1v60 in ns, hold is the worst functional
+hold slack at ff_n40C_1v95 in ns, all with placement parasitics and ideal
+clocks unless the stage is the clock tree. Overflow is the global-route total
+on met1 to met4. Area is the placed standard-cell and tap area without the
+macros. No run has reached detailed routing, so no DRC count exists yet.
+
+=====  ========  ======================  ===============  ======  ======  ======  ========  ===  =========  ======================
+Run    Outline   Netlist                 Stage reached    WNS     TNS     Hold    Overflow  DRC  Area mm2   Record
+=====  ========  ======================  ===============  ======  ======  ======  ========  ===  =========  ======================
+S1     none      width 16/14/12          synthesis        n/a     n/a     n/a     n/a       n/a  0.536 (1)  synthesis_width.rst
+P1     43%       ``map``, width 16       detail place     0.000   0.000   0.051   49,234    n/a  0.813      place_base.rst
+P2     43%       ``&nf``, width 12       detail place     -4.338  -1538   0.051   18,968    n/a  0.643      place_base.rst
+P3     43%       ``&nf``, width 12       detail place     -0.011  -0.011  0.051   18,906    n/a  n/a        place_base.rst
+P3t    47%       ``&nf``, width 12       detail place     -0.271  -0.271  0.051   49,123    n/a  n/a        place_thin.rst
+C1     43%       P4 placement            global route     0.000   0.000   0.050   27,722    n/a  0.677      cts_trial.rst
+P4     43%       ring node change        detail place     0.000   0.000   0.051   20,548    n/a  n/a        place_base.rst
+P5     43%       ring node change        detail place     0.000   0.000   0.042   50,376    n/a  0.728      place_base.rst
+P5t    47%       ring node change        detail place     0.000   0.000   0.046   95,849    n/a  0.728      place_thin.rst
+=====  ========  ======================  ===============  ======  ======  ======  ========  ===  =========  ======================
+
+(1) Standard-cell area of the synthesized netlist before scan, at width 12.
+
+C1 reports setup and hold after the clock tree and its repair; after global
+routing its functional setup at ss was -1.435 ns with routing estimates.
