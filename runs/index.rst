@@ -21,6 +21,8 @@ C1     43%       P4 placement            global route     0.000   0.000   0.050 
 P4     43%       ring node change        detail place     0.000   0.000   0.051   20,548    n/a  n/a        place_base.rst
 P5     43%       ring node change        detail place     0.000   0.000   0.042   50,376    n/a  0.728      place_base.rst
 P5t    47%       ring node change        detail place     0.000   0.000   0.046   95,849    n/a  0.728      place_thin.rst
+F1     43%       P5, density 0.50        detail place     0.000   0.000   0.044   66,138    n/a  n/a        place_base.rst
+F2     43%       F1, wider gaps          detail place     0.000   0.000   0.042   75,899    n/a  n/a        place_base.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  ===  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.

@@ -67,9 +67,28 @@ every chain end. The north-row gap between ``u_dly_h1`` and ``u_dly_v0``
 carries the 40-bit sample buses and holds the tracker. The centre channel west
 of ``u_cap_h`` collects the wiring to the template store and the capture
 buffers. About half of the overflowing cells lie over macros, where the router
-has no capacity below met4. The next floorplan must widen the west gap and the
-sample-bus gap, move the tracker out of that gap, and cap the buffering that
-gain repair adds outside the high-fanout nets.
+has no capacity below met4. Two floorplan changes were tried on P5 and judged at global route, as the
+table below shows. A lower placement density spread cells into the 51 um
+input strip, which rose to 55% and became a new hot spot. Widening the
+north-row gap to 300 um and the west end to 250 um made the core wider and
+the centre channel lower, and the overflow grew again.
+
+====  ====================================================  ==========  ==========
+Run   Change from P5                                        func ss     Overflow
+====  ====================================================  ==========  ==========
+F1    Placement density 0.50 instead of 0.60                +0.199      66,138
+F2    F1, north-row gap 300 um, south row west end 250 um   +0.111      75,899
+====  ====================================================  ==========  ==========
+
+Neither run reduced the demand, which comes from long connections rather
+than local density: the configuration registers fan out from the ring node
+at the west end to every unit, and the placer mixes the units over the whole
+centre channel instead of keeping them in the regions of the plan. The next
+floorplan must place each unit in its region (detector in the input strip,
+tracker in the north-row gap, fit engine in the south region, canceller and
+projection in the centre channel), bring the configuration copy close to its
+users, and cap the buffering that gain repair adds outside the high-fanout
+nets. F1 and F2 were not kept.
 
 4. Paths that the plan names
 ============================

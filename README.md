@@ -60,10 +60,14 @@ Open (each is a row in signoff/pending):
   Icarus does not accept the unpacked array parameters of two fit modules.
 - The thin revision does not yet reuse the base revision's scan-inserted
   netlist and chain order, and its met5 straps leave the chip's track.
-- Mutant survivors left on argument: a reset-less synchronizer stage in the
-  stream receiver, the slot settle counter and a ring read qualifier
-  (runs of the mutant check list them); one tracker survivor (in-range test
-  after the window end) is still to be caught by a better test.
+- Mutant survivors of the last mutant run (the bars are met): a reset-less
+  synchronizer stage in the stream receiver and the slot settle counter, both
+  argued unreachable from the ports, one tracker compare after a window's end,
+  and the write arming of the ring node added with its input-path change. The
+  last two still need better tests.
+- The floorplan: units are not yet held to the regions of the plan, and two
+  trial changes of density and gap width made the overflow worse
+  (runs/place_base.rst).
 
 ## Tools
 
