@@ -703,7 +703,7 @@ def run_spacing():
     # Tracker timing. Slot 0 still holds the acquisition of the last pulse.
     # Slot 1 is configured only now, because earlier the unmatched pulses
     # would take it and the spacing rule would no longer be what rejects them.
-    # Its rotation keeps it in WAIT past the last pulse below.
+    # Its rotation keeps it in WAIT past the slot 0 pulses below.
     tol = case.ring[TRACK_TOL]
     pri = case.ring[slot_pri(0)]
     high = det + pri + tol
@@ -729,7 +729,28 @@ def run_spacing():
     # slot 0 misses and can be acquired again six clocks after its scan
     det = expiry_scan(det + pri + tol, 0) + 6
     tracked(case, Pulse(short, det, amp, amp * 0.6j, offset=-0.01, exact=True), 0, False)
-    tracked(case, Pulse(short, det + pri, -amp * 1j, amp, offset=0.03, exact=True), 0, True)
+    det += pri
+    tracked(case, Pulse(short, det, -amp * 1j, amp, offset=0.03, exact=True), 0, True)
+
+    # Each slot has its own window compare, so slot 7 gets the same late pulse
+    # as slot 0. Slot 1 leaves the round robin, and the pointer moves from
+    # slot 1 to slot 7 on the next unmatched pulse.
+    case.wait(det + 300)
+    case.write(slot_pri(1), 0)
+    case.write(slot_pri(7), 3000)
+    ready = case.settle()
+    det = max(case.cursor, ready, det + pri + tol + 200) + 300
+    high = det + case.ring[slot_pri(7)] + tol
+    det -= (high + 1 - SAMPLE_ZERO) % 8
+    case.checkpoint(det - 200)
+    tracked(case, Pulse(short, det, amp * 0.7j, amp, offset=0.02, exact=True), 7, False)
+
+    # expired but not yet scanned, so slot 0 is acquired instead
+    high = det + case.ring[slot_pri(7)] + tol
+    det = high + 3
+    if det >= expiry_scan(high, 7):
+        raise RuntimeError("spacing: pulse at %d is not ahead of the expiry scan" % det)
+    tracked(case, Pulse(short, det, -amp, -amp * 0.8j, offset=-0.02, exact=True), 0, False)
     finish_run(case)
     return case
 
