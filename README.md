@@ -62,9 +62,8 @@ Open (each is a row in signoff/pending):
   netlist and chain order, and its met5 straps leave the chip's track.
 - Mutant survivors of the last mutant run (the bars are met): a reset-less
   synchronizer stage in the stream receiver and the slot settle counter, both
-  argued unreachable from the ports, one tracker compare after a window's end,
-  and the write arming of the ring node added with its input-path change. The
-  last two still need better tests.
+  argued unreachable from the ports, and the write arming of the ring node,
+  added with its input-path change, which still needs a better test.
 - The floorplan: units are not yet held to the regions of the plan, and two
   trial changes of density and gap width made the overflow worse
   (runs/place_base.rst).
