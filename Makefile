@@ -65,7 +65,8 @@ define stage
 endef
 
 .PHONY: views synth floorplan pdn global-place place place-thin cts route reports paths picture \
-        ci-flow check-floorplan check-floorplan-bad bench signoff-ci signoff-early clean
+        ci-flow check-floorplan check-floorplan-bad bench scan-netlist scan-sim scan-sim-bad xcheck xcheck-bad \
+        signoff-ci signoff-early clean
 
 # -----------------------------------------------------------------------------
 # Run-time views
@@ -198,6 +199,55 @@ endif
 
 bench:
 	tb/run_bench.sh
+
+# -----------------------------------------------------------------------------
+# Scan and four-state simulation
+# -----------------------------------------------------------------------------
+
+SCAN_ODB       ?= $(BUILD)/detail_place.odb
+SCAN_CHAIN_LOG ?= $(LOGS)/global_place.log
+SCAN_DIR        = $(BUILD)/scan
+XCHECK_DIR      = $(BUILD_ROOT)/xcheck
+
+# The placed database is read, never rebuilt, and the chain lengths come from
+# the stitching lines of the same run.
+scan-netlist:
+	@mkdir -p $(SCAN_DIR)
+	@test -f $(SCAN_ODB) || { echo "scan-sim: $(SCAN_ODB) not found"; exit 1; }
+	@SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$(SCAN_DIR)/$(DESIGN).v \
+	  $(OPENROAD) flow/scan_netlist.tcl > $(SCAN_DIR)/scan_netlist.log 2>&1 \
+	  || { tail -20 $(SCAN_DIR)/scan_netlist.log; exit 1; }
+
+scan-sim: scan-netlist
+	tb/scan_sim.sh $(SCAN_DIR)/$(DESIGN).v $(SCAN_CHAIN_LOG) $(SCAN_DIR)
+
+# The copy swaps the scan inputs of the first two flops whose scan input is a
+# plain net, which shortens a chain or moves bits between chains. The
+# simulation must refuse it at the flush.
+scan-sim-bad: scan-netlist
+	@lines=($$(grep -n -m2 -E '^ *\.SCD\((net[0-9]+|_[0-9]+_)\),$$' $(SCAN_DIR)/$(DESIGN).v | cut -d: -f1)); \
+	nets=($$(grep -m2 -E '^ *\.SCD\((net[0-9]+|_[0-9]+_)\),$$' $(SCAN_DIR)/$(DESIGN).v | sed -E 's/^ *\.SCD\(([^)]*)\),$$/\1/')); \
+	sed -e "$${lines[0]}s/(\b$${nets[0]}\b)/($${nets[1]})/" -e "$${lines[1]}s/(\b$${nets[1]}\b)/($${nets[0]})/" \
+	  $(SCAN_DIR)/$(DESIGN).v > $(SCAN_DIR)/$(DESIGN)_swapped.v; \
+	echo "scan-sim-bad: scan inputs $${nets[0]} and $${nets[1]} swapped at lines $${lines[0]} and $${lines[1]}"; \
+	test "$$(diff $(SCAN_DIR)/$(DESIGN).v $(SCAN_DIR)/$(DESIGN)_swapped.v | grep -c '^>')" -eq 2
+	@! tb/scan_sim.sh $(SCAN_DIR)/$(DESIGN)_swapped.v $(SCAN_CHAIN_LOG) $(SCAN_DIR)/swapped
+	@grep -q "^ERROR chain" $(SCAN_DIR)/swapped/scan_shift.log
+	@echo "scan-sim refused $(SCAN_DIR)/$(DESIGN)_swapped.v"
+
+xcheck:
+	tb/xcheck.sh rtl $(XCHECK_DIR)
+
+# The copy of the RTL leaves ev_valid out of its register's reset.
+xcheck-bad:
+	@rm -rf $(XCHECK_DIR)/bad_rtl
+	@mkdir -p $(XCHECK_DIR)/bad_rtl
+	@cp rtl/*.sv $(XCHECK_DIR)/bad_rtl/
+	@sed -i '/^ *ev_valid *<= 1.b0;$$/d' $(XCHECK_DIR)/bad_rtl/rfi_event.sv
+	@test "$$(diff rtl/rfi_event.sv $(XCHECK_DIR)/bad_rtl/rfi_event.sv | grep -c '^<')" -eq 1
+	@! tb/xcheck.sh $(XCHECK_DIR)/bad_rtl $(XCHECK_DIR)/bad
+	@grep -q "^ERROR.* ev_valid x" $(XCHECK_DIR)/bad/xcheck.log
+	@echo "xcheck refused $(XCHECK_DIR)/bad_rtl with ev_valid out of reset"
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 

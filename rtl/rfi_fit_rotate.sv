@@ -22,17 +22,33 @@ module rfi_fit_rotate #(
   localparam int ZW    = FW + 7;
   localparam int SHIFT = 24 - FW;
 
-  // atan(2^-i) in turns, 2^32 = one turn
-  localparam logic [31:0] ATAN32 [16] = '{
-    32'd536870912, 32'd316933406, 32'd167458907, 32'd85004756,
-    32'd42667331,  32'd21354465,  32'd10679838,  32'd5340245,
-    32'd2670163,   32'd1335087,   32'd667544,    32'd333772,
-    32'd166886,    32'd83443,     32'd41722,     32'd20861
-  };
+  // atan(2^-i) in turns, 2^32 = one turn. A function, not an array
+  // parameter, because Icarus takes no array parameters.
+  function automatic logic [31:0] atan_turns(input int i);
+    case (i)
+      0  : return 32'd536870912;
+      1  : return 32'd316933406;
+      2  : return 32'd167458907;
+      3  : return 32'd85004756;
+      4  : return 32'd42667331;
+      5  : return 32'd21354465;
+      6  : return 32'd10679838;
+      7  : return 32'd5340245;
+      8  : return 32'd2670163;
+      9  : return 32'd1335087;
+      10 : return 32'd667544;
+      11 : return 32'd333772;
+      12 : return 32'd166886;
+      13 : return 32'd83443;
+      14 : return 32'd41722;
+      15 : return 32'd20861;
+      default: return 'x;
+    endcase
+  endfunction
 
   function automatic logic signed [ZW-1:0] angle_step(input int i);
     logic [31:0] rounded;
-    rounded = (ATAN32[i] + (32'd1 << (SHIFT - 1))) >> SHIFT;
+    rounded = (atan_turns(i) + (32'd1 << (SHIFT - 1))) >> SHIFT;
     return ZW'(rounded);
   endfunction
 

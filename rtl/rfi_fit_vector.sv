@@ -23,15 +23,37 @@ module rfi_fit_vector #(
   localparam int DW    = 26;
   localparam int STEPS = 24;
 
-  // atan(2^-i) in turns, 2^32 = one turn
-  localparam logic [31:0] ATAN32 [STEPS] = '{
-    32'd536870912, 32'd316933406, 32'd167458907, 32'd85004756,
-    32'd42667331,  32'd21354465,  32'd10679838,  32'd5340245,
-    32'd2670163,   32'd1335087,   32'd667544,    32'd333772,
-    32'd166886,    32'd83443,     32'd41722,     32'd20861,
-    32'd10430,     32'd5215,      32'd2608,      32'd1304,
-    32'd652,       32'd326,       32'd163,       32'd81
-  };
+  // atan(2^-i) in turns, 2^32 = one turn. A function, not an array
+  // parameter, because Icarus takes no array parameters.
+  function automatic logic [31:0] atan_turns(input int i);
+    case (i)
+      0  : return 32'd536870912;
+      1  : return 32'd316933406;
+      2  : return 32'd167458907;
+      3  : return 32'd85004756;
+      4  : return 32'd42667331;
+      5  : return 32'd21354465;
+      6  : return 32'd10679838;
+      7  : return 32'd5340245;
+      8  : return 32'd2670163;
+      9  : return 32'd1335087;
+      10 : return 32'd667544;
+      11 : return 32'd333772;
+      12 : return 32'd166886;
+      13 : return 32'd83443;
+      14 : return 32'd41722;
+      15 : return 32'd20861;
+      16 : return 32'd10430;
+      17 : return 32'd5215;
+      18 : return 32'd2608;
+      19 : return 32'd1304;
+      20 : return 32'd652;
+      21 : return 32'd326;
+      22 : return 32'd163;
+      23 : return 32'd81;
+      default: return 'x;
+    endcase
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Normalization, the chirp sum first and the offset sum one clock later
@@ -176,11 +198,11 @@ module rfi_fit_vector #(
         if (up_a) begin
           x[c] <= x[c] + y_shift_a;
           y[c] <= y[c] - x_shift_a;
-          z[c] <= z[c] + ATAN32[step_a];
+          z[c] <= z[c] + atan_turns(step_a);
         end else begin
           x[c] <= x[c] - y_shift_a;
           y[c] <= y[c] + x_shift_a;
-          z[c] <= z[c] - ATAN32[step_a];
+          z[c] <= z[c] - atan_turns(step_a);
         end
       end
     end
