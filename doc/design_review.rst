@@ -89,7 +89,7 @@ m7  The thin revision could lose the base     Minor     The thin revision keeps 
 
 m8  Leaving test mode can start a domain      Minor     Both resets are held for their minimum        Scan shift simulation
     from a shifted reset state.                         length after ``test_mode`` falls.             followed by a functional
-                                                                                                      start (not yet written)
+                                                                                                      start (``make scan-sim``)
 
 m9  The ``cells`` limit at twice the          Minor     Not adopted. The limit is only a ceiling      Cell count of the first
     estimate admits 120,000 cells through               against a runaway synthesis. The first        synthesis in the runs
@@ -144,8 +144,8 @@ S5  A burst of refused triggers can overflow  Serious   Queue entries hold a sta
                                                         entries, and on overflow the newest entry is
                                                         extended.
 
-S6  A scan capture cycle that pulses both     Minor     Each capture cycle pulses only one of         Open: scan simulation
-    clocks can race across the crossings,               ``clk`` and ``ring_clk``, as the design       with one capture cycle
-    whose hold checks are false.                        specification and the integration notes       on each clock, not yet
-                                                        state.                                        written
+S6  A scan capture cycle that pulses both     Minor     Each capture cycle pulses only one of         Scan shift simulation
+    clocks can race across the crossings,               ``clk`` and ``ring_clk``, as the design       (``make scan-sim``),
+    whose hold checks are false.                        specification and the integration notes       one capture on each
+                                                        state.                                        clock alone
 ==  ========================================  ========  ============================================  ========================

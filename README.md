@@ -47,6 +47,10 @@ Closed:
 - Flow from synthesis through detailed placement at both outlines, with
   timing met in both modes at ss and ff, plus clock tree and global route
   stages that have run once as a trial.
+- Scan shift simulation of the placed netlist through all eight chains, with
+  a capture on each clock alone and a functional start after test mode
+  (`make scan-sim`, runs/scan_sim.rst), and the four-state reset check in
+  Icarus (`make xcheck`); each refuses its bad input.
 
 Open (each is a row in signoff/pending):
 
@@ -54,10 +58,8 @@ Open (each is a row in signoff/pending):
   routing, GDS, extraction, power, IR, DRC or LVS exists yet. The floorplan
   needs wider gaps at the west end and at the sample-bus crossing
   (runs/place_base.rst).
-- The project's own scripts for the scan shift simulation, the scan capture
-  with one clock per cycle, the four-state reset check in Icarus, clock-pin
-  slew, and the pin comparison between the revisions are not written yet.
-  Icarus does not accept the unpacked array parameters of two fit modules.
+- The project's own scripts for clock-pin slew and for the pin comparison
+  between the revisions are not written yet.
 - The thin revision does not yet reuse the base revision's scan-inserted
   netlist and chain order, and its met5 straps leave the chip's track.
 - Mutant survivors of the last mutant run (the bars are met): a reset-less
