@@ -850,8 +850,12 @@ def run_ring_framing():
     # Every RW register gets its own pattern, then every hole in the map is
     # written. The holes read 0, and the registers keep their patterns in the
     # ring domain and, after a ring reset refills them, in the sample domain.
+    # The holes above 0x003F share their low six bits with the end word, CTRL,
+    # DETECT, SLOT_ROT(0) and SLOT_DWELL(1). A hole write let into the word
+    # stream would land on that register in the sample domain and come back
+    # with the refill.
     holes = ([0x000A + k for k in range(6)] + [slot_pri(s) + 3 for s in range(8)]
-             + [0x0030 + k for k in range(16)] + [0x0040, 0x0800])
+             + [0x0030 + k for k in range(16)] + [0x0040, 0x0800, 0x0041, 0x0083, 0xFFD1, 0x0FD6])
     case.write(CTRL, DET_EN)
     case.write(THRESH, 0x00003C2A)
     case.write(DETECT, 0x00602A06)
