@@ -62,10 +62,9 @@ Open (each is a row in signoff/pending):
   between the revisions are not written yet.
 - The thin revision does not yet reuse the base revision's scan-inserted
   netlist and chain order, and its met5 straps leave the chip's track.
-- Mutant survivors of the last mutant run (the bars are met): a reset-less
-  synchronizer stage in the stream receiver and the slot settle counter, both
-  argued unreachable from the ports, and the write arming of the ring node,
-  added with its input-path change, which still needs a better test.
+- Two mutant survivors, argued unreachable from the ports and left without a
+  test: a reset-less synchronizer stage in the stream receiver and the slot
+  settle counter (the bars are met).
 - The floorplan: units are not yet held to the regions of the plan, and two
   trial changes of density and gap width made the overflow worse
   (runs/place_base.rst).
