@@ -27,14 +27,14 @@ SIGNOFF  = signoff
 # $(call openroad,LOG,SCRIPT): the log keeps every line, errors included.
 openroad = $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 
-export DESIGN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST LIB_TYP RCX_SLOW RCX_FAST
-export SRAM_LARGE SRAM_SMALL SRAMS DONT_USE RTL_FILES SYNTH_PERIOD_PS CLOCK_GATE_MIN_BITS
+export THREADS DESIGN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST LIB_TYP RCX_SLOW RCX_FAST
+export SRAM_LARGE SRAM_SMALL SRAMS DONT_USE RTL_FILES SYNTH_UNITS SYNTH_PERIOD_PS CLOCK_GATE_MIN_BITS
 export UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y NORTH_ROW NORTH_GAPS SOUTH_ROW SOUTH_GAPS
-export MACRO_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF MACRO_HALO
+export MACRO_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF MACRO_HALO WEST_CAP_REACH END_CAP_DENSITY GAP_CAP_DENSITY STRIP_CAP_DENSITY
 export NARROW_GAP PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST CORNER_KEEPOUT
 export PIN_LAYER_HOR PIN_LAYER_VER RAIL_WIDTH MET4_WIDTH MET4_PITCH MET4_OFFSET
-export MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH TAP_DISTANCE PLACE_DENSITY PLACE_TIMING_DRIVEN REPAIR_BUFFER_GAIN
-export SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL MIN_ROUTE_LAYER MAX_ROUTE_LAYER
+export MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH TAP_DISTANCE PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY TREE_FANOUT TREE_GROUP
+export SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ITERATIONS ANTENNA_ROUNDS
 export STAGE_DIR = $(BUILD)
 export REPORT_DIR = $(REPORTS)
 export SRAM_LIBS = $(VIEW_LIBS)
@@ -64,7 +64,9 @@ define stage
 	fi
 endef
 
-.PHONY: views synth floorplan pdn global-place place place-thin cts route reports paths picture \
+PYTHON_EXE ?= python3
+
+.PHONY: macro-views views synth floorplan pdn global-place place place-thin cts scan-repair global-route route final gds reports paths picture \
         ci-flow check-floorplan check-floorplan-bad bench scan-netlist scan-sim scan-sim-bad xcheck xcheck-bad \
         signoff-ci signoff-early clean
 
@@ -76,8 +78,8 @@ endef
 # cell meets and which stops repair_design. The copy holds them to 0.5 ns, the
 # macro's default limit. The SRAM LEF has no antenna values, so its copy gives
 # every input a gate area.
-views:
-	$(call stage,views,$(lastword $(VIEW_LEFS)),$(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(macro).lef),SRAMS, \
+macro-views:
+	$(call stage,macro_views,$(lastword $(VIEW_LEFS)),$(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(macro).lef),SRAMS, \
 	  mkdir -p $(VIEWS); \
 	  for macro in $(SRAMS); do \
 	    sed -e 's/^\( *max_transition *: *\)0\.04 *;/\10.5 ;/' $(SRAM_DIR)/lib/$${macro}_TT_1p8V_25C.lib > $(VIEWS)/$$macro.lib; \
@@ -88,8 +90,8 @@ views:
 # Synthesis
 # -----------------------------------------------------------------------------
 
-synth: views
-	$(call stage,synth,$(BUILD)/synth.v,$(RTL_FILES) flow/synth.tcl flow/abc.script $(VIEW_LIBS),RTL_FILES SYNTH_PERIOD_PS CLOCK_GATE_MIN_BITS DONT_USE LIB_SLOW, \
+synth: macro-views
+	$(call stage,synth,$(BUILD)/synth.v,$(RTL_FILES) flow/synth.tcl flow/abc.script $(VIEW_LIBS),RTL_FILES SYNTH_UNITS SYNTH_PERIOD_PS CLOCK_GATE_MIN_BITS DONT_USE LIB_SLOW, \
 	  yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl; \
 	  grep -E "Chip area|cells$$" $(REPORTS)/synth_stat.txt | tail -3)
 
@@ -100,24 +102,25 @@ synth: views
 FLOORPLAN_VARIABLES = UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y NORTH_ROW NORTH_GAPS SOUTH_ROW \
                       SOUTH_GAPS MACRO_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF \
                       MACRO_HALO NARROW_GAP PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST CORNER_KEEPOUT \
-                      PIN_LAYER_HOR PIN_LAYER_VER TAP_DISTANCE DONT_USE
+                      PIN_LAYER_HOR PIN_LAYER_VER TAP_DISTANCE DONT_USE THREADS \
+                      WEST_CAP_REACH END_CAP_DENSITY GAP_CAP_DENSITY STRIP_CAP_DENSITY
 
-floorplan: $(if $(filter $(BUILD)/synth.v,$(NETLIST)),synth,views)
+floorplan: $(if $(filter $(BUILD)/synth.v,$(NETLIST)),synth,macro-views)
 	$(call stage,floorplan,$(BUILD)/floorplan.odb,$(NETLIST) flow/floorplan.tcl $(VIEW_LEFS),$(FLOORPLAN_VARIABLES), \
 	  NETLIST=$(NETLIST) $(call openroad,floorplan,flow/floorplan.tcl); \
 	  grep -E "^(outline|core|utilization)" $(LOGS)/floorplan.log)
 
 pdn: floorplan
-	$(call stage,pdn,$(BUILD)/pdn.odb,$(BUILD)/floorplan.odb flow/pdn.tcl,RAIL_WIDTH MET4_WIDTH MET4_PITCH MET4_OFFSET MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH, \
+	$(call stage,pdn,$(BUILD)/pdn.odb,$(BUILD)/floorplan.odb flow/pdn.tcl,RAIL_WIDTH MET4_WIDTH MET4_PITCH MET4_OFFSET MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH THREADS, \
 	  $(call openroad,pdn,flow/pdn.tcl))
 
 global-place: pdn
-	$(call stage,global_place,$(BUILD)/global_place.odb,$(BUILD)/pdn.odb flow/global_place.tcl $(SDC_FILES),PLACE_DENSITY PLACE_TIMING_DRIVEN SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL MIN_ROUTE_LAYER MAX_ROUTE_LAYER DONT_USE, \
+	$(call stage,global_place,$(BUILD)/global_place.odb,$(BUILD)/pdn.odb flow/global_place.tcl $(SDC_FILES),PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL MIN_ROUTE_LAYER MAX_ROUTE_LAYER DONT_USE THREADS, \
 	  $(call openroad,global_place,flow/global_place.tcl); \
 	  grep -E "^chain" $(LOGS)/global_place.log)
 
 place: global-place
-	$(call stage,detail_place,$(BUILD)/detail_place.odb,$(BUILD)/global_place.odb flow/detail_place.tcl $(SDC_FILES),DONT_USE REPAIR_BUFFER_GAIN, \
+	$(call stage,detail_place,$(BUILD)/detail_place.odb,$(BUILD)/global_place.odb flow/detail_place.tcl $(SDC_FILES),DONT_USE TREE_FANOUT TREE_GROUP THREADS, \
 	  $(call openroad,detail_place,flow/detail_place.tcl))
 
 # The thin revision places the base revision's netlist in the thinner outline.
@@ -129,23 +132,89 @@ place-thin: synth
 # -----------------------------------------------------------------------------
 
 cts: place
-	$(call stage,cts,$(BUILD)/cts.odb,$(BUILD)/detail_place.odb flow/cts.tcl $(SDC_FILES) $(VIEW_LIBS),DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER, \
+	$(call stage,cts,$(BUILD)/cts.odb,$(BUILD)/detail_place.odb flow/cts.tcl $(SDC_FILES) $(VIEW_LIBS),DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
 	  $(call openroad,cts,flow/cts.tcl); \
 	  cat $(REPORTS)/cts_timing.txt)
 
-route: cts
-	$(call stage,global_route,$(BUILD)/global_route.odb,$(BUILD)/cts.odb flow/global_route.tcl $(SDC_FILES),DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER, \
+# Shift-mode repair follows in a session of its own, with the shift SDC alone.
+scan-repair: cts
+	$(call stage,scan_repair,$(BUILD)/scan_repair.odb,$(BUILD)/cts.odb flow/scan_repair.tcl $(SDC_FILES) $(VIEW_LIBS),DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
+	  $(call openroad,scan_repair,flow/scan_repair.tcl); \
+	  cat $(REPORTS)/scan_repair_timing.txt)
+
+global-route: scan-repair
+	$(call stage,global_route,$(BUILD)/global_route.odb,$(BUILD)/scan_repair.odb flow/global_route.tcl $(SDC_FILES),DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
 	  $(call openroad,global_route,flow/global_route.tcl); \
 	  cat $(REPORTS)/global_route_timing.txt)
 	@grep -q "^global route overflow 0$$" $(REPORTS)/global_route_timing.txt \
 	  || { echo "route: global route overflows, detailed routing not started"; exit 1; }
+
+route: global-route
+	$(call stage,detail_route,$(BUILD)/route.odb,$(BUILD)/global_route.odb flow/detail_route.tcl,MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ITERATIONS ANTENNA_ROUNDS THREADS, \
+	  $(call openroad,detail_route,flow/detail_route.tcl); \
+	  cat $(REPORTS)/route_summary.txt)
+
+# -----------------------------------------------------------------------------
+# Fill, extraction, final timing and GDS
+# -----------------------------------------------------------------------------
+
+FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+CELL_GDS   = $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS   = $(foreach macro,$(SRAMS),$(SRAM_DIR)/gds/$(macro).gds)
+export FILL_CELLS
+
+final: route
+	$(call stage,final,$(BUILD)/final.odb,$(BUILD)/route.odb flow/final.tcl,FILL_CELLS THREADS, \
+	  MODE=fill $(call openroad,final_fill,flow/final.tcl))
+	$(call stage,extract,$(BUILD)/final_ff.spef,$(BUILD)/final.odb flow/final.tcl,RCX_SLOW RCX_FAST THREADS, \
+	  for corner in ss ff; do \
+	    MODE=extract CORNER=$$corner $(call openroad,final_extract_$$corner,flow/final.tcl); \
+	  done)
+	$(call stage,final_reports,$(REPORTS)/final_summary.txt,$(BUILD)/final.odb $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef flow/final.tcl $(SDC_FILES),LIB_SLOW LIB_FAST THREADS, \
+	  for mode in func shift; do \
+	    for corner in ss ff; do \
+	      MODE=$$mode CORNER=$$corner $(call openroad,final_$${mode}_$$corner,flow/final.tcl); \
+	    done; \
+	  done; \
+	  cat $(REPORTS)/route_summary.txt $(REPORTS)/final_*_??.txt > $(REPORTS)/final_summary.txt; \
+	  cat $(REPORTS)/final_summary.txt)
+
+# KLayout reads the LEF files relative to the DEF, so the technology file is
+# written beside it.
+gds: final
+	$(call stage,gds,$(BUILD)/final.gds,$(BUILD)/final.def $(TECH_LEF) $(CELL_LEF) $(VIEW_LEFS) $(CELL_GDS) $(SRAM_GDS),THREADS, \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(BUILD)/klayout.lyt \
+	    --lef-files $(abspath $(TECH_LEF) $(CELL_LEF) $(VIEW_LEFS)) --reference-dir $(abspath $(BUILD)) \
+	    > $(LOGS)/gds.log 2>&1; \
+	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(BUILD)/final.def) \
+	    -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd layer_map= \
+	    -rd out_file=$(abspath $(BUILD)/final.gds) -rd tech_file=$(abspath $(BUILD)/klayout.lyt) \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }; \
+	  grep -E "ERROR|orphan|matching" $(LOGS)/gds.log)
+
+# -----------------------------------------------------------------------------
+# Views of the block
+# -----------------------------------------------------------------------------
+
+VIEW_DIR = $(BUILD)/views
+export VIEW_DIR
+
+views: gds
+	$(call stage,views,$(VIEW_DIR)/$(DESIGN)_ff.lib,$(BUILD)/final.odb $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef flow/views.tcl $(SDC_FILES),LIB_SLOW LIB_FAST THREADS, \
+	  mkdir -p $(VIEW_DIR); \
+	  for corner in none ss ff; do \
+	    CORNER=$$corner $(call openroad,views_$$corner,flow/views.tcl); \
+	  done; \
+	  cp $(BUILD)/final.gds $(VIEW_DIR)/$(DESIGN).gds; \
+	  ls $(VIEW_DIR))
 
 # -----------------------------------------------------------------------------
 # Reports and picture
 # -----------------------------------------------------------------------------
 
 reports: place
-	$(call stage,reports,$(REPORTS)/summary.txt,$(BUILD)/detail_place.odb flow/reports.tcl flow/regions.tcl $(SDC_FILES),NORTH_ROW SOUTH_ROW MIN_ROUTE_LAYER MAX_ROUTE_LAYER, \
+	$(call stage,reports,$(REPORTS)/summary.txt,$(BUILD)/detail_place.odb flow/reports.tcl flow/regions.tcl $(SDC_FILES),NORTH_ROW SOUTH_ROW MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
 	  for mode in func shift; do \
 	    for corner in ss ff; do \
 	      MODE=$$mode CORNER=$$corner $(call openroad,reports_$${mode}_$$corner,flow/reports.tcl); \

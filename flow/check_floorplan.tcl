@@ -3,7 +3,7 @@
 # Placed block and flow settings against the floorplan plan
 # -----------------------------------------------------------------------------
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 # -----------------------------------------------------------------------------
 # Targets

@@ -3,7 +3,7 @@
 # Constraint, macro and supply checks on the placed block
 # -----------------------------------------------------------------------------
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 read_db $::env(STAGE_DIR)/global_place.odb
 read_liberty $::env(LIB_SLOW)

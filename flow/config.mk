@@ -34,10 +34,21 @@ DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
            sky130_fd_sc_hd__sedfxbp_*
 
 # -----------------------------------------------------------------------------
+# Threads
+# -----------------------------------------------------------------------------
+
+# Placement, repair and routing results depend on the thread count, so it is
+# fixed. Two runs at seven threads share the fifteen cores of the build host.
+THREADS = 7
+
+# -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 
 RTL_FILES           = $(sort $(wildcard rtl/*.sv))
+SYNTH_UNITS         = u_input u_delay u_detector u_tracker u_capture u_fit u_fit.u_generator \
+                      u_fit.u_project u_fit.u_vector u_fit.u_divide_h u_fit.u_divide_v \
+                      u_canceller u_event u_ring.u_node u_ring.u_sample
 SYNTH_PERIOD_PS     = 13333
 CLOCK_GATE_MIN_BITS = 4
 
@@ -70,6 +81,14 @@ MACRO_TOP_MOD = 6.9
 MACRO_TOP_OFF = 0.8
 MACRO_HALO    = 4
 
+# Density caps, in percent, over the ends of the south row (the west one up to
+# WEST_CAP_REACH um east of the first south macro's west edge), the wide
+# north-row gaps and the input strip
+WEST_CAP_REACH    = 250
+END_CAP_DENSITY   = 40
+GAP_CAP_DENSITY   = 40
+STRIP_CAP_DENSITY = 35
+
 # Pins by edge, and none on the west or east edge this close to a south corner
 PINS_NORTH     = dc_*
 PINS_SOUTH     = ch_*
@@ -99,9 +118,18 @@ TAP_DISTANCE      = 14
 
 PLACE_DENSITY       = 0.60
 PLACE_TIMING_DRIVEN = 0
-REPAIR_BUFFER_GAIN  = 4.0
+PLACE_ROUTABILITY   = 1
+TREE_FANOUT         = 128
+TREE_GROUP          = 16
 SCAN_CHAINS         = 8
 SCAN_CHAINS_RING    = 1
 SCAN_END_POOL       = 32
 MIN_ROUTE_LAYER     = met1
 MAX_ROUTE_LAYER     = met4
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+ROUTE_ITERATIONS = 64
+ANTENNA_ROUNDS   = 3

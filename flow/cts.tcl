@@ -3,7 +3,7 @@
 # Clock trees, timing repair and legal placement
 # -----------------------------------------------------------------------------
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 read_db $::env(STAGE_DIR)/detail_place.odb
 

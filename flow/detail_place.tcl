@@ -3,14 +3,21 @@
 # Port buffers, electrical repair and legal placement
 # -----------------------------------------------------------------------------
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 read_db $::env(STAGE_DIR)/global_place.odb
-read_liberty $::env(LIB_SLOW)
-foreach lib $::env(SRAM_LIBS) {
+
+# Both modes are timed together, so that the repair sizes the scan enable
+# tree for shift as well as the logic for operation.
+set libraries [concat [list $::env(LIB_SLOW)] $::env(SRAM_LIBS)]
+foreach lib $libraries {
   read_liberty $lib
 }
-read_sdc constraints/func.sdc
+read_sdc -mode func  constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
+define_scene func_ss  -mode func  -liberty $libraries
+define_scene shift_ss -mode shift -liberty $libraries
+set_mode func
 
 set block [ord::get_db_block]
 
@@ -40,34 +47,127 @@ foreach name {scan_en test_mode} {
 }
 
 # -----------------------------------------------------------------------------
+# Fanout trees
+# -----------------------------------------------------------------------------
+
+# The scan enable, the resets and a few wide selects reach hundreds to
+# thousands of pins. Each gets a tree of buffers whose loads lie together,
+# built by halving the loads along the longer side of their box until a group
+# is small enough for one buffer. Gain-based buffering had spread each
+# buffer's loads over about 700 um, and those trees took a sixth of the wire,
+# while the repair's own fanout split ran for over ten minutes on the scan
+# enable without ending.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc split_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap entry $loads {lindex $entry 1}]
+  set ys [lmap entry $loads {lindex $entry 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_loads [lrange $sorted $half end] $size]]
+}
+
+proc build_fanout_tree {net size master} {
+  set block [ord::get_db_block]
+  set level 0
+  set count 0
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [concat [list $iterm] [pin_xy $iterm]]
+      }
+    }
+    if {[llength $loads] <= $size} break
+    incr level
+    set index 0
+    foreach group [split_loads $loads $size] {
+      set name "[regsub -all {[^A-Za-z0-9_]} [$net getName] _]_tree${level}_$index"
+      set x [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group])}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group])}]
+      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+      set output [odb::dbNet_create $block $name]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr index
+      incr count
+    }
+  }
+  return [list $level $count]
+}
+
+set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set loads 0
+  set clock 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[[$iterm getMTerm] getName] in {CLK CLK_N clk0 clk1}} {
+      set clock 1
+    }
+  }
+  if {$loads >= $::env(TREE_FANOUT) && !$clock} {
+    lappend wide_nets $net
+  }
+}
+foreach net $wide_nets {
+  set name  [$net getName]
+  set loads [llength [$net getITerms]]
+  lassign [build_fanout_tree $net $::env(TREE_GROUP) $tree_master] levels buffers
+  puts [format "fanout tree: %-24s %6d loads, %d levels, %d buffers" $name $loads $levels $buffers]
+}
+
+# -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
 
 # repair_design passes over nets that case analysis holds. The functional
 # SDC holds scan_en and test_mode, whose nets reach every scan flop and every
-# bypass mux, so their constants are lifted for the repair.
+# bypass mux, so their constants are lifted for the repair. Delay cells are
+# left to the hold repair of later stages.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-
-# Gain-based buffering builds balanced trees for the scan enable and the
-# resets. Left to slew alone the repair strung one chain of twenty buffers
-# across the die, and a plain fanout limit gave trees of weak buffers, which
-# missed the shift mode by 16 and by 4.8 ns. Delay cells are left to the hold
-# repair of later stages.
 set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
-repair_design -buffer_gain $::env(REPAIR_BUFFER_GAIN)
+estimate_parasitics -placement
+repair_design
 
 # -----------------------------------------------------------------------------
 # Setup repair
 # -----------------------------------------------------------------------------
 
-# The functional constants return before the timing repair, so that scan
-# paths are not sized for a mode that the repair does not judge.
+# The functional constants return before the timing repair. Scan paths are
+# judged in the shift scene.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
-report_worst_slack -max
+foreach scene {func_ss shift_ss} {
+  puts [format "%-8s worst setup slack %.3f ns" $scene [sta::worst_slack -scene $scene -max]]
+}
 
 # -----------------------------------------------------------------------------
 # Legal placement

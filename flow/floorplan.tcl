@@ -3,7 +3,7 @@
 # Scan flops, outline, macro rows, taps and pins
 # -----------------------------------------------------------------------------
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -255,6 +255,30 @@ proc block_gaps {row} {
 
 block_gaps $north_macros
 block_gaps $south_macros
+
+# The ring node's configuration store, the event records and the sample
+# buses that cross the north row through its wide gap need more wire per cell
+# than the placement density leaves. Partial blockages hold the cells there to
+# a lower density. The input strip is held lower still, so that the detector
+# sits below the north row with the units it feeds, and few nets cross the
+# macros, whose four routing layers are blocked.
+proc cap_density {x1 y1 x2 y2 density label} {
+  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
+  puts [format "density cap: %s at %s%%, (%.2f %.2f) (%.2f %.2f)" $label $density $x1 $y1 $x2 $y2]
+}
+
+set first_south [to_um [[[lindex $south_macros 0] getBBox] xMin]]
+set last_south  [to_um [[[lindex $south_macros end] getBBox] xMax]]
+cap_density $core_lx $core_ly [expr {$first_south + $::env(WEST_CAP_REACH)}] $north_bottom \
+  $::env(END_CAP_DENSITY) "west end"
+cap_density $last_south $core_ly $core_ux $north_bottom $::env(END_CAP_DENSITY) "east end"
+cap_density $core_lx $north_top $core_ux $core_uy $::env(STRIP_CAP_DENSITY) "input strip"
+foreach left [lrange $north_macros 0 end-1] right [lrange $north_macros 1 end] {
+  set x1 [to_um [[$left getBBox] xMax]]
+  set x2 [to_um [[$right getBBox] xMin]]
+  if {$x2 - $x1 <= $::env(NARROW_GAP)} continue
+  cap_density $x1 $north_bottom $x2 $north_top $::env(GAP_CAP_DENSITY) "north gap"
+}
 
 # -----------------------------------------------------------------------------
 # Pins

@@ -3,7 +3,7 @@
 # Global placement and scan chain stitching
 # -----------------------------------------------------------------------------
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 read_db $::env(STAGE_DIR)/pdn.odb
 read_liberty $::env(LIB_SLOW)
@@ -33,7 +33,18 @@ set options {}
 if {$::env(PLACE_TIMING_DRIVEN)} {
   lappend options -timing_driven
 }
+if {$::env(PLACE_ROUTABILITY)} {
+  lappend options -routability_driven
+}
 global_placement -density $::env(PLACE_DENSITY) {*}$options
+
+# The density caps serve the global placer alone. The legalizer takes any
+# hard blockage as full and leaves the cells under it unplaced.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Scan chains

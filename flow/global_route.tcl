@@ -3,9 +3,9 @@
 # Global routing, antenna repair and routed timing
 # -----------------------------------------------------------------------------
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
-read_db $::env(STAGE_DIR)/cts.odb
+read_db $::env(STAGE_DIR)/scan_repair.odb
 
 define_corners ss ff
 read_liberty -corner ss $::env(LIB_SLOW)

@@ -3,7 +3,7 @@
 # Slack of the SRAM reads, accumulators and multipliers
 # -----------------------------------------------------------------------------
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 read_db $::env(STAGE_DIR)/detail_place.odb
 read_liberty $::env(LIB_SLOW)

@@ -3,7 +3,7 @@
 # Power grid with met5 straps and edge supply pins
 # -----------------------------------------------------------------------------
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 read_db $::env(STAGE_DIR)/floorplan.odb
 

@@ -22,9 +22,17 @@ foreach cell $::env(DONT_USE) {
 # Cells and SRAMs are black boxes, so the wrappers' macro instances are kept.
 read_liberty -overwrite -setattr liberty_cell -lib $cell_lib {*}$::env(SRAM_LIBS)
 
-read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
+read_slang --top $top --ignore-assertions --keep-hierarchy {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
+
+# The units stay separate modules until mapping is done, so that every cell
+# carries its unit's instance path. Placement regions and congestion reports
+# go by those names. Everything below a unit is flattened into it.
+foreach unit $::env(SYNTH_UNITS) {
+  select -assert-mod-count 1 "*\\$$top.$unit"
+  setattr -mod -set keep_hierarchy 1 "*\\$$top.$unit"
+}
 
 # -----------------------------------------------------------------------------
 # Coarse synthesis
@@ -45,18 +53,10 @@ synth -top $top -run fine:check -noabc -extra-map +/choices/kogge-stone.v
 # -----------------------------------------------------------------------------
 
 # Counted in single bits here. Enables shared by fewer registers stay as
-# feedback muxes.
-select -set rtl_gates t:sky130_fd_sc_hd__sdlclkp_2
+# feedback muxes. The gates' test enables are joined once the units are
+# flattened into the top.
+setattr -set rtl_gate 1 t:sky130_fd_sc_hd__sdlclkp_2
 clockgate -pos sky130_fd_sc_hd__sdlclkp_2 GATE:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_BITS)
-
-# clockgate leaves the test enable open. Scan shift must open every gate, so
-# each new gate gets scan_en like the gates in the RTL.
-set inferred [tee -q -s result.string select -list t:sky130_fd_sc_hd__sdlclkp_2 @rtl_gates %d]
-set inferred [split [string trim $inferred] "\n"]
-foreach gate $inferred {
-  connect -port [lindex [split $gate "/"] end] SCE scan_en
-}
-puts "inferred clock gates: [llength $inferred]"
 
 # -----------------------------------------------------------------------------
 # Mapping
@@ -80,6 +80,29 @@ abc -script $::env(ABC_SCRIPT) -liberty $cell_lib {*}$dont_use -constr $constr -
 setundef -zero
 splitnets
 opt_clean -purge
+
+# -----------------------------------------------------------------------------
+# Flatten
+# -----------------------------------------------------------------------------
+
+# ABC leaves private names, which the flattened netlist would lose. Public
+# names in each unit become its instance path once flattened.
+yosys rename -enumerate -pattern _%_ t:sky130_fd_sc_hd__*
+setattr -mod -unset keep_hierarchy
+flatten
+hierarchy -top $top
+opt_clean -purge
+
+# clockgate leaves the test enable open. Scan shift must open every gate, so
+# each new gate gets scan_en like the gates in the RTL.
+set inferred [tee -q -s result.string select -list t:sky130_fd_sc_hd__sdlclkp_2 a:rtl_gate %d]
+set inferred [split [string trim $inferred] "\n"]
+foreach gate $inferred {
+  connect -port [lindex [split $gate "/"] end] SCE scan_en
+}
+puts "inferred clock gates: [llength $inferred]"
+setattr -unset rtl_gate
+
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 insbuf -buf sky130_fd_sc_hd__buf_4 A X
 
