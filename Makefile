@@ -27,14 +27,14 @@ SIGNOFF  = signoff
 # $(call openroad,LOG,SCRIPT): the log keeps every line, errors included.
 openroad = $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 
-export THREADS DESIGN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST LIB_TYP RCX_SLOW RCX_FAST
+export THREADS ROUTE_THREADS DESIGN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST LIB_TYP RCX_SLOW RCX_FAST
 export SRAM_LARGE SRAM_SMALL SRAMS DONT_USE RTL_FILES SYNTH_UNITS SYNTH_PERIOD_PS CLOCK_GATE_MIN_BITS
 export UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y NORTH_ROW NORTH_GAPS SOUTH_ROW SOUTH_GAPS
-export MACRO_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF MACRO_HALO WEST_CAP_REACH END_CAP_DENSITY GAP_CAP_DENSITY STRIP_CAP_DENSITY
+export NORTH_ORIENT SOUTH_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF MACRO_HALO WEST_CAP_REACH END_CAP_DENSITY WEST_END_DENSITY MIDDLE_CAP_DENSITY FIT_CAP_DENSITY GAP_CAP_DENSITY STRIP_CAP_DENSITY
 export NARROW_GAP PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST CORNER_KEEPOUT
 export PIN_LAYER_HOR PIN_LAYER_VER RAIL_WIDTH MET4_WIDTH MET4_PITCH MET4_OFFSET
-export MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH TAP_DISTANCE PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY TREE_FANOUT TREE_GROUP
-export SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ITERATIONS ANTENNA_ROUNDS
+export MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH TAP_DISTANCE PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_ROUTABILITY TREE_FANOUT TREE_GROUP
+export SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ADJUSTMENT ROUTE_MAX_OVERFLOW ROUTE_ITERATIONS ANTENNA_ROUNDS
 export STAGE_DIR = $(BUILD)
 export REPORT_DIR = $(REPORTS)
 export SRAM_LIBS = $(VIEW_LIBS)
@@ -66,9 +66,9 @@ endef
 
 PYTHON_EXE ?= python3
 
-.PHONY: macro-views views synth floorplan pdn global-place place place-thin cts scan-repair global-route route final gds reports paths picture \
+.PHONY: macro-views views synth floorplan pdn global-place place place-thin cts scan-repair global-route route final gds clock-report clock-report-bad views reports paths picture \
         ci-flow check-floorplan check-floorplan-bad bench scan-netlist scan-sim scan-sim-bad xcheck xcheck-bad \
-        signoff-ci signoff-early clean
+        signoff signoff-ci signoff-early clean
 
 # -----------------------------------------------------------------------------
 # Run-time views
@@ -100,10 +100,10 @@ synth: macro-views
 # -----------------------------------------------------------------------------
 
 FLOORPLAN_VARIABLES = UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y NORTH_ROW NORTH_GAPS SOUTH_ROW \
-                      SOUTH_GAPS MACRO_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF \
+                      SOUTH_GAPS NORTH_ORIENT SOUTH_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF \
                       MACRO_HALO NARROW_GAP PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST CORNER_KEEPOUT \
                       PIN_LAYER_HOR PIN_LAYER_VER TAP_DISTANCE DONT_USE THREADS \
-                      WEST_CAP_REACH END_CAP_DENSITY GAP_CAP_DENSITY STRIP_CAP_DENSITY
+                      WEST_CAP_REACH END_CAP_DENSITY WEST_END_DENSITY MIDDLE_CAP_DENSITY FIT_CAP_DENSITY GAP_CAP_DENSITY STRIP_CAP_DENSITY
 
 floorplan: $(if $(filter $(BUILD)/synth.v,$(NETLIST)),synth,macro-views)
 	$(call stage,floorplan,$(BUILD)/floorplan.odb,$(NETLIST) flow/floorplan.tcl $(VIEW_LEFS),$(FLOORPLAN_VARIABLES), \
@@ -115,7 +115,7 @@ pdn: floorplan
 	  $(call openroad,pdn,flow/pdn.tcl))
 
 global-place: pdn
-	$(call stage,global_place,$(BUILD)/global_place.odb,$(BUILD)/pdn.odb flow/global_place.tcl $(SDC_FILES),PLACE_DENSITY PLACE_TIMING_DRIVEN PLACE_ROUTABILITY SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL MIN_ROUTE_LAYER MAX_ROUTE_LAYER DONT_USE THREADS, \
+	$(call stage,global_place,$(BUILD)/global_place.odb,$(BUILD)/pdn.odb flow/global_place.tcl $(SDC_FILES),PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_ROUTABILITY SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL MIN_ROUTE_LAYER MAX_ROUTE_LAYER DONT_USE THREADS, \
 	  $(call openroad,global_place,flow/global_place.tcl); \
 	  grep -E "^chain" $(LOGS)/global_place.log)
 
@@ -143,14 +143,15 @@ scan-repair: cts
 	  cat $(REPORTS)/scan_repair_timing.txt)
 
 global-route: scan-repair
-	$(call stage,global_route,$(BUILD)/global_route.odb,$(BUILD)/scan_repair.odb flow/global_route.tcl $(SDC_FILES),DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
+	$(call stage,global_route,$(BUILD)/global_route.odb,$(BUILD)/scan_repair.odb flow/global_route.tcl $(SDC_FILES),DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ADJUSTMENT ROUTE_MAX_OVERFLOW THREADS, \
 	  $(call openroad,global_route,flow/global_route.tcl); \
 	  cat $(REPORTS)/global_route_timing.txt)
-	@grep -q "^global route overflow 0$$" $(REPORTS)/global_route_timing.txt \
-	  || { echo "route: global route overflows, detailed routing not started"; exit 1; }
+	@overflow=$$(sed -n 's/^global route overflow \([0-9]*\)$$/\1/p' $(REPORTS)/global_route_timing.txt); \
+	[[ -n "$$overflow" && $$overflow -le $(ROUTE_MAX_OVERFLOW) ]] \
+	  || { echo "route: global route overflow $${overflow:-unknown} over $(ROUTE_MAX_OVERFLOW), detailed routing not started"; exit 1; }
 
 route: global-route
-	$(call stage,detail_route,$(BUILD)/route.odb,$(BUILD)/global_route.odb flow/detail_route.tcl,MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ITERATIONS ANTENNA_ROUNDS THREADS, \
+	$(call stage,detail_route,$(BUILD)/route.odb,$(BUILD)/global_route.odb flow/detail_route.tcl,ROUTE_MAX_OVERFLOW MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ITERATIONS ANTENNA_ROUNDS ROUTE_THREADS, \
 	  $(call openroad,detail_route,flow/detail_route.tcl); \
 	  cat $(REPORTS)/route_summary.txt)
 
@@ -194,6 +195,34 @@ gds: final
 	  grep -E "ERROR|orphan|matching" $(LOGS)/gds.log)
 
 # -----------------------------------------------------------------------------
+# Clock trees on the final database
+# -----------------------------------------------------------------------------
+
+CONSTRAINT_DIR ?= constraints
+
+clock-report: final
+	@for mode in func shift; do \
+	  for corner in ss ff; do \
+	    MODE=$$mode CORNER=$$corner CONSTRAINT_DIR=$(CONSTRAINT_DIR) \
+	      $(call openroad,clock_report_$${mode}_$$corner,flow/clock_report.tcl); \
+	    cat $(REPORTS)/clocks_$${mode}_$$corner.txt; \
+	  done; \
+	done
+
+# The copy of the constraints limits every pin to 0.05 ns, which no clock
+# pin meets. The report must refuse it.
+clock-report-bad: final
+	@rm -rf $(BUILD)/tight_constraints
+	@cp -r constraints $(BUILD)/tight_constraints
+	@sed -i 's/^set_max_transition [0-9.]* \[current_design\]/set_max_transition 0.05 [current_design]/' \
+	  $(BUILD)/tight_constraints/common.sdc
+	@grep -q "^set_max_transition 0.05 \[current_design\]" $(BUILD)/tight_constraints/common.sdc
+	@! MODE=func CORNER=ss CONSTRAINT_DIR=$(BUILD)/tight_constraints REPORT_DIR=$(BUILD)/tight_constraints \
+	  $(OPENROAD) flow/clock_report.tcl > $(BUILD)/tight_constraints/clock_report.log 2>&1
+	@grep -q "^FAIL clock-pin slew" $(BUILD)/tight_constraints/clock_report.log
+	@echo "clock-report refused $(BUILD)/tight_constraints with a 0.05 ns limit"
+
+# -----------------------------------------------------------------------------
 # Views of the block
 # -----------------------------------------------------------------------------
 
@@ -214,7 +243,7 @@ views: gds
 # -----------------------------------------------------------------------------
 
 reports: place
-	$(call stage,reports,$(REPORTS)/summary.txt,$(BUILD)/detail_place.odb flow/reports.tcl flow/regions.tcl $(SDC_FILES),NORTH_ROW SOUTH_ROW MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
+	$(call stage,reports,$(REPORTS)/summary.txt,$(BUILD)/detail_place.odb flow/reports.tcl flow/regions.tcl $(SDC_FILES),NORTH_ROW SOUTH_ROW MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ADJUSTMENT THREADS, \
 	  for mode in func shift; do \
 	    for corner in ss ff; do \
 	      MODE=$$mode CORNER=$$corner $(call openroad,reports_$${mode}_$$corner,flow/reports.tcl); \
@@ -319,6 +348,21 @@ xcheck-bad:
 	@echo "xcheck refused $(XCHECK_DIR)/bad_rtl with ev_valid out of reset"
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+
+# The full sign-off of the routed block: the command itself, then the
+# project's own scripts for what it does not judge. Every part runs, and the
+# target fails if any of them failed.
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory clock-report-bad || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-sim-bad SCAN_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory xcheck-bad || status=1; \
+	echo "make signoff: $$( (( status )) && echo FAILED || echo done)"; \
+	exit $$status
 
 signoff-ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)

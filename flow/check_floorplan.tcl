@@ -79,7 +79,12 @@ foreach {variable side} {PINS_NORTH north PINS_SOUTH south PINS_EAST east PINS_W
   }
 }
 
-check {$::env(MACRO_ORIENT) eq "MX"} "settings: macros MX"
+# Both flips of the kit's view that turn its port-0 edge to the north face
+# the write ports to the input strip and the fit macros' port 0 to the centre
+# channel.
+foreach row {NORTH_ORIENT SOUTH_ORIENT} {
+  check {$::env($row) in {MX R180}} "settings: $row $::env($row) turns port 0 north"
+}
 check {$::env(MAX_ROUTE_LAYER) eq $top_signal_layer} "settings: signals up to $::env(MAX_ROUTE_LAYER)"
 check {$::env(CORNER_KEEPOUT) >= $corner_keepout} "settings: corner keep-out $::env(CORNER_KEEPOUT) um"
 check {$::env(SCAN_CHAINS) == $chain_count && $::env(SCAN_CHAINS_RING) == $ring_chain_count} \
@@ -156,7 +161,7 @@ foreach row [list $north $south] {
   foreach inst $row {
     set box  [$inst getBBox]
     set name [$inst getName]
-    check {[$inst getOrient] eq "MX"} "macro $name is [$inst getOrient], port 0 toward its channel"
+    check {[$inst getOrient] in {MX R180}} "macro $name is [$inst getOrient], port 0 toward its channel"
     set top [um [$box yMax]]
     set off [expr {fmod($top - $macro_top_offset, $macro_top_step)}]
     check {min($off, $macro_top_step - $off) <= $macro_top_tolerance} \

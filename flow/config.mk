@@ -41,6 +41,9 @@ DONT_USE = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
 # fixed. Two runs at seven threads share the fifteen cores of the build host.
 THREADS = 7
 
+# Detailed routing runs alone, on fourteen threads.
+ROUTE_THREADS = 14
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
@@ -67,10 +70,11 @@ CORE_MARGIN_Y = 4
 # each macro, in um. The north row sets the core width, and the south row's
 # east end takes what is left. Gaps up to NARROW_GAP get soft blockages.
 NORTH_ROW    = u_dly_h0 u_dly_h1 u_dly_v0 u_dly_v1
-NORTH_GAPS   = 0 60 170 60 0
+NORTH_GAPS   = 14 60 170 60 14
 SOUTH_ROW    = u_template u_cap_h u_model u_cap_v
 SOUTH_GAPS   = 130 60 60 520
-MACRO_ORIENT = MX
+NORTH_ORIENT = MX
+SOUTH_ORIENT = MX
 NARROW_GAP   = 100
 
 # Strip above the north row and margin below the south row, in um. Macro top
@@ -81,13 +85,17 @@ MACRO_TOP_MOD = 6.9
 MACRO_TOP_OFF = 0.8
 MACRO_HALO    = 4
 
-# Density caps, in percent, over the ends of the south row (the west one up to
-# WEST_CAP_REACH um east of the first south macro's west edge), the wide
-# north-row gaps and the input strip
-WEST_CAP_REACH    = 250
-END_CAP_DENSITY   = 40
+# Density caps, in percent, over the ends of the south row and the centre
+# channel's west part up to WEST_CAP_REACH um east of the first south macro's
+# west edge, the west end beside that macro, the wide north-row gaps and the
+# input strip
+WEST_CAP_REACH    = 750
+END_CAP_DENSITY   = 30
+WEST_END_DENSITY  = 15
+MIDDLE_CAP_DENSITY = 100
+FIT_CAP_DENSITY    = 100
 GAP_CAP_DENSITY   = 40
-STRIP_CAP_DENSITY = 35
+STRIP_CAP_DENSITY = 50
 
 # Pins by edge, and none on the west or east edge this close to a south corner
 PINS_NORTH     = dc_*
@@ -116,7 +124,8 @@ TAP_DISTANCE      = 14
 # Placement
 # -----------------------------------------------------------------------------
 
-PLACE_DENSITY       = 0.60
+PLACE_DENSITY       = 0.50
+PLACE_OVERFLOW      = 0.1
 PLACE_TIMING_DRIVEN = 0
 PLACE_ROUTABILITY   = 1
 TREE_FANOUT         = 128
@@ -131,5 +140,13 @@ MAX_ROUTE_LAYER     = met4
 # Routing
 # -----------------------------------------------------------------------------
 
+# Share of each layer's tracks held back from global routing, met1 to met4.
+# met3 and met4, which global routing left half used, hold back 0.1.
+ROUTE_ADJUSTMENT = 0.15 0.15 0.1 0.1
+
+# Global-route overflow up to which detailed routing still starts. It is not
+# zero: the base placement leaves about 700 overflowing cells in two spots
+# (runs/place_congestion.rst), and the detailed router is left to clear them.
+ROUTE_MAX_OVERFLOW = 800
 ROUTE_ITERATIONS = 64
 ANTENNA_ROUNDS   = 3

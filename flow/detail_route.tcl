@@ -3,7 +3,7 @@
 # Detailed routing with antenna repair
 # -----------------------------------------------------------------------------
 
-set_thread_count $::env(THREADS)
+set_thread_count $::env(ROUTE_THREADS)
 
 read_db $::env(STAGE_DIR)/global_route.odb
 
@@ -11,9 +11,9 @@ set block  [ord::get_db_block]
 set report $::env(REPORT_DIR)
 
 # A crowded global route leaves the detailed router thousands of shorts to
-# chase for hours, so the stage stops unless the overflow was zero.
+# chase for hours, so the stage stops above ROUTE_MAX_OVERFLOW.
 set summary [exec cat $report/global_route_timing.txt]
-if {![regexp {global route overflow (\d+)} $summary -> overflow] || $overflow != 0} {
+if {![regexp {global route overflow (\d+)} $summary -> overflow] || $overflow > $::env(ROUTE_MAX_OVERFLOW)} {
   error "global route overflow [expr {[info exists overflow] ? $overflow : "unknown"}], detailed routing not started"
 }
 

@@ -162,7 +162,7 @@ proc top_edge {limit direction} {
   return [expr {$count * $step + $offset}]
 }
 
-proc place_row {row gaps top} {
+proc place_row {row gaps top orient} {
   set x [expr {$::core_lx + [lindex $gaps 0]}]
   foreach inst $row gap [lrange $gaps 1 [llength $row]] {
     if {$gap eq ""} {
@@ -170,7 +170,7 @@ proc place_row {row gaps top} {
     }
     set master [$inst getMaster]
     set height [to_um [$master getHeight]]
-    $inst setOrient $::env(MACRO_ORIENT)
+    $inst setOrient $orient
     $inst setLocation [to_dbu $x] [to_dbu [expr {$top - $height}]]
     $inst setPlacementStatus FIRM
     set x [expr {$x + [to_um [$master getWidth]] + $gap}]
@@ -179,7 +179,7 @@ proc place_row {row gaps top} {
 }
 
 set north_top [top_edge [expr {$core_uy - $::env(INPUT_STRIP)}] down]
-place_row $north_macros $north_gaps $north_top
+place_row $north_macros $north_gaps $north_top $::env(NORTH_ORIENT)
 
 # The south row shares one top edge, so the centre channel has a straight
 # southern side. The last gap is the east end and takes what is left.
@@ -189,7 +189,7 @@ foreach inst $south_macros {
 }
 set south_top  [top_edge [expr {$core_ly + $::env(SOUTH_MARGIN) + $south_height}] up]
 set south_gaps [lmap gap $::env(SOUTH_GAPS) {snap_up $gap $site_w}]
-set south_end  [place_row $south_macros $south_gaps $south_top]
+set south_end  [place_row $south_macros $south_gaps $south_top $::env(SOUTH_ORIENT)]
 if {$south_end > $core_ux + 1e-6} {
   error [format "south row ends at %.2f um, east of the core edge at %.2f um" $south_end $core_ux]
 }
@@ -259,18 +259,20 @@ block_gaps $south_macros
 # The ring node's configuration store, the event records and the sample
 # buses that cross the north row through its wide gap need more wire per cell
 # than the placement density leaves. Partial blockages hold the cells there to
-# a lower density. The input strip is held lower still, so that the detector
-# sits below the north row with the units it feeds, and few nets cross the
-# macros, whose four routing layers are blocked.
+# a lower density. The west end beside the template is held lowest, so that
+# the ring node keeps to the centre channel and its wires do not crowd the
+# neck between the west end and the channel.
 proc cap_density {x1 y1 x2 y2 density label} {
+  if {$density >= 100} return
   create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
   puts [format "density cap: %s at %s%%, (%.2f %.2f) (%.2f %.2f)" $label $density $x1 $y1 $x2 $y2]
 }
 
 set first_south [to_um [[[lindex $south_macros 0] getBBox] xMin]]
 set last_south  [to_um [[[lindex $south_macros end] getBBox] xMax]]
-cap_density $core_lx $core_ly [expr {$first_south + $::env(WEST_CAP_REACH)}] $north_bottom \
-  $::env(END_CAP_DENSITY) "west end"
+cap_density $core_lx $south_top [expr {$first_south + $::env(WEST_CAP_REACH)}] $north_bottom \
+  $::env(END_CAP_DENSITY) "centre, west part"
+cap_density $core_lx $core_ly $first_south $south_top $::env(WEST_END_DENSITY) "west end"
 cap_density $last_south $core_ly $core_ux $north_bottom $::env(END_CAP_DENSITY) "east end"
 cap_density $core_lx $north_top $core_ux $core_uy $::env(STRIP_CAP_DENSITY) "input strip"
 foreach left [lrange $north_macros 0 end-1] right [lrange $north_macros 1 end] {
@@ -278,6 +280,25 @@ foreach left [lrange $north_macros 0 end-1] right [lrange $north_macros 1 end] {
   set x2 [to_um [[$right getBBox] xMin]]
   if {$x2 - $x1 <= $::env(NARROW_GAP)} continue
   cap_density $x1 $north_bottom $x2 $north_top $::env(GAP_CAP_DENSITY) "north gap"
+  if {![info exists wide_gap]} {
+    set wide_gap $x1
+  }
+}
+
+# The canceller's output stage and the fit logic share the wide gap of the
+# south row with the routes to the south pins.
+foreach left [lrange $south_macros 0 end-1] right [lrange $south_macros 1 end] {
+  set x1 [to_um [[$left getBBox] xMax]]
+  set x2 [to_um [[$right getBBox] xMin]]
+  if {$x2 - $x1 <= $::env(NARROW_GAP)} continue
+  cap_density $x1 $core_ly $x2 $south_top $::env(FIT_CAP_DENSITY) "south gap"
+}
+
+# The tracker and the ring's sample side meet between the west part and the
+# wide gap, under the sample buses that come down through it.
+if {[info exists wide_gap] && $wide_gap > $first_south + $::env(WEST_CAP_REACH)} {
+  cap_density [expr {$first_south + $::env(WEST_CAP_REACH)}] $south_top $wide_gap $north_bottom \
+    $::env(MIDDLE_CAP_DENSITY) "centre, middle part"
 }
 
 # -----------------------------------------------------------------------------

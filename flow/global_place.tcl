@@ -25,6 +25,16 @@ set_wire_rc -clock  -layer met4
 # Global placement
 # -----------------------------------------------------------------------------
 
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
 # Timing-driven placement repeats repair_design inside the placer. At this
 # size it ran for over twenty minutes, against one minute without it, so it
 # is a setting and off by default. The electrical repair follows in the
@@ -36,15 +46,63 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
 if {$::env(PLACE_ROUTABILITY)} {
   lappend options -routability_driven
 }
-global_placement -density $::env(PLACE_DENSITY) {*}$options
+# The placer stops once the share of cell area over the target density is
+# below -overflow. At the default of 0.1 the canceller and the ring's sample
+# side were left at 73% and 65% against a target of 50%.
+global_placement -density $::env(PLACE_DENSITY) -overflow $::env(PLACE_OVERFLOW) {*}$options
 
 # The density caps serve the global placer alone. The legalizer takes any
 # hard blockage as full and leaves the cells under it unplaced.
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft] && [$blockage getMaxDensity] < 100} {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# -----------------------------------------------------------------------------
+# Ties of the unused SRAM ports
+# -----------------------------------------------------------------------------
+
+# The south macros face port 1 to the routing margin, which has no rows. The
+# placer puts the tie cells of those pins beside the macro's far side, and
+# their wires then cross the macro, whose four routing layers are blocked.
+# Each such tie cell moves to the bottom of the nearer side gap, and its wire
+# runs along the margin.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set core [$block getCoreArea]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend pins $load
+      }
+    }
+  }
+  if {[llength $pins] == 0} continue
+  set sram [lsort -unique [lmap pin $pins {expr {[[[$pin getInst] getMaster] isBlock] ? [$pin getInst] : "cell"}}]]
+  if {[llength $sram] != 1 || $sram eq "cell"} continue
+  set box [$sram getBBox]
+  lassign [pin_xy [lindex $pins 0]] x y
+  if {$y > ([$box yMin] + [$box yMax]) / 2 || [$box yMin] > ([$core yMin] + [$core yMax]) / 2} continue
+
+  # The nearer side of the macro, and just beyond it the gap's lowest row
+  set left  [expr {$x - [$box xMin]}]
+  set right [expr {[$box xMax] - $x}]
+  set gap_x [expr {$left < $right ? [$box xMin] - 8000 : [$box xMax] + 8000}]
+  set gap_x [expr {max([$core xMin], min([$core xMax] - 5000, $gap_x))}]
+  $inst setLocation $gap_x [expr {[$box yMin] + 2000}]
+  incr moved
+}
+puts "tie cells moved to side gaps: $moved"
 
 # -----------------------------------------------------------------------------
 # Scan chains
@@ -154,9 +212,17 @@ set clock_bands [bands_of [dict get $domains clk] [llength $clock_ports]]
 
 # The north row and the template store reach the west edge, and the ring node
 # takes most of the strip beside it. Each clk chain therefore starts and ends
-# on flops drawn from the westmost clk flops, near its own scan pins.
+# on flops drawn from the clk flops nearest to the west edge beside the scan
+# pins, counting the distance from the edge and the height outside the pins'
+# span.
+set port_ys [lmap port $clock_ports {lindex $port 1}]
+set scan_low  [tcl::mathfunc::min {*}$port_ys]
+set scan_high [tcl::mathfunc::max {*}$port_ys]
+set west_edge [[$block getCoreArea] xMin]
 set eligible  [lmap inst [dict get $domains clk] {
-  expr {[can_end $inst] ? [list $inst [lindex [centre $inst] 0]] : [continue]}
+  lassign [centre $inst] x y
+  set cost [expr {($x - $west_edge) + max(0, $scan_low - $y, $y - $scan_high)}]
+  expr {[can_end $inst] ? [list $inst $cost] : [continue]}
 }]
 set near_west [lmap entry [lrange [lsort -integer -index 1 $eligible] 0 [expr {$::env(SCAN_END_POOL) - 1}]] {
   lindex $entry 0

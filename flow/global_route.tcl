@@ -42,24 +42,56 @@ proc report_corners {title} {
 
 set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) \
   -clock $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER)
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Congestion is allowed so that a crowded run still leaves its database and
 # reports. The overflow is recorded, and detailed routing refuses to start
-# while it is not zero. Thirty congestion iterations ended with more overflow
+# while it is above ROUTE_MAX_OVERFLOW. Thirty congestion iterations ended with more overflow
 # than ten on this block, and took six times as long.
 tee -quiet -file $report/global_route_final.txt "global_route -allow_congestion \
   -congestion_iterations 10 \
   -congestion_report_file $report/global_route_congestion.rpt -verbose"
 
-set overflow unknown
-foreach line [split [exec cat $report/global_route_final.txt] "\n"] {
-  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow]} break
+proc read_overflow {file} {
+  set overflow unknown
+  foreach line [split [exec cat $file] "\n"] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow]} break
+  }
+  return $overflow
 }
+set overflow [read_overflow $report/global_route_final.txt]
 puts "global route overflow $overflow"
+
+# -----------------------------------------------------------------------------
+# Repair on the global routes
+# -----------------------------------------------------------------------------
+
+# Setup read about 1.4 ns worse on the global routes than on the placement, so
+# slew, setup and hold are repaired again with route parasitics. Each round
+# legalizes and reroutes only the nets it changed.
+set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+if {$overflow ne "unknown" && $overflow <= $::env(ROUTE_MAX_OVERFLOW)} {
+  report_corners "routed tree"
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  global_route -end_incremental
+
+  set_dont_use $::env(DONT_USE)
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  global_route -start_incremental
+  detailed_placement
+  tee -quiet -file $report/global_route_incremental.txt "global_route -end_incremental -verbose \
+    -congestion_report_file $report/global_route_congestion.rpt"
+  set overflow [read_overflow $report/global_route_incremental.txt]
+  puts "global route overflow after repair $overflow"
+}
 
 # -----------------------------------------------------------------------------
 # Antenna repair
@@ -68,7 +100,7 @@ puts "global route overflow $overflow"
 # The SRAM LEF copies give every macro input a gate area, so the nets into the
 # SRAMs are judged too.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-if {$overflow == 0} {
+if {$overflow ne "unknown" && $overflow <= $::env(ROUTE_MAX_OVERFLOW)} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   check_placement -verbose
   check_antennas -report_file $report/global_route_antennas.txt

@@ -69,10 +69,9 @@ puts $table
 # The DEF serves the layout picture.
 write_def $::env(STAGE_DIR)/detail_place.def
 
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 tee -quiet -file $report/global_route.txt "global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $report/congestion.rpt -verbose"

@@ -103,7 +103,10 @@ foreach gate $inferred {
 puts "inferred clock gates: [llength $inferred]"
 setattr -unset rtl_gate
 
-hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+# One tie cell for each tied pin, so that each is placed beside its load. A
+# single tie cell for the design drove 160 pins across the die, and the SRAM
+# mask and data pins among them missed their slew limit.
+hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 insbuf -buf sky130_fd_sc_hd__buf_4 A X
 
 # -----------------------------------------------------------------------------
