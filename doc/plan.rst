@@ -316,21 +316,23 @@ is about 3.02 mm. The core height follows as
 
    H = (1.995 mm\ :sup:`2` + A\ :sub:`cells` / U) / 3.02 mm
 
-for a cell area A\ :sub:`cells` and utilization U. The scan-inserted netlist
-holds 0.612 mm\ :sup:`2` of standard cells, which gives the outlines in the
-table below (run record of the base placement).
+for a cell area A\ :sub:`cells` and utilization U. The netlist that enters
+the floorplan holds 0.633 mm\ :sup:`2` of standard cells (633,407 um\ :sup:`2`,
+scan flops and clock gates included, from ``make floorplan`` at commit
+8db5676), which gives the outlines in the table below.
 
 ==============  ===========  ===============  ===============  ============  ==============
 Revision        Utilization  Core (um)        Die (um)         Aspect ratio  Centre channel
 ==============  ===========  ===============  ===============  ============  ==============
-gurla_rfi       43%          3023.1 x 1131.5  3034.2 x 1153.3  2.6           232 um
-gurla_rfi_thin  47%          3023.1 x 1090.7  3034.2 x 1112.5  2.8           198 um
+gurla_rfi       42.95%       3051.6 x 1137.0  3062.7 x 1158.7  2.6           239 um
+gurla_rfi_thin  46.91%       3051.6 x 1096.2  3062.7 x 1117.9  2.7           198 um
 ==============  ===========  ===============  ===============  ============  ==============
 
-The cell area is a third larger than the plan's 0.45 mm\ :sup:`2`, so the
-core is 125 um taller than planned and the aspect ratio is about 2.6 rather
-than 3. The core width stays set by the north macro row. The thin revision
-loses 40.8 um from its south edge. The outline joins the limits at RTL freeze.
+The cell area is 40% larger than the plan's 0.45 mm\ :sup:`2`, so the core
+is about 130 um taller than planned and the aspect ratio is about 2.6 rather
+than 3. The core width stays set by the north macro row and its 14 um end
+channels. The base die covers 3,548,789 um\ :sup:`2`. The thin revision loses
+40.8 um from its south edge. The outline joins the limits at RTL freeze.
 
 7.2 Macro rows
 --------------
@@ -359,20 +361,23 @@ polarizations, and the canceller outputs reach the south pins through the fit
 logic region.
 
 Macros are at least 60 um apart and flush with the core's east and west edges
-where the row left beside them would be narrower than 14 um. Soft blockages
+where the row left beside them would be narrower than 14 um. The north row
+keeps 14 um at each end, because the delay banks' port-0 address pins lie on
+their west sides and port-1 address pins on their east sides, and a flush bank
+left their wires only the die margin. Soft blockages
 20 um deep cover the channel mouths between macros. The order of each row,
 from west to east, is given in the table below with the widths of the gaps.
 
 =====  ======================================================================================================================================
 Row    West to east (um)
 =====  ======================================================================================================================================
-North  ``u_dly_h0`` 683.1, gap 60, ``u_dly_h1`` 683.1, tracker gap 170, ``u_dly_v0`` 683.1, gap 60, ``u_dly_v1`` 683.1
+North  end 14, ``u_dly_h0`` 683.1, gap 60, ``u_dly_h1`` 683.1, tracker gap 170, ``u_dly_v0`` 683.1, gap 60, ``u_dly_v1`` 683.1, end 14
 South  ring 130, ``u_template`` 683.1, gap 60, ``u_cap_h`` 479.8, gap 60, ``u_model`` 479.8, fit logic 520, ``u_cap_v`` 479.8, event link 130
 =====  ======================================================================================================================================
 
-Both rows add up to the core width of 3,022.4 um. The north row has no end
-gaps, so its gaps hold 290 um of the row's width, and the south row leaves
-900 um for logic.
+Both rows add up to the core width of 3,051.6 um. The north row's gaps and
+ends hold 318 um of its width, and the south row leaves about 930 um for
+logic.
 
 7.3 Regions
 -----------

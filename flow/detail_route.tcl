@@ -25,8 +25,6 @@ set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) \
   -clock $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER)
 
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTE_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTE_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -output_drc $report/route_drc.rpt \
   -verbose 1
@@ -44,8 +42,6 @@ while {[ant::antenna_violation_count] > 0 && $round < $::env(ANTENNA_ROUNDS)} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   global_connect
   detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTE_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTE_LAYER) \
     -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -output_drc $report/route_drc.rpt \
     -verbose 1

@@ -65,42 +65,15 @@ set overflow [read_overflow $report/global_route_final.txt]
 puts "global route overflow $overflow"
 
 # -----------------------------------------------------------------------------
-# Repair on the global routes
-# -----------------------------------------------------------------------------
-
-# Setup read about 1.4 ns worse on the global routes than on the placement, so
-# slew, setup and hold are repaired again with route parasitics. Each round
-# legalizes and reroutes only the nets it changed.
-set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
-if {$overflow ne "unknown" && $overflow <= $::env(ROUTE_MAX_OVERFLOW)} {
-  report_corners "routed tree"
-  estimate_parasitics -global_routing
-  repair_design
-  global_route -start_incremental
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  global_route -end_incremental
-
-  set_dont_use $::env(DONT_USE)
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05
-  global_route -start_incremental
-  detailed_placement
-  tee -quiet -file $report/global_route_incremental.txt "global_route -end_incremental -verbose \
-    -congestion_report_file $report/global_route_congestion.rpt"
-  set overflow [read_overflow $report/global_route_incremental.txt]
-  puts "global route overflow after repair $overflow"
-}
-
-# -----------------------------------------------------------------------------
 # Antenna repair
 # -----------------------------------------------------------------------------
 
 # The SRAM LEF copies give every macro input a gate area, so the nets into the
-# SRAMs are judged too.
+# SRAMs are judged too. The repair reroutes incrementally, which the router
+# refuses while any cell overflows (GRT-0232), so with overflow left the
+# antennas are repaired after detailed routing alone.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-if {$overflow ne "unknown" && $overflow <= $::env(ROUTE_MAX_OVERFLOW)} {
+if {$overflow eq "0"} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   check_placement -verbose
   check_antennas -report_file $report/global_route_antennas.txt

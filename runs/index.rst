@@ -7,7 +7,9 @@ TNS are functional setup at ss_100C_1v60 in ns, hold is the worst functional
 hold slack at ff_n40C_1v95 in ns, all with placement parasitics and ideal
 clocks unless the stage is the clock tree. Overflow is the global-route total
 on met1 to met4. Area is the placed standard-cell and tap area without the
-macros. No run has reached detailed routing, so no DRC count exists yet.
+macros. Runs from H1 on use the netlist with unit names (55,357 cells), and
+their overflow is taken with met1 to met4 held back as the record gives. No
+run has finished detailed routing, so no DRC count exists yet.
 
 =====  ========  ======================  ===============  ======  ======  ======  ========  ===  =========  ======================
 Run    Outline   Netlist                 Stage reached    WNS     TNS     Hold    Overflow  DRC  Area mm2   Record
@@ -23,9 +25,17 @@ P5     43%       ring node change        detail place     0.000   0.000   0.042 
 P5t    47%       ring node change        detail place     0.000   0.000   0.046   95,849    n/a  0.728      place_thin.rst
 F1     43%       P5, density 0.50        detail place     0.000   0.000   0.044   66,138    n/a  n/a        place_base.rst
 F2     43%       F1, wider gaps          detail place     0.000   0.000   0.042   75,899    n/a  n/a        place_base.rst
+H1     43%       unit names kept         detail place     0.000   0.000   0.051   33,928    n/a  n/a        place_congestion.rst
+H4     43%       clustered fanout trees  detail place     0.000   0.000   0.051   19,332    n/a  n/a        place_congestion.rst
+H7     43%       density caps            detail place     0.000   0.000   0.051   14,696    n/a  n/a        place_congestion.rst
+M3     43%       ties by the SRAMs       detail place     0.000   0.000   0.051   3,151     n/a  n/a        place_congestion.rst
+H16    43%       density 0.50            detail place     0.000   0.000   0.051   755       n/a  n/a        place_congestion.rst
+T2     43%       end channels, 14 um     global route     -0.077  -0.077  -0.181  749       n/a  n/a        place_congestion.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  ===  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
 
 C1 reports setup and hold after the clock tree and its repair; after global
-routing its functional setup at ss was -1.435 ns with routing estimates.
+routing its functional setup at ss was -1.435 ns with routing estimates. T2
+reports setup and hold on the global routes after the tree, its repair and
+the shift-mode repair; its hold at ff is -0.181 ns with routing estimates.

@@ -6,10 +6,25 @@ Run record: congestion of the base outline at 43%
 =========
 
 The base placement was taken from 50,376 overflowing global-route cells
-(run P5 of the base placement record) to FINAL_OVERFLOW. Every run below was judged by the
-global route of ``make reports`` on the detailed placement, with the congestion
+(run P5 of the base placement record) to 749 after the clock tree (run T2,
+met1 and met2 held back 0.15, met3 and met4 0.1). Functional setup at ss is
++0.52 ns after the tree and its repair with placement parasitics, and
+-0.077 ns on the global routes (hold -0.101 ns at ss and -0.181 ns at ff). No run reached zero overflow. Detailed routing was
+started on T2 with the limit ``ROUTE_MAX_OVERFLOW`` of 800, which is an open
+item. Every run below was judged by its global route, with the congestion
 picture and a count of each unit's cells and wire by region. None of them
-changed the RTL.
+changed the RTL. The figures come from commits 316993f and 8db5676.
+
+The pictures ``gurla_rfi_placement.png`` and ``gurla_rfi_congestion.png``
+show run T2 on the global routes after the tree. Its overflow lies in three
+spots: the canceller's cells east of ``u_model``, the ring's sample side
+under ``u_dly_h1``, and the neck between the west end and the centre channel.
+
+.. code-block:: text
+
+   met1   333504  usage 58%   overflow 416      (0.2 held back)
+   met2   305788  usage 65%   overflow 693
+   Total                               749      (met1, met2 0.15; met3, met4 0.1)
 
 2. Diagnosis
 ============
@@ -74,18 +89,18 @@ H13   H12, west end beside the template capped at 15%             n/a       n/a 
 H14   H13, west part capped to 1,300 um                           n/a       n/a       10,738      0.2
 H15   H13, placement density 0.50                                 n/a       n/a       crash (1)   0.2
 H16   H15 with the south row MX                                   +0.995    +0.348    755         0.2
-C1    H16, 14 um routing channels at both ends of the north row,  tree      tree      5,120 (4)   0.2
+T1    H16, 14 um routing channels at both ends of the north row,  tree      tree      5,120 (4)   0.2
       north gap 142 um
-C2    C1 with the north gap at 170 um (core 28 um wider), met3    tree      tree      1,641 (4)   0.2/0.1
+T2    T1 with the north gap at 170 um (core 28 um wider), met3    tree      tree      1,641 (4)   0.2/0.1
       and met4 held back 0.1
-C2    the same, met1 and met2 held back 0.15                      tree      tree      697 (4)     0.15/0.1
-C2    the same, 30 congestion iterations                          tree      tree      2,455 (4)   0.2/0.1
-X2    C2, centre between the west part and the gap capped at 40%  tree      tree      8,308 (4)   0.2/0.1
-X3    C2, placer stopped at 3% and 5% overflow                    n/a       n/a       diverged    n/a
-X4    C2, placer stopped at 7% overflow                           tree      tree      1,746 (4)   0.2/0.1
-Y1    C2, middle of the centre capped at 55%, wide south gap 50%  tree      tree      16,479 (4)  0.2/0.1
-Y2    C2, wide south gap capped at 50%                            tree      tree      13,574 (4)  0.2/0.1
-S1    C2, cells in and beside crowded cells padded two sites and  tree      tree      13,150 (4)  0.2/0.1
+T2    the same, met1 and met2 held back 0.15                      tree      tree      697 (4)     0.15/0.1
+T2    the same, 30 congestion iterations                          tree      tree      2,455 (4)   0.2/0.1
+X2    T2, centre between the west part and the gap capped at 40%  tree      tree      8,308 (4)   0.2/0.1
+X3    T2, placer stopped at 3% and 5% overflow                    n/a       n/a       diverged    n/a
+X4    T2, placer stopped at 7% overflow                           tree      tree      1,746 (4)   0.2/0.1
+Y1    T2, middle of the centre capped at 55%, wide south gap 50%  tree      tree      16,479 (4)  0.2/0.1
+Y2    T2, wide south gap capped at 50%                            tree      tree      13,574 (4)  0.2/0.1
+S1    T2, cells in and beside crowded cells padded two sites and  tree      tree      13,150 (4)  0.2/0.1
       legalized again, then routed again
 ====  ==========================================================  ========  ========  ==========  ======
 
@@ -98,8 +113,8 @@ the settings file had it. The runs that stopped with GRT-0229 were all
 routability-driven.
 
 (4) After the clock tree, its repair and the shift-mode repair. Functional
-setup on the global routes was -1.4 to -1.5 ns at ss against +0.5 ns on the
-placement.
+setup on the global routes was -1.4 to -1.5 ns at ss with met1 and met2 held
+back 0.2, and -0.077 ns with 0.15, against +0.5 ns on the placement.
 
 (2) ``repair_design`` with a fanout limit ran for over ten minutes on the scan
 enable without finishing its first pass and was stopped.
@@ -115,7 +130,21 @@ puts the template's port-0 address and control pins on its east side, away
 from the ring node at the west end. The ``SOUTH_ORIENT`` setting and the
 floorplan check accept MX and R180.
 
-4. Not checked
+4. Repair on the global routes
+==============================
+
+On T2, slew repair with global-route parasitics resized 223 cells. The
+setup and hold repair that followed left cells whose incremental reroute the
+router refused (GRT-0232, congestion too high) after about 30 minutes, and so
+did the antenna repair on the global routes, which found 1,559 violations and
+put in 696 jumpers and 4,399 diodes before it stopped the same way. Both
+rerouting steps run only without overflow, so the stage now skips them while
+cells overflow, and antennas are left to the rounds after detailed routing.
+
+5. Not checked
 ==============
 
-Only the runs marked in the table were taken past placement.
+Only the runs marked in the table were taken past placement. The shift mode
+after the tree was repaired to zero violations on T2 (setup -2.94 ns before
+the repair). The density caps act only in global placement, so later stages
+are free to fill the capped regions.

@@ -10,12 +10,15 @@ the block is configured over a byte-wide register ring on its own clock. The
 block is one flat level, `gurla_rfi`, on sky130hd with eight SRAM macros. Its
 late revision `gurla_rfi_thin` loses a strip at the south edge.
 
-![Placed base outline, macros and rows](runs/gurla_rfi_placement.png)
+![Base outline after the clock trees, run T2 (runs/place_congestion.rst)](runs/gurla_rfi_placement.png)
 
-**Status: not signed off.** The RTL, testbench and flow reach detailed
-placement with timing met in both modes. The placement does not route yet:
-global routing overflows at both outlines. Every figure below comes from the
-runs at commit aca69f2 (RTL at f61505e), recorded in runs/.
+**Status: not signed off.** The RTL, testbench and flow reach global routing
+of the base outline with the clock trees built and both modes repaired, and
+detailed routing has been started on it. Global routing still leaves 749
+overflowing cells, so detailed routing is allowed to start up to 800
+(`ROUTE_MAX_OVERFLOW`), and no routed database, GDS or full sign-off run
+exists yet. Every figure below comes from the runs at commit 8db5676 and the
+settings committed after it, recorded in runs/ (RTL at f61505e).
 
 ## Targets and results
 
@@ -24,15 +27,16 @@ runs at commit aca69f2 (RTL at f61505e), recorded in runs/.
 | Latency exactly 1,040 clocks for every sample | 1,040, asserted for every sample of every run | testbench, all runs |
 | Both polarizations on every clock | 1.000 samples per clock per polarization | testbench, workload |
 | Next pulse accepted 1,300 clocks after the last | 1,300 (1,299 is refused) | testbench, workload and spacing |
-| About 40,000 cells | 53,757 cells at `FIT_WIDTH` 12 (planned size corrected) | runs/synthesis_width.rst |
-| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | func +0.474 ns, shift +0.656 ns, placed, ideal clocks | runs/place_base.rst (P5) |
-| Hold at ss and ff with 50 ps uncertainty | +0.272 ns at ss, +0.042 ns at ff, placed, ideal clocks | runs/place_base.rst (P5) |
-| Starting utilization 43%, about 3:1 | 42.94%, die 3034.2 x 1153.3 um (2.6:1) | runs/place_base.rst |
-| Thin revision at 47% | 47.01%, die 3034.2 x 1112.5 um, overflow 95,849 | runs/place_thin.rst |
+| About 40,000 cells | 55,357 cells at `FIT_WIDTH` 12 with unit names kept (planned size corrected) | runs/synthesis_width.rst, runs/place_congestion.rst |
+| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | func -0.077 ns on the global routes after the tree (+0.52 ns placed) | runs/place_congestion.rst (T2) |
+| Hold at ss and ff with 50 ps uncertainty | -0.101 ns at ss, -0.181 ns at ff on the global routes | runs/place_congestion.rst (T2) |
+| Scan shift at 20 MHz | met after the tree and the shift-mode repair (placement parasitics) | runs/place_congestion.rst (T2) |
+| Starting utilization 43%, about 3:1 | 42.95%, die 3062.7 x 1158.7 um (2.6:1) | doc/plan.rst, section 7.1 |
+| Thin revision at 47% | 46.91%, die 3062.7 x 1117.9 um (floorplan only) | doc/plan.rst, section 7.1 |
 | Signals on met1 to met4, met5 for supply only | flow setting and CI check; not yet routed | make ci-flow |
-| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and held by the early check; not measured after a tree | signoff --early |
+| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and held by the early check; not measured after routing | signoff --early |
 | Static IR drop at most 3% per rail | not measured | none |
-| Routing, DRC, LVS, antennas | not reached | none |
+| Routing, DRC, LVS, antennas | detailed routing started with 749 global-route overflow; not finished | runs/place_congestion.rst |
 
 ## Closed and open
 
@@ -43,38 +47,44 @@ Closed:
 - Bit-exact reference model (model/) that generates the testbench cases.
 - Complete RTL at full size, eight macros included.
 - Self-checking testbench of eleven runs, passing in about 2 s, with coverage
-  over 90% and the mutant bars met.
-- Flow from synthesis through detailed placement at both outlines, with
-  timing met in both modes at ss and ff, plus clock tree and global route
-  stages that have run once as a trial.
-- Scan shift simulation of the placed netlist through all eight chains, with
-  a capture on each clock alone and a functional start after test mode
-  (`make scan-sim`, runs/scan_sim.rst), and the four-state reset check in
-  Icarus (`make xcheck`); each refuses its bad input.
+  over 90% and the mutant bars met. Coverage runs in CI.
+- Flow from synthesis through the clock trees, the shift-mode repair and
+  global routing, with the stages for detailed routing, fill, extraction,
+  final timing per mode and corner, GDS, block views (`make views`) and
+  `make signoff` written. Synthesis keeps each unit's name on its cells.
+- Scan shift simulation of the placed netlist through all eight chains
+  (`make scan-sim`, runs/scan_sim.rst), the four-state reset check in Icarus
+  (`make xcheck`), each refusing its bad input.
 
 Open (each is a row in signoff/pending):
 
-- Global routing overflows (50,376 at 43%, 95,849 at 47%), so no detailed
-  routing, GDS, extraction, power, IR, DRC or LVS exists yet. The floorplan
-  needs wider gaps at the west end and at the sample-bus crossing
-  (runs/place_base.rst).
-- The project's own scripts for clock-pin slew and for the pin comparison
-  between the revisions are not written yet.
-- The thin revision does not yet reuse the base revision's scan-inserted
-  netlist and chain order, and its met5 straps leave the chip's track.
+- Global routing after the tree overflows in 749 cells (down from 50,376),
+  so detailed routing starts under a limit of 800 rather than at zero. No
+  routed database, GDS, extraction, power, IR, DRC or LVS exists yet, and the
+  full sign-off run of the routed block has not been made.
+- Antenna repair on the global routes stops while cells overflow (GRT-0232),
+  so antennas are left to the rounds after detailed routing.
+- The clock report (`make clock-report`, with its bad input in
+  `make clock-report-bad`) is written and has not run, since it reads the
+  final database. The pin comparison between the revisions is not written.
+- The thin revision has not been placed with the current floorplan, does not
+  yet reuse the base revision's scan-inserted netlist and chain order, and its
+  met5 straps leave the chip's track.
+- RTL freeze is not declared: it waits for the routed runs.
 - Two mutant survivors, argued unreachable from the ports and left without a
   test: a reset-less synchronizer stage in the stream receiver and the slot
   settle counter (the bars are met).
-- The floorplan: units are not yet held to the regions of the plan, and two
-  trial changes of density and gap width made the overflow worse
-  (runs/place_base.rst).
+- The global router stopped with GRT-0229 (an edge usage of 65,535) in four
+  routability-driven experiments; the committed settings have not met it.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off; only SIGNOFF PASS is signed off. It also uses Yosys with
-`read_slang`, OpenROAD, Verilator, KLayout and Python 3 with NumPy, and the
-sky130A PDK with its SRAM macros under `$PDK_ROOT`.
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout (with the installed
+flow's `def2stream.py` and `generate_klayout_tech.py` under `$FLOW_HOME` for
+the GDS) and Python 3 with NumPy, and the sky130A PDK with its SRAM macros
+under `$PDK_ROOT`.
 
 ## Use
 
@@ -90,7 +100,12 @@ early sign-off check on the placed database, and the floorplan check with its
 bad-input case.
 
 Other targets: `make synth`, `make place`, `make reports`, `make place-thin`,
-`make picture`, `make cts`, `make route` (global route; it stops on overflow),
-`make bench` (tb/run_bench.sh) and `make signoff-ci`. The cases in tests/cases
+`make picture`, `make cts`, `make scan-repair`, `make global-route` (it stops
+above `ROUTE_MAX_OVERFLOW`), `make route` (detailed routing), `make final`
+(fill, extraction, final timing), `make gds`, `make views`,
+`make clock-report`, `make signoff` (the full `signoff` run and the project's
+own scripts), `make bench` (tb/run_bench.sh) and `make signoff-ci`. The flow
+runs on seven threads and detailed routing on fourteen, fixed in
+flow/config.mk, because results depend on the thread count. The cases in tests/cases
 are regenerated by `python3 model/make_cases.py`. build/ should be a link to a
 folder outside the checkout; a fresh checkout builds into a plain folder.
