@@ -133,6 +133,7 @@ TREE_GROUP          = 16
 SCAN_CHAINS         = 8
 SCAN_CHAINS_RING    = 1
 SCAN_END_POOL       = 32
+SCAN_END_REACH      = 240
 MIN_ROUTE_LAYER     = met1
 MAX_ROUTE_LAYER     = met4
 

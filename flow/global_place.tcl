@@ -212,18 +212,22 @@ set clock_bands [bands_of [dict get $domains clk] [llength $clock_ports]]
 
 # The north row and the template store reach the west edge, and the ring node
 # takes most of the strip beside it. Each clk chain therefore starts and ends
-# on flops drawn from the clk flops nearest to the west edge beside the scan
-# pins, counting the distance from the edge and the height outside the pins'
-# span.
+# on flops drawn from the clk flops within SCAN_END_REACH of the west edge
+# that lie nearest to the scan pins, counting the distance from the edge and
+# the height outside the pins' span.
 set port_ys [lmap port $clock_ports {lindex $port 1}]
 set scan_low  [tcl::mathfunc::min {*}$port_ys]
 set scan_high [tcl::mathfunc::max {*}$port_ys]
 set west_edge [[$block getCoreArea] xMin]
+set reach     [expr {round($::env(SCAN_END_REACH) * $dbu)}]
 set eligible  [lmap inst [dict get $domains clk] {
   lassign [centre $inst] x y
   set cost [expr {($x - $west_edge) + max(0, $scan_low - $y, $y - $scan_high)}]
-  expr {[can_end $inst] ? [list $inst $cost] : [continue]}
+  expr {[can_end $inst] && $x - $west_edge <= $reach ? [list $inst $cost] : [continue]}
 }]
+if {[llength $eligible] < $::env(SCAN_END_POOL)} {
+  error "[llength $eligible] clk flops can end a chain within $::env(SCAN_END_REACH) um of the west edge"
+}
 set near_west [lmap entry [lrange [lsort -integer -index 1 $eligible] 0 [expr {$::env(SCAN_END_POOL) - 1}]] {
   lindex $entry 0
 }]
