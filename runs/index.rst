@@ -9,29 +9,32 @@ clocks unless the stage is the clock tree. Overflow is the global-route total
 on met1 to met4. Area is the placed standard-cell and tap area without the
 macros. Runs from H1 on use the netlist with unit names (55,357 cells), and
 their overflow is taken with met1 to met4 held back as the record gives. No
-run has finished detailed routing, so no DRC count exists yet.
+run has finished detailed routing. The DRC column of R1 is the detailed
+router's own violation count at the iteration where the session ended, not a
+sign-off DRC count.
 
-=====  ========  ======================  ===============  ======  ======  ======  ========  ===  =========  ======================
-Run    Outline   Netlist                 Stage reached    WNS     TNS     Hold    Overflow  DRC  Area mm2   Record
-=====  ========  ======================  ===============  ======  ======  ======  ========  ===  =========  ======================
-S1     none      width 16/14/12          synthesis        n/a     n/a     n/a     n/a       n/a  0.536 (1)  synthesis_width.rst
-P1     43%       ``map``, width 16       detail place     0.000   0.000   0.051   49,234    n/a  0.813      place_base.rst
-P2     43%       ``&nf``, width 12       detail place     -4.338  -1538   0.051   18,968    n/a  0.643      place_base.rst
-P3     43%       ``&nf``, width 12       detail place     -0.011  -0.011  0.051   18,906    n/a  n/a        place_base.rst
-P3t    47%       ``&nf``, width 12       detail place     -0.271  -0.271  0.051   49,123    n/a  n/a        place_thin.rst
-C1     43%       P4 placement            global route     0.000   0.000   0.050   27,722    n/a  0.677      cts_trial.rst
-P4     43%       ring node change        detail place     0.000   0.000   0.051   20,548    n/a  n/a        place_base.rst
-P5     43%       ring node change        detail place     0.000   0.000   0.042   50,376    n/a  0.728      place_base.rst
-P5t    47%       ring node change        detail place     0.000   0.000   0.046   95,849    n/a  0.728      place_thin.rst
-F1     43%       P5, density 0.50        detail place     0.000   0.000   0.044   66,138    n/a  n/a        place_base.rst
-F2     43%       F1, wider gaps          detail place     0.000   0.000   0.042   75,899    n/a  n/a        place_base.rst
-H1     43%       unit names kept         detail place     0.000   0.000   0.051   33,928    n/a  n/a        place_congestion.rst
-H4     43%       clustered fanout trees  detail place     0.000   0.000   0.051   19,332    n/a  n/a        place_congestion.rst
-H7     43%       density caps            detail place     0.000   0.000   0.051   14,696    n/a  n/a        place_congestion.rst
-M3     43%       ties by the SRAMs       detail place     0.000   0.000   0.051   3,151     n/a  n/a        place_congestion.rst
-H16    43%       density 0.50            detail place     0.000   0.000   0.051   755       n/a  n/a        place_congestion.rst
-T2     43%       end channels, 14 um     global route     -0.077  -0.077  -0.181  749       n/a  n/a        place_congestion.rst
-=====  ========  ======================  ===============  ======  ======  ======  ========  ===  =========  ======================
+=====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
+Run    Outline   Netlist                 Stage reached    WNS     TNS     Hold    Overflow  DRC      Area mm2   Record
+=====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
+S1     none      width 16/14/12          synthesis        n/a     n/a     n/a     n/a       n/a      0.536 (1)  synthesis_width.rst
+P1     43%       ``map``, width 16       detail place     0.000   0.000   0.051   49,234    n/a      0.813      place_base.rst
+P2     43%       ``&nf``, width 12       detail place     -4.338  -1538   0.051   18,968    n/a      0.643      place_base.rst
+P3     43%       ``&nf``, width 12       detail place     -0.011  -0.011  0.051   18,906    n/a      n/a        place_base.rst
+P3t    47%       ``&nf``, width 12       detail place     -0.271  -0.271  0.051   49,123    n/a      n/a        place_thin.rst
+C1     43%       P4 placement            global route     0.000   0.000   0.050   27,722    n/a      0.677      cts_trial.rst
+P4     43%       ring node change        detail place     0.000   0.000   0.051   20,548    n/a      n/a        place_base.rst
+P5     43%       ring node change        detail place     0.000   0.000   0.042   50,376    n/a      0.728      place_base.rst
+P5t    47%       ring node change        detail place     0.000   0.000   0.046   95,849    n/a      0.728      place_thin.rst
+F1     43%       P5, density 0.50        detail place     0.000   0.000   0.044   66,138    n/a      n/a        place_base.rst
+F2     43%       F1, wider gaps          detail place     0.000   0.000   0.042   75,899    n/a      n/a        place_base.rst
+H1     43%       unit names kept         detail place     0.000   0.000   0.051   33,928    n/a      n/a        place_congestion.rst
+H4     43%       clustered fanout trees  detail place     0.000   0.000   0.051   19,332    n/a      n/a        place_congestion.rst
+H7     43%       density caps            detail place     0.000   0.000   0.051   14,696    n/a      n/a        place_congestion.rst
+M3     43%       ties by the SRAMs       detail place     0.000   0.000   0.051   3,151     n/a      n/a        place_congestion.rst
+H16    43%       density 0.50            detail place     0.000   0.000   0.051   755       n/a      n/a        place_congestion.rst
+T2     43%       end channels, 14 um     global route     -0.077  -0.077  -0.181  749       n/a      n/a        place_congestion.rst
+R1     43%       T2                      detailed route   n/a     n/a     n/a     749       17,917   n/a        route_base.rst
+=====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
 

@@ -62,47 +62,47 @@ total on met1 to met4 with the adjustment in the last column (0.45, 0.35,
 Slack is the worst functional and shift setup slack at ss with placement
 parasitics and ideal clocks.
 
-====  ==========================================================  ========  ========  ==========  ======
-Run   Change                                                      func ss   shift ss  Overflow    Adj.
-====  ==========================================================  ========  ========  ==========  ======
-P5    Previous record: gain trees on every net, flat netlist      +0.474    +0.656    50,376      0.45
-E1    Gain trees only on nets of 32 loads or more                 +0.049    +0.674    35,537      0.45
-E2    E1 with routability-driven placement                        n/a       n/a       crash (1)   0.45
-H1    E1 with unit names kept through synthesis                   +0.651    +0.429    33,928      0.45
-H2    H1, fanout limit of 24 by the repair's Steiner split        n/a       n/a       stopped (2) 0.45
-H4    H1, trees built by halving the loads by location            +0.698    +0.424    19,332      0.45
-H4    the same placement                                          +0.698    +0.424    10,314      0.2
-H5    H4, 170 um north gap kept free, west end 250 um             +0.500    +0.276    32,725      0.45
-H6    H5 with routability-driven placement                        +0.931    +0.517    35,109      0.45
-H7    H4, caps of 40% on the west end and the wide gap (3)        +0.700    +0.112    14,696      0.45
-H7    the same placement                                          +0.700    +0.112    6,934       0.2
-H8    H7, east end capped at 40%, input strip at 35%              +0.626    +0.209    34,315      0.45
-H9    H8 with the input strip at 25%                              n/a       n/a       25,535      0.45
-M1    H7, east end capped at 40%                                  +0.227    +0.090    7,279       0.2
-M2    M1, a tie cell for each tied pin, strip at 50%, caps to     +0.619    +0.270    6,061       0.2
+====  ==========================================================  ========  ========  ============  ======
+Run   Change                                                      func ss   shift ss  Overflow      Adj.
+====  ==========================================================  ========  ========  ============  ======
+P5    Previous record: gain trees on every net, flat netlist      +0.474    +0.656    50,376        0.45
+E1    Gain trees only on nets of 32 loads or more                 +0.049    +0.674    35,537        0.45
+E2    E1 with routability-driven placement                        n/a       n/a       crash (1)     0.45
+H1    E1 with unit names kept through synthesis                   +0.651    +0.429    33,928        0.45
+H2    H1, fanout limit of 24 by the repair's Steiner split        n/a       n/a       stopped (2)   0.45
+H4    H1, trees built by halving the loads by location            +0.698    +0.424    19,332        0.45
+H4    the same placement                                          +0.698    +0.424    10,314        0.2
+H5    H4, 170 um north gap kept free, west end 250 um             +0.500    +0.276    32,725        0.45
+H6    H5 with routability-driven placement                        +0.931    +0.517    35,109        0.45
+H7    H4, caps of 40% on the west end and the wide gap (3)        +0.700    +0.112    14,696        0.45
+H7    the same placement                                          +0.700    +0.112    6,934         0.2
+H8    H7, east end capped at 40%, input strip at 35%              +0.626    +0.209    34,315        0.45
+H9    H8 with the input strip at 25%                              n/a       n/a       25,535        0.45
+M1    H7, east end capped at 40%                                  +0.227    +0.090    7,279         0.2
+M2    M1, a tie cell for each tied pin, strip at 50%, caps to     +0.619    +0.270    6,061         0.2
       750 um east of the template's west edge
-H10   M2 with the cap 250 um east of it                           n/a       n/a       crash (1)   0.2
-M3    M2, SRAM port-1 ties moved to the side gaps, end caps 30%   +0.851    +0.107    3,151       0.2
-H11   M3, west end 250 um wide, fit gap 400 um                    +0.396    +0.310    9,443       0.2
-H12   M3, south row turned R180                                   +0.980    +0.024    3,111       0.2
-H13   H12, west end beside the template capped at 15%             n/a       n/a       crash (1)   0.2
-H14   H13, west part capped to 1,300 um                           n/a       n/a       10,738      0.2
-H15   H13, placement density 0.50                                 n/a       n/a       crash (1)   0.2
-H16   H15 with the south row MX                                   +0.995    +0.348    755         0.2
-T1    H16, 14 um routing channels at both ends of the north row,  tree      tree      5,120 (4)   0.2
+H10   M2 with the cap 250 um east of it                           n/a       n/a       crash (1)     0.2
+M3    M2, SRAM port-1 ties moved to the side gaps, end caps 30%   +0.851    +0.107    3,151         0.2
+H11   M3, west end 250 um wide, fit gap 400 um                    +0.396    +0.310    9,443         0.2
+H12   M3, south row turned R180                                   +0.980    +0.024    3,111         0.2
+H13   H12, west end beside the template capped at 15%             n/a       n/a       crash (1)     0.2
+H14   H13, west part capped to 1,300 um                           n/a       n/a       10,738        0.2
+H15   H13, placement density 0.50                                 n/a       n/a       crash (1)     0.2
+H16   H15 with the south row MX                                   +0.995    +0.348    755           0.2
+T1    H16, 14 um routing channels at both ends of the north row,  tree      tree      5,120 (4)     0.2
       north gap 142 um
-T2    T1 with the north gap at 170 um (core 28 um wider), met3    tree      tree      1,641 (4)   0.2/0.1
+T2    T1 with the north gap at 170 um (core 28 um wider), met3    tree      tree      1,641 (4)     0.2/0.1
       and met4 held back 0.1
-T2    the same, met1 and met2 held back 0.15                      tree      tree      697 (4)     0.15/0.1
-T2    the same, 30 congestion iterations                          tree      tree      2,455 (4)   0.2/0.1
-X2    T2, centre between the west part and the gap capped at 40%  tree      tree      8,308 (4)   0.2/0.1
-X3    T2, placer stopped at 3% and 5% overflow                    n/a       n/a       diverged    n/a
-X4    T2, placer stopped at 7% overflow                           tree      tree      1,746 (4)   0.2/0.1
-Y1    T2, middle of the centre capped at 55%, wide south gap 50%  tree      tree      16,479 (4)  0.2/0.1
-Y2    T2, wide south gap capped at 50%                            tree      tree      13,574 (4)  0.2/0.1
-S1    T2, cells in and beside crowded cells padded two sites and  tree      tree      13,150 (4)  0.2/0.1
+T2    the same, met1 and met2 held back 0.15, four threads (5)    tree      tree      697 (4)       0.15/0.1
+T2    the same, 30 congestion iterations                          tree      tree      2,455 (4)     0.2/0.1
+X2    T2, centre between the west part and the gap capped at 40%  tree      tree      8,308 (4)     0.2/0.1
+X3    T2, placer stopped at 3% and 5% overflow                    n/a       n/a       diverged      n/a
+X4    T2, placer stopped at 7% overflow                           tree      tree      1,746 (4)     0.2/0.1
+Y1    T2, middle of the centre capped at 55%, wide south gap 50%  tree      tree      16,479 (4)    0.2/0.1
+Y2    T2, wide south gap capped at 50%                            tree      tree      13,574 (4)    0.2/0.1
+S1    T2, cells in and beside crowded cells padded two sites and  tree      tree      13,150 (4)    0.2/0.1
       legalized again, then routed again
-====  ==========================================================  ========  ========  ==========  ======
+====  ==========================================================  ========  ========  ============  ======
 
 (1) The global router stopped with GRT-0229, an edge usage of 65,535 under
 ``u_cap_h`` in the routing margin. The same edge failed in both runs; no run
@@ -115,6 +115,9 @@ routability-driven.
 (4) After the clock tree, its repair and the shift-mode repair. Functional
 setup on the global routes was -1.4 to -1.5 ns at ss with met1 and met2 held
 back 0.2, and -0.077 ns with 0.15, against +0.5 ns on the placement.
+
+(5) A global route alone of T2's database on four threads. The flow's own
+stage, on seven threads, ends at 749 with the same settings.
 
 (2) ``repair_design`` with a fanout limit ran for over ten minutes on the scan
 enable without finishing its first pass and was stopped.

@@ -36,7 +36,7 @@ settings committed after it, recorded in runs/ (RTL at f61505e).
 | Signals on met1 to met4, met5 for supply only | flow setting and CI check; not yet routed | make ci-flow |
 | Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and held by the early check; not measured after routing | signoff --early |
 | Static IR drop at most 3% per rail | not measured | none |
-| Routing, DRC, LVS, antennas | detailed routing started with 749 global-route overflow; not finished | runs/place_congestion.rst |
+| Routing, DRC, LVS, antennas | detailed routing started with 749 global-route overflow; 17,917 router violations after iteration 5, not finished | runs/route_base.rst |
 
 ## Closed and open
 
