@@ -33,7 +33,7 @@ export UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y NORTH_ROW NORTH_GAPS SOUTH_ROW SO
 export NORTH_ORIENT SOUTH_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF MACRO_HALO WEST_CAP_REACH END_CAP_DENSITY WEST_END_DENSITY MIDDLE_CAP_DENSITY FIT_CAP_DENSITY GAP_CAP_DENSITY STRIP_CAP_DENSITY
 export NARROW_GAP PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST CORNER_KEEPOUT
 export PIN_LAYER_HOR PIN_LAYER_VER RAIL_WIDTH MET4_WIDTH MET4_PITCH MET4_OFFSET
-export MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH TAP_DISTANCE PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_ROUTABILITY TREE_FANOUT TREE_GROUP
+export MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH TAP_DISTANCE PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_ROUTABILITY GLOBAL_PAD DETAIL_PAD TREE_FANOUT TREE_GROUP
 export SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL SCAN_END_REACH MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ADJUSTMENT ROUTE_MAX_OVERFLOW ROUTE_ITERATIONS ANTENNA_ROUNDS
 export STAGE_DIR = $(BUILD)
 export REPORT_DIR = $(REPORTS)
@@ -49,10 +49,12 @@ export ABC_SCRIPT = flow/abc.script
 # The command runs when the output is missing or when the hash of the input
 # files, the named variables and the command itself differs from the one kept
 # for the last run. File dates play no part, so a fresh checkout or a touched
-# file rebuilds nothing whose inputs are the same.
+# file rebuilds nothing whose inputs are the same. The build folder's own path
+# is left out of the command's hash, so that a trial built in another folder
+# and moved into place keeps its stamps.
 define stage
 	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
-	@hash=$$( { cat $(3); $(foreach name,$(4),echo '$(name)=$($(name))';) printf '%s' '$(subst ','\'',$(5))'; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { cat $(3); $(foreach name,$(4),echo '$(name)=$($(name))';) printf '%s' '$(subst ','\'',$(subst $(BUILD)/,BUILD/,$(5)))'; } | sha256sum | cut -c1-64 ); \
 	stamp=$(STAMPS)/$(1).sha256; \
 	if [[ -f $(2) && "$$(cat $$stamp 2>/dev/null)" == "$$hash" ]]; then \
 	  echo "$(1): inputs unchanged"; \
@@ -115,12 +117,12 @@ pdn: floorplan
 	  $(call openroad,pdn,flow/pdn.tcl))
 
 global-place: pdn
-	$(call stage,global_place,$(BUILD)/global_place.odb,$(BUILD)/pdn.odb flow/global_place.tcl $(SDC_FILES),PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_ROUTABILITY SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL SCAN_END_REACH MIN_ROUTE_LAYER MAX_ROUTE_LAYER DONT_USE THREADS, \
+	$(call stage,global_place,$(BUILD)/global_place.odb,$(BUILD)/pdn.odb flow/global_place.tcl $(SDC_FILES),PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_ROUTABILITY GLOBAL_PAD SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL SCAN_END_REACH MIN_ROUTE_LAYER MAX_ROUTE_LAYER DONT_USE THREADS, \
 	  $(call openroad,global_place,flow/global_place.tcl); \
 	  grep -E "^chain" $(LOGS)/global_place.log)
 
 place: global-place
-	$(call stage,detail_place,$(BUILD)/detail_place.odb,$(BUILD)/global_place.odb flow/detail_place.tcl $(SDC_FILES),DONT_USE TREE_FANOUT TREE_GROUP THREADS, \
+	$(call stage,detail_place,$(BUILD)/detail_place.odb,$(BUILD)/global_place.odb flow/detail_place.tcl $(SDC_FILES),DONT_USE TREE_FANOUT TREE_GROUP DETAIL_PAD THREADS, \
 	  $(call openroad,detail_place,flow/detail_place.tcl))
 
 # The thin revision places the base revision's netlist in the thinner outline.
@@ -132,18 +134,18 @@ place-thin: synth
 # -----------------------------------------------------------------------------
 
 cts: place
-	$(call stage,cts,$(BUILD)/cts.odb,$(BUILD)/detail_place.odb flow/cts.tcl $(SDC_FILES) $(VIEW_LIBS),DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
+	$(call stage,cts,$(BUILD)/cts.odb,$(BUILD)/detail_place.odb flow/cts.tcl $(SDC_FILES) $(VIEW_LIBS),DETAIL_PAD DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
 	  $(call openroad,cts,flow/cts.tcl); \
 	  cat $(REPORTS)/cts_timing.txt)
 
 # Shift-mode repair follows in a session of its own, with the shift SDC alone.
 scan-repair: cts
-	$(call stage,scan_repair,$(BUILD)/scan_repair.odb,$(BUILD)/cts.odb flow/scan_repair.tcl $(SDC_FILES) $(VIEW_LIBS),DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
+	$(call stage,scan_repair,$(BUILD)/scan_repair.odb,$(BUILD)/cts.odb flow/scan_repair.tcl $(SDC_FILES) $(VIEW_LIBS),DETAIL_PAD DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
 	  $(call openroad,scan_repair,flow/scan_repair.tcl); \
 	  cat $(REPORTS)/scan_repair_timing.txt)
 
 global-route: scan-repair
-	$(call stage,global_route,$(BUILD)/global_route.odb,$(BUILD)/scan_repair.odb flow/global_route.tcl $(SDC_FILES),DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ADJUSTMENT ROUTE_MAX_OVERFLOW THREADS, \
+	$(call stage,global_route,$(BUILD)/global_route.odb,$(BUILD)/scan_repair.odb flow/global_route.tcl $(SDC_FILES),DETAIL_PAD DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ADJUSTMENT ROUTE_MAX_OVERFLOW THREADS, \
 	  $(call openroad,global_route,flow/global_route.tcl); \
 	  cat $(REPORTS)/global_route_timing.txt)
 	@overflow=$$(sed -n 's/^global route overflow \([0-9]*\)$$/\1/p' $(REPORTS)/global_route_timing.txt); \

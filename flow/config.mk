@@ -124,10 +124,20 @@ TAP_DISTANCE      = 14
 # Placement
 # -----------------------------------------------------------------------------
 
+# The density caps hold about 390,000 um2 of rows back from the global placer,
+# which then finds 0.50 too low for the free area and places the rest at a
+# uniform 0.76 (GPL-0302). Routability-driven placement raised that to 0.80
+# and more, since its estimate flagged 57% of all tiles, and it is off.
 PLACE_DENSITY       = 0.50
 PLACE_OVERFLOW      = 0.1
 PLACE_TIMING_DRIVEN = 0
-PLACE_ROUTABILITY   = 1
+PLACE_ROUTABILITY   = 0
+# Free sites kept on each side of every cell, by the global placer and by the
+# legalizer. With the caps in place the legalizer cannot fit padded cells, and
+# without them padding raised the overflow (runs/route_density.rst), so both
+# are zero.
+GLOBAL_PAD          = 0
+DETAIL_PAD          = 0
 TREE_FANOUT         = 128
 TREE_GROUP          = 16
 SCAN_CHAINS         = 8
@@ -146,8 +156,9 @@ MAX_ROUTE_LAYER     = met4
 ROUTE_ADJUSTMENT = 0.15 0.15 0.1 0.1
 
 # Global-route overflow up to which detailed routing still starts. It is not
-# zero: the base placement leaves about 700 overflowing cells in two spots
-# (runs/place_congestion.rst), and the detailed router is left to clear them.
-ROUTE_MAX_OVERFLOW = 800
+# zero: the base placement leaves 700 to 900 overflowing cells in a few spots
+# (runs/place_congestion.rst, runs/route_density.rst), and the detailed router
+# is left to clear them.
+ROUTE_MAX_OVERFLOW = 900
 ROUTE_ITERATIONS = 64
 ANTENNA_ROUNDS   = 3

@@ -107,7 +107,9 @@ foreach name {clk ring_clk} {
     -location [list $x $y] -buffer_name ${name}_root_buffer -net_name ${name}_trunk
 }
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
+  -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
 detailed_placement
 
 # -----------------------------------------------------------------------------
@@ -130,7 +132,9 @@ set before [report_corners "clock tree"]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
+  -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

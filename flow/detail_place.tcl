@@ -173,9 +173,13 @@ foreach scene {func_ss shift_ss} {
 # Legal placement
 # -----------------------------------------------------------------------------
 
-# A tie cell beside some cells breaks the npc.2 spacing rule, so it keeps one
-# free site on each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Every cell keeps DETAIL_PAD free sites on each side, so that the router
+# reaches its met1 pins from beside it (runs/route_base.rst: met1 shorts
+# between abutting cells dominated the first detailed route). A tie cell
+# beside some cells breaks the npc.2 spacing rule, so it keeps at least one.
+set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
+  -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

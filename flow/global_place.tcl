@@ -49,7 +49,10 @@ if {$::env(PLACE_ROUTABILITY)} {
 # The placer stops once the share of cell area over the target density is
 # below -overflow. At the default of 0.1 the canceller and the ring's sample
 # side were left at 73% and 65% against a target of 50%.
-global_placement -density $::env(PLACE_DENSITY) -overflow $::env(PLACE_OVERFLOW) {*}$options
+# Each cell is widened by GLOBAL_PAD sites on each side, so that the target
+# density counts the space the legalizer later keeps beside every cell.
+global_placement -density $::env(PLACE_DENSITY) -overflow $::env(PLACE_OVERFLOW) \
+  -pad_left $::env(GLOBAL_PAD) -pad_right $::env(GLOBAL_PAD) {*}$options
 
 # The density caps serve the global placer alone. The legalizer takes any
 # hard blockage as full and leaves the cells under it unplaced.

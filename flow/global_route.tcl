@@ -65,19 +65,43 @@ set overflow [read_overflow $report/global_route_final.txt]
 puts "global route overflow $overflow"
 
 # -----------------------------------------------------------------------------
-# Antenna repair
+# Repair on the global routes and antenna repair
 # -----------------------------------------------------------------------------
 
-# The SRAM LEF copies give every macro input a gate area, so the nets into the
-# SRAMs are judged too. The repair reroutes incrementally, which the router
-# refuses while any cell overflows (GRT-0232), so with overflow left the
-# antennas are repaired after detailed routing alone.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Both reroute incrementally, which the router refuses while any cell
+# overflows (GRT-0232), so with overflow left they wait for detailed routing.
+# Setup and hold are repaired with global-route parasitics, the moved cells
+# legalized, and the nets they touched routed again. A refused incremental
+# route leaves the overflow unknown, which stops detailed routing.
+set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
+  -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
+
+proc reroute_moved {name} {
+  global report
+  global_route -start_incremental
+  detailed_placement
+  if {[catch {global_route -end_incremental \
+      -congestion_report_file $report/global_route_${name}.rpt} message]} {
+    puts "incremental global route after $name refused: $message"
+    return unknown
+  }
+  return 0
+}
+
+if {$overflow eq "0"} {
+  estimate_parasitics -global_routing
+  report_corners "before repair"
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  set overflow [reroute_moved repair]
+}
 if {$overflow eq "0"} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   check_placement -verbose
   check_antennas -report_file $report/global_route_antennas.txt
 }
+puts "global route overflow after repair $overflow"
 
 # -----------------------------------------------------------------------------
 # Timing on the global routes

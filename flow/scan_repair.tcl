@@ -52,7 +52,9 @@ set before [report_corners "shift tree"]
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
+  -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
 detailed_placement
 check_placement -verbose
 
