@@ -30,7 +30,7 @@ openroad = $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).l
 export THREADS ROUTE_THREADS DESIGN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST LIB_TYP RCX_SLOW RCX_FAST
 export SRAM_LARGE SRAM_SMALL SRAMS DONT_USE RTL_FILES SYNTH_UNITS SYNTH_PERIOD_PS CLOCK_GATE_MIN_BITS
 export UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y NORTH_ROW NORTH_GAPS SOUTH_ROW SOUTH_GAPS
-export NORTH_ORIENT SOUTH_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF MACRO_HALO WEST_CAP_REACH END_CAP_DENSITY WEST_END_DENSITY MIDDLE_CAP_DENSITY FIT_CAP_DENSITY GAP_CAP_DENSITY STRIP_CAP_DENSITY
+export NORTH_ORIENT SOUTH_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF MACRO_HALO WEST_CAP_REACH END_CAP_DENSITY WEST_END_DENSITY MIDDLE_CAP_DENSITY FIT_CAP_DENSITY GAP_CAP_DENSITY STRIP_CAP_DENSITY PIN_EDGE_DEPTH PIN_EDGE_DENSITY
 export NARROW_GAP PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST CORNER_KEEPOUT
 export PIN_LAYER_HOR PIN_LAYER_VER RAIL_WIDTH MET4_WIDTH MET4_PITCH MET4_OFFSET
 export MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH TAP_DISTANCE PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_ROUTABILITY GLOBAL_PAD DETAIL_PAD TREE_FANOUT TREE_GROUP
@@ -68,7 +68,7 @@ endef
 
 PYTHON_EXE ?= python3
 
-.PHONY: macro-views views synth floorplan pdn global-place place place-thin cts scan-repair global-route route final gds clock-report clock-report-bad views reports paths picture \
+.PHONY: macro-views views synth floorplan pdn global-place place place-thin cts scan-repair global-route route eco final gds clock-report clock-report-bad views reports paths picture \
         ci-flow check-floorplan check-floorplan-bad bench scan-netlist scan-sim scan-sim-bad xcheck xcheck-bad \
         signoff signoff-ci signoff-early clean
 
@@ -105,7 +105,7 @@ FLOORPLAN_VARIABLES = UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y NORTH_ROW NORTH_GA
                       SOUTH_GAPS NORTH_ORIENT SOUTH_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF \
                       MACRO_HALO NARROW_GAP PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST CORNER_KEEPOUT \
                       PIN_LAYER_HOR PIN_LAYER_VER TAP_DISTANCE DONT_USE THREADS \
-                      WEST_CAP_REACH END_CAP_DENSITY WEST_END_DENSITY MIDDLE_CAP_DENSITY FIT_CAP_DENSITY GAP_CAP_DENSITY STRIP_CAP_DENSITY
+                      WEST_CAP_REACH END_CAP_DENSITY WEST_END_DENSITY MIDDLE_CAP_DENSITY FIT_CAP_DENSITY GAP_CAP_DENSITY STRIP_CAP_DENSITY PIN_EDGE_DEPTH PIN_EDGE_DENSITY
 
 floorplan: $(if $(filter $(BUILD)/synth.v,$(NETLIST)),synth,macro-views)
 	$(call stage,floorplan,$(BUILD)/floorplan.odb,$(NETLIST) flow/floorplan.tcl $(VIEW_LEFS),$(FLOORPLAN_VARIABLES), \
@@ -166,8 +166,19 @@ CELL_GDS   = $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS   = $(foreach macro,$(SRAMS),$(SRAM_DIR)/gds/$(macro).gds)
 export FILL_CELLS
 
-final: route
-	$(call stage,final,$(BUILD)/final.odb,$(BUILD)/route.odb flow/final.tcl,FILL_CELLS THREADS, \
+# The routed database is extracted at both corners and timed in both modes,
+# and what fails is repaired by a scripted ECO (flow/eco.tcl).
+eco: route
+	$(call stage,eco_extract,$(BUILD)/route_ff.spef,$(BUILD)/route.odb flow/eco.tcl,RCX_SLOW RCX_FAST THREADS, \
+	  for corner in ss ff; do \
+	    MODE=extract CORNER=$$corner $(call openroad,eco_extract_$$corner,flow/eco.tcl); \
+	  done)
+	$(call stage,eco,$(BUILD)/eco.odb,$(BUILD)/route.odb $(BUILD)/route_ss.spef $(BUILD)/route_ff.spef flow/eco.tcl $(SDC_FILES) $(VIEW_LIBS),LIB_SLOW LIB_FAST DONT_USE DETAIL_PAD MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ITERATIONS ROUTE_THREADS, \
+	  MODE=repair $(call openroad,eco,flow/eco.tcl); \
+	  cat $(REPORTS)/eco_summary.txt)
+
+final: eco
+	$(call stage,final,$(BUILD)/final.odb,$(BUILD)/eco.odb flow/final.tcl,FILL_CELLS THREADS, \
 	  MODE=fill $(call openroad,final_fill,flow/final.tcl))
 	$(call stage,extract,$(BUILD)/final_ff.spef,$(BUILD)/final.odb flow/final.tcl,RCX_SLOW RCX_FAST THREADS, \
 	  for corner in ss ff; do \

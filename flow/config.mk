@@ -88,14 +88,20 @@ MACRO_HALO    = 4
 # Density caps, in percent, over the ends of the south row and the centre
 # channel's west part up to WEST_CAP_REACH um east of the first south macro's
 # west edge, the west end beside that macro, the wide north-row gaps and the
-# input strip
+# input strip. Every cap takes rows from the global placer, which then raises
+# its target density over the rest (runs/route_density.rst); the west part
+# and the east end at 75%, the wide gap at 50% and the strip at 60% gave the
+# least overflow of the trials. PIN_EDGE_DENSITY caps a strip over the south
+# row's pin edges, which did not help (run K) and is off at 100.
 WEST_CAP_REACH    = 750
-END_CAP_DENSITY   = 30
+END_CAP_DENSITY   = 75
 WEST_END_DENSITY  = 15
 MIDDLE_CAP_DENSITY = 100
 FIT_CAP_DENSITY    = 100
-GAP_CAP_DENSITY   = 40
-STRIP_CAP_DENSITY = 50
+GAP_CAP_DENSITY   = 50
+STRIP_CAP_DENSITY = 60
+PIN_EDGE_DEPTH    = 12
+PIN_EDGE_DENSITY  = 100
 
 # Pins by edge, and none on the west or east edge this close to a south corner
 PINS_NORTH     = dc_*
@@ -124,10 +130,11 @@ TAP_DISTANCE      = 14
 # Placement
 # -----------------------------------------------------------------------------
 
-# The density caps hold about 390,000 um2 of rows back from the global placer,
-# which then finds 0.50 too low for the free area and places the rest at a
-# uniform 0.76 (GPL-0302). Routability-driven placement raised that to 0.80
-# and more, since its estimate flagged 57% of all tiles, and it is off.
+# The density caps hold rows back from the global placer, which then finds
+# 0.50 too low for the free area and places the rest at a uniform density of
+# its own (GPL-0302): 0.76 with the earlier caps, 0.65 with these.
+# Routability-driven placement raised that further, since its estimate
+# flagged 57% of all tiles, and it is off.
 PLACE_DENSITY       = 0.50
 PLACE_OVERFLOW      = 0.1
 PLACE_TIMING_DRIVEN = 0
@@ -155,10 +162,11 @@ MAX_ROUTE_LAYER     = met4
 # met3 and met4, which global routing left half used, hold back 0.1.
 ROUTE_ADJUSTMENT = 0.15 0.15 0.1 0.1
 
-# Global-route overflow up to which detailed routing still starts. It is not
-# zero: the base placement leaves 700 to 900 overflowing cells in a few spots
-# (runs/place_congestion.rst, runs/route_density.rst), and the detailed router
+# Global-route overflow, after the repair on the global routes, up to which
+# detailed routing still starts. It is not zero: the base placement leaves
+# about 200 overflowing cells, most of them in the gcell row that holds the
+# south macros' port-0 pins (runs/route_density.rst), and the detailed router
 # is left to clear them.
-ROUTE_MAX_OVERFLOW = 900
+ROUTE_MAX_OVERFLOW = 250
 ROUTE_ITERATIONS = 64
 ANTENNA_ROUNDS   = 3

@@ -13,7 +13,7 @@ set mode   $::env(MODE)
 # -----------------------------------------------------------------------------
 
 if {$mode eq "fill"} {
-  read_db $::env(STAGE_DIR)/route.odb
+  read_db $::env(STAGE_DIR)/eco.odb
   set block [ord::get_db_block]
 
   filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -270,7 +270,18 @@ proc cap_density {x1 y1 x2 y2 density label} {
 
 set first_south [to_um [[[lindex $south_macros 0] getBBox] xMin]]
 set last_south  [to_um [[[lindex $south_macros end] getBBox] xMax]]
-cap_density $core_lx $south_top [expr {$first_south + $::env(WEST_CAP_REACH)}] $north_bottom \
+
+# The south macros' port-0 pins line their top edges, and the global route
+# of the first placements overflowed most in the row of cells just above
+# them. A strip PIN_EDGE_DEPTH um deep over the south row is held to
+# PIN_EDGE_DENSITY, and the west part's cap starts above it.
+set west_part_bottom $south_top
+if {$::env(PIN_EDGE_DENSITY) < 100} {
+  set west_part_bottom [expr {$south_top + $::env(PIN_EDGE_DEPTH)}]
+  cap_density $first_south $south_top $last_south $west_part_bottom \
+    $::env(PIN_EDGE_DENSITY) "south pin edge"
+}
+cap_density $core_lx $west_part_bottom [expr {$first_south + $::env(WEST_CAP_REACH)}] $north_bottom \
   $::env(END_CAP_DENSITY) "centre, west part"
 cap_density $core_lx $core_ly $first_south $south_top $::env(WEST_END_DENSITY) "west end"
 cap_density $last_south $core_ly $core_ux $north_bottom $::env(END_CAP_DENSITY) "east end"

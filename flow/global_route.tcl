@@ -22,6 +22,8 @@ set block  [ord::get_db_block]
 set report $::env(REPORT_DIR)
 
 set_dont_use $::env(DONT_USE)
+set_wire_rc -signal -layer met2
+set_wire_rc -clock  -layer met4
 
 proc report_corners {title} {
   set lines {}
@@ -68,47 +70,45 @@ puts "global route overflow $overflow"
 # Repair on the global routes and antenna repair
 # -----------------------------------------------------------------------------
 
-# Both reroute incrementally, which the router refuses while any cell
-# overflows (GRT-0232), so with overflow left they wait for detailed routing.
-# Setup and hold are repaired with global-route parasitics, the moved cells
-# legalized, and the nets they touched routed again. A refused incremental
-# route leaves the overflow unknown, which stops detailed routing.
+# Slew, capacitance, setup and hold are repaired with global-route
+# parasitics, and the moved cells legalized. The incremental route that
+# follows a repair in the platform's flow prints no overflow figure, so the
+# whole design is routed again as above, and that route's overflow is the
+# one that detailed routing is held to.
 set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
   -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
 
-proc reroute_moved {name} {
-  global report
-  global_route -start_incremental
-  detailed_placement
-  if {[catch {global_route -end_incremental \
-      -congestion_report_file $report/global_route_${name}.rpt} message]} {
-    puts "incremental global route after $name refused: $message"
-    return unknown
-  }
-  return 0
-}
+estimate_parasitics -global_routing
+set before_repair [report_corners "before repair"]
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+set overflow_before $overflow
+detailed_placement
+check_placement -verbose
+tee -quiet -file $report/global_route_repaired.txt "global_route -allow_congestion \
+  -congestion_iterations 10 \
+  -congestion_report_file $report/global_route_congestion.rpt -verbose"
+set overflow [read_overflow $report/global_route_repaired.txt]
+puts "global route overflow after repair $overflow (before $overflow_before)"
 
-if {$overflow eq "0"} {
-  estimate_parasitics -global_routing
-  report_corners "before repair"
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05
-  set overflow [reroute_moved repair]
-}
+# The antenna repair reroutes incrementally without allowing congestion, so
+# with overflow left the antennas are repaired after detailed routing alone.
 if {$overflow eq "0"} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   check_placement -verbose
   check_antennas -report_file $report/global_route_antennas.txt
 }
-puts "global route overflow after repair $overflow"
 
 # -----------------------------------------------------------------------------
 # Timing on the global routes
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-set lines [report_corners "global route"]
+set lines $before_repair
+lappend lines {*}[report_corners "global route"]
+lappend lines "global route overflow before repair $overflow_before"
 lappend lines "global route overflow $overflow"
 set handle [open $report/global_route_timing.txt w]
 puts $handle [join $lines "\n"]

@@ -1,0 +1,135 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Timing ECO on the routed database
+# -----------------------------------------------------------------------------
+#
+# MODE=extract CORNER=ss|ff writes the routed database's parasitics for one
+# corner. MODE=repair times both modes at both corners on them, and where a
+# setup or hold check fails, repairs it, legalizes the new and resized cells,
+# routes the nets they touched again and writes eco.odb. With nothing to
+# repair, eco.odb is the routed database unchanged.
+
+set report $::env(REPORT_DIR)
+set mode   $::env(MODE)
+
+if {$mode eq "extract"} {
+  set_thread_count $::env(THREADS)
+  read_db $::env(STAGE_DIR)/route.odb
+  set corner $::env(CORNER)
+  set rules [expr {$corner eq "ss" ? $::env(RCX_SLOW) : $::env(RCX_FAST)}]
+  define_process_corner -ext_model_index 0 $rules
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(STAGE_DIR)/route_$corner.spef
+  exit
+}
+
+set_thread_count $::env(ROUTE_THREADS)
+read_db $::env(STAGE_DIR)/route.odb
+set block [ord::get_db_block]
+
+set slow [concat [list $::env(LIB_SLOW)] $::env(SRAM_LIBS)]
+set fast [concat [list $::env(LIB_FAST)] $::env(SRAM_LIBS)]
+foreach lib [lsort -unique [concat $slow $fast]] {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc -mode func  constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
+foreach m {func shift} {
+  define_scene ${m}_ss -mode $m -liberty $slow -spef $::env(STAGE_DIR)/route_ss.spef
+  define_scene ${m}_ff -mode $m -liberty $fast -spef $::env(STAGE_DIR)/route_ff.spef
+}
+set_mode func
+set_propagated_clock [all_clocks]
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) \
+  -clock $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER)
+set_wire_rc -signal -layer met2
+set_wire_rc -clock  -layer met4
+
+proc report_scenes {title} {
+  set lines {}
+  foreach scene {func_ss func_ff shift_ss shift_ff} {
+    set setup [sta::worst_slack -scene $scene -max]
+    set hold  [sta::worst_slack -scene $scene -min]
+    lappend lines [format "%-7s %-8s worst slack setup %8.3f ns, hold %8.3f ns" $title $scene $setup $hold]
+  }
+  puts [join $lines "\n"]
+  return $lines
+}
+
+set lines [report_scenes "routed"]
+set failing 0
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  if {[sta::worst_slack -scene $scene -max] < 0 || [sta::worst_slack -scene $scene -min] < 0} {
+    set failing 1
+  }
+}
+
+# Each cell's master, place and orientation before the repair. A net that
+# touches a cell that is new, resized or moved loses its detailed wires, so
+# that the router draws it again to the cell's new pins.
+proc cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+if {$failing} {
+  set states [cell_states $block]
+  set before [llength [$block getInsts]]
+  repair_timing -setup -setup_margin 0.0
+  repair_timing -hold -hold_margin 0.03
+  set added [expr {[llength [$block getInsts]] - $before}]
+  lappend lines "eco: $added cells added"
+
+  set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
+    -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
+  global_route -start_incremental -allow_congestion
+  detailed_placement
+  check_placement -verbose
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $states $name] && [dict get $states $name] eq $state} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  set cleared 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  lappend lines "eco: $cleared nets cleared for rerouting"
+  global_route -end_incremental -allow_congestion
+  detailed_route \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -output_drc $report/eco_drc.rpt \
+    -verbose 1
+  lappend lines "eco route violations [drt::detailed_route_num_drvs]"
+  check_antennas -report_file $report/eco_antennas.txt
+  lappend lines "eco antenna violations [ant::antenna_violation_count]"
+} else {
+  lappend lines "eco: nothing to repair"
+}
+
+set handle [open $report/eco_summary.txt w]
+puts $handle [join $lines "\n"]
+close $handle
+puts [join $lines "\n"]
+
+write_db $::env(STAGE_DIR)/eco.odb
