@@ -168,5 +168,12 @@ ROUTE_ADJUSTMENT = 0.15 0.15 0.1 0.1
 # south macros' port-0 pins (runs/route_density.rst), and the detailed router
 # is left to clear them.
 ROUTE_MAX_OVERFLOW = 250
-ROUTE_ITERATIONS = 64
-ANTENNA_ROUNDS   = 3
+
+# The detailed router stops after ROUTE_ITERATIONS passes, whatever is left.
+# At about six minutes a pass in the first passes of this block, 24 keeps the
+# stage within about two and a half hours; what is left then stands in the
+# route summary and in signoff. Antenna rounds run only with at most
+# ANTENNA_MAX_VIOLATIONS router violations left.
+ROUTE_ITERATIONS       = 24
+ANTENNA_ROUNDS         = 2
+ANTENNA_MAX_VIOLATIONS = 200

@@ -34,15 +34,19 @@ detailed_route \
 # -----------------------------------------------------------------------------
 
 # Each round puts diodes on the nets that still break the ratio, and the
-# router then reroutes what changed.
+# router then reroutes what changed. A round reruns the router's passes, so
+# the rounds are left out while more than ANTENNA_MAX_VIOLATIONS router
+# violations remain, and each round stops after a third of the passes.
+write_db $::env(STAGE_DIR)/route_main.odb
 set round 0
 check_antennas -report_file $report/route_antennas_0.txt
-while {[ant::antenna_violation_count] > 0 && $round < $::env(ANTENNA_ROUNDS)} {
+while {[ant::antenna_violation_count] > 0 && $round < $::env(ANTENNA_ROUNDS)
+       && [drt::detailed_route_num_drvs] <= $::env(ANTENNA_MAX_VIOLATIONS)} {
   incr round
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   global_connect
   detailed_route \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -droute_end_iter [expr {max(1, $::env(ROUTE_ITERATIONS) / 3)}] \
     -output_drc $report/route_drc.rpt \
     -verbose 1
   check_antennas -report_file $report/route_antennas_$round.txt
