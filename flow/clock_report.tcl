@@ -66,7 +66,22 @@ foreach clock {clk ring_clk} {
   if {[llength $sinks] == 0} {
     error "$clock reaches no register"
   }
-  set latencies [lmap pin $sinks {get_property $pin arrival_max_rise}]
+  # The tied-off port-1 clocks of the single-port macros count as sinks of
+  # clk but carry no clock. They are listed and left out of the figures.
+  set latencies {}
+  set unclocked {}
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > -1e9} {
+      lappend latencies $arrival
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  if {[llength $unclocked] > 0} {
+    lappend lines [format "%-8s %-6s %-3s no clock at %d sinks: %s" $clock $mode $corner \
+      [llength $unclocked] [join $unclocked " "]]
+  }
   set low  [tcl::mathfunc::min {*}$latencies]
   set high [tcl::mathfunc::max {*}$latencies]
   set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
@@ -74,14 +89,18 @@ foreach clock {clk ring_clk} {
     $clock $mode $corner [llength $sinks] $low $high $mean [expr {$high - $low}]]
 }
 
+# A clock pin that timing cannot find or give a slew stops the report.
 set worst 0.0
 set worst_pin ""
 set over 0
+set unread {}
 foreach name $clock_pins {
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew eq "INF"} continue
+  set slew [expr {$pin eq "" ? "" : [get_property $pin slew_max]}]
+  if {![string is double -strict $slew]} {
+    lappend unread $name
+    continue
+  }
   if {$slew > $worst} {
     set worst $slew
     set worst_pin $name
@@ -89,6 +108,9 @@ foreach name $clock_pins {
   if {$slew > $limit} {
     incr over
   }
+}
+if {[llength $unread] > 0} {
+  error "no slew at [llength $unread] clock pins, the first [lindex $unread 0]"
 }
 lappend lines [format "clock pins %-6s %-3s %5d pins, worst slew %6.3f ns at %s, limit %.3f ns, %d over" \
   $mode $corner [llength $clock_pins] $worst $worst_pin $limit $over]

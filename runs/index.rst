@@ -11,7 +11,10 @@ macros. Runs from H1 on use the netlist with unit names (55,357 cells), and
 their overflow is taken with met1 to met4 held back as the record gives. No
 run has finished detailed routing. The DRC column of R1 is the detailed
 router's own violation count at the iteration where the session ended, not a
-sign-off DRC count.
+sign-off DRC count. The DRC column of R2 and R3 is the router's count after
+its second and third pass, where those runs were stopped. Runs J and K
+report setup and hold after the repair on the global routes, the others
+before it.
 
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 Run    Outline   Netlist                 Stage reached    WNS     TNS     Hold    Overflow  DRC      Area mm2   Record
@@ -34,6 +37,14 @@ M3     43%       ties by the SRAMs       detail place     0.000   0.000   0.051 
 H16    43%       density 0.50            detail place     0.000   0.000   0.051   755       n/a      n/a        place_congestion.rst
 T2     43%       end channels, 14 um     global route     -0.077  -0.077  -0.181  749       n/a      n/a        place_congestion.rst
 R1     43%       T2                      detailed route   n/a     n/a     n/a     749       17,917   n/a        route_base.rst
+C      43%       T2, no density caps     global route     -2.951  -20.66  -0.373  5,516     n/a      n/a        route_density.rst
+E      43%       T2, not routability-    global route     -0.144  -0.144  -0.039  883       n/a      n/a        route_density.rst
+                 driven
+R2     43%       E                       detailed route   n/a     n/a     n/a     883       80,642   n/a        route_base.rst
+H      43%       E, caps loosened        global route     -4.265  -84.63  -0.224  287       n/a      n/a        route_density.rst
+J      43%       E, caps loosened more   global route     0.000   0.000   -0.022  200       n/a      n/a        route_density.rst
+K      43%       J, pin-edge cap         global route     -0.192  -0.192  -0.076  323       n/a      n/a        route_density.rst
+R3     43%       J                       detailed route   n/a     n/a     n/a     200       59,856   n/a        route_base.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.

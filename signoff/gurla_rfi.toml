@@ -3,8 +3,11 @@
 # Sign-off configuration of gurla_rfi
 # ------------------------------------------------------------------------------
 
-include = "signoff/gurla_rfi.limits.toml"
-design  = "design.json"
+include  = "signoff/gurla_rfi.limits.toml"
+design   = "design.json"
+
+# 3.5 mm2 of die with eight macros: every tool gets three times its time-out
+patience = 3
 
 # The database that is judged. CI judges the globally placed one with
 # -D stage=global_place and --early.
