@@ -4,10 +4,10 @@
 # -----------------------------------------------------------------------------
 #
 # MODE=extract CORNER=ss|ff writes the routed database's parasitics for one
-# corner. MODE=repair times both modes at both corners on them, and where a
-# setup or hold check fails, repairs it, legalizes the new and resized cells,
-# routes the nets they touched again and writes eco.odb. With nothing to
-# repair, eco.odb is the routed database unchanged.
+# corner. MODE=repair times the functional mode at both corners on them, and
+# where a setup or hold check fails, repairs it, legalizes the new and resized
+# cells, routes the nets they touched again and writes eco.odb. With nothing
+# to repair, eco.odb is the routed database unchanged.
 
 set report $::env(REPORT_DIR)
 set mode   $::env(MODE)
@@ -27,23 +27,22 @@ set_thread_count $::env(ROUTE_THREADS)
 read_db $::env(STAGE_DIR)/route.odb
 set block [ord::get_db_block]
 
-set slow [concat [list $::env(LIB_SLOW)] $::env(SRAM_LIBS)]
-set fast [concat [list $::env(LIB_FAST)] $::env(SRAM_LIBS)]
-foreach lib [lsort -unique [concat $slow $fast]] {
-  read_liberty $lib
+# The functional mode alone is repaired, at both corners. The port budgets
+# measure the registers' clock arrival while the SDC is read, so the
+# parasitics are read first. Shift mode was repaired after the tree, and its
+# routed timing comes from the final reports.
+define_corners ss ff
+read_liberty -corner ss $::env(LIB_SLOW)
+read_liberty -corner ff $::env(LIB_FAST)
+foreach lib $::env(SRAM_LIBS) {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff $lib
 }
+read_spef -corner ss $::env(STAGE_DIR)/route_ss.spef
+read_spef -corner ff $::env(STAGE_DIR)/route_ff.spef
 set ::clock_tree_built 1
-read_sdc -mode func  constraints/func.sdc
-read_sdc -mode shift constraints/shift.sdc
-foreach m {func shift} {
-  define_scene ${m}_ss -mode $m -liberty $slow -spef $::env(STAGE_DIR)/route_ss.spef
-  define_scene ${m}_ff -mode $m -liberty $fast -spef $::env(STAGE_DIR)/route_ff.spef
-}
-set_mode func
+read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-set_mode shift
-set_propagated_clock [all_clocks]
-set_mode func
 
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) \
@@ -53,7 +52,7 @@ set_wire_rc -clock  -layer met4
 
 proc report_scenes {title} {
   set lines {}
-  foreach scene {func_ss func_ff shift_ss shift_ff} {
+  foreach scene {ss ff} {
     set setup [sta::worst_slack -scene $scene -max]
     set hold  [sta::worst_slack -scene $scene -min]
     lappend lines [format "%-7s %-8s worst slack setup %8.3f ns, hold %8.3f ns" $title $scene $setup $hold]
@@ -64,7 +63,7 @@ proc report_scenes {title} {
 
 set lines [report_scenes "routed"]
 set failing 0
-foreach scene {func_ss func_ff shift_ss shift_ff} {
+foreach scene {ss ff} {
   if {[sta::worst_slack -scene $scene -max] < 0 || [sta::worst_slack -scene $scene -min] < 0} {
     set failing 1
   }
@@ -117,7 +116,7 @@ if {$failing} {
   lappend lines "eco: $cleared nets cleared for rerouting"
   global_route -end_incremental -allow_congestion
   detailed_route \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -droute_end_iter [expr {max(1, $::env(ROUTE_ITERATIONS) / 3)}] \
     -output_drc $report/eco_drc.rpt \
     -verbose 1
   lappend lines "eco route violations [drt::detailed_route_num_drvs]"

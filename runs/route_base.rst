@@ -1,49 +1,54 @@
-==============================================
-Run record: first detailed routing of the base
-==============================================
+=========================================
+Run record: detailed routing of the base
+=========================================
 
 1. Result
 =========
 
-Detailed routing of run T2 (runs/place_congestion.rst) was started at commit
-96d7abc with ``make route`` on 14 threads, from a global route with 749
-overflowing cells. The router's own violation count fell from 101,385 after
-iteration 0 to 17,917 after iteration 5, at about 9 minutes an iteration, and
-the run was still in iteration 6 of at most 64 when the session ended. No
-routed database, GDS or sign-off run came from it.
+Detailed routing of the base outline at 43% was started four times, each on
+14 threads. R1 to R3 were stopped before they ended. R4 ran on the
+placement of run J (runs/route_density.rst) with at most 24 passes.
+
+=====  ==========================  ========  ==========  =================================  ==============
+Run    Placement and settings      Overflow  Pass 0      Last pass reached                  Result
+=====  ==========================  ========  ==========  =================================  ==============
+R1     T2, commit 96d7abc          749       101,385     17,917 after pass 5                end of session
+R2     E, commit 82c4c8a           883       102,882     80,642 after pass 1                stopped
+R3     J, commit daafa59           200       89,883      59,856 after pass 2                stopped
+R4     J, 24 passes, eb51b8e       200       89,883      R4_LAST                            R4_RESULT
+=====  ==========================  ========  ==========  =================================  ==============
+
+R2 was stopped once run J had less overflow, and R3 once it was clear that
+64 passes and three antenna rounds, at about six minutes a pass, could not
+end within the session. R4 repeats R3 exactly up to its third pass, since
+the thread count is fixed.
+
+After pass 0 of R3 the router's count was made up as below.
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 101385.   (iteration 0, 8 min 18 s)
-   [INFO DRT-0199]   Number of violations = 74936.    (iteration 1, 8 min 54 s)
-   [INFO DRT-0199]   Number of violations = 71139.    (iteration 2)
-   [INFO DRT-0199]   Number of violations = 34684.    (iteration 3)
-   [INFO DRT-0199]   Number of violations = 23875.    (iteration 4)
-   [INFO DRT-0199]   Number of violations = 17917.    (iteration 5)
+   Viol/Layer         li1   mcon   met1    via   met2   via2   met3   met4
+   Cut Spacing          0    215      0      4      0      9      0      0
+   Metal Spacing        0      0  11504      0   4074      0   2474     11
+   Short                0     29  45660     58  11516      2   5847    439
+   Total wire length on LAYER met1 = 1407104 um.
 
-After iteration 0 the violations were shorts (73,000, two thirds of them on
-met1) and metal spacing (19,900), with 279 cut-spacing and 32 min-hole
-violations. The wire length was 4.23 m, 1.48 m of it on met1 and 1.48 m on
-met2, with 572,000 vias.
+R4_DETAIL
 
 2. Diagnosis
 ============
 
-Met1 carries as much wire as met2 and holds most of the shorts. The global
-route of T2 left its overflow in three spots (the canceller cells east of
-``u_model``, the ring's sample side under ``u_dly_h1`` and the west-end
-neck), where the global placer had left the cells at 65 to 81% against a
-target of 50%. The next run must lower those local densities at global
-placement, and reach a global route without overflow, before detailed
-routing is tried again. The count was still falling by a quarter an iteration
-at iteration 5, so this run may converge if it is given the time, but it was
-not seen to.
+Met1 holds half of the router's violations in every run, and carries 1.41 m
+of wire, as much as met2. Global routing holds back only 15% of met1's
+tracks, so it routes freely on the layer that the cells' pins are reached
+from. Lowering the placement density from 0.76 (R1, R2) to 0.65 (R3) took
+pass 0 from about 102,000 to 90,000 violations. Holding back 45% of met1
+and 35% of met2 on the same placement (a global route of run J with those
+settings) raised the overflow from 200 to about 10,500, so that setting
+needs a placement with more room and was not routed.
 
 3. Not checked
 ==============
 
-No DRC report was written (it is written when the router ends), so the
-positions of the violations were not read. The run was not stopped by the
-flow, only by the end of the session. Antenna repair, fill, extraction,
-GDS, the clock report and the sign-off run did not take place. The chain-end
-change of commit 10c484e came after this run's placement.
+The router's report of violations by place was not read for R1 to R3,
+since it is written only when a run ends.
