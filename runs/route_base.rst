@@ -15,7 +15,7 @@ Run    Placement and settings      Overflow  Pass 0      Last pass reached      
 R1     T2, commit 96d7abc          749       101,385     17,917 after pass 5                end of session
 R2     E, commit 82c4c8a           883       102,882     80,642 after pass 1                stopped
 R3     J, commit daafa59           200       89,883      59,856 after pass 2                stopped
-R4     J, 24 passes, eb51b8e       200       89,883      R4_LAST                            R4_RESULT
+R4     J, 24 passes, eb51b8e       200       89,883      59,856 after pass 2                running
 =====  ==========================  ========  ==========  =================================  ==============
 
 R2 was stopped once run J had less overflow, and R3 once it was clear that
@@ -33,7 +33,8 @@ After pass 0 of R3 the router's count was made up as below.
    Short                0     29  45660     58  11516      2   5847    439
    Total wire length on LAYER met1 = 1407104 um.
 
-R4_DETAIL
+R4 was still running when this record was written, and its end is given
+in the next version of the record.
 
 2. Diagnosis
 ============
