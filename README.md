@@ -12,13 +12,14 @@ late revision `gurla_rfi_thin` loses a strip at the south edge.
 
 ![Base outline after the clock trees, run T2 (runs/place_congestion.rst)](runs/gurla_rfi_placement.png)
 
-**Status: not signed off.** The RTL, testbench and flow reach global routing
-of the base outline with the clock trees built and both modes repaired, and
-detailed routing has been started on it. Global routing still leaves 749
-overflowing cells, so detailed routing is allowed to start up to 800
-(`ROUTE_MAX_OVERFLOW`), and no routed database, GDS or full sign-off run
-exists yet. Every figure below comes from the runs at commit 8db5676 and the
-settings committed after it, recorded in runs/ (RTL at f61505e).
+**Status: not signed off.** The RTL, testbench and flow reach detailed
+routing of the base outline. Placement at a density of 0.65, the clock trees,
+the shift-mode repair and a repair on the global routes leave 200 overflowing
+global-route cells with setup met at ss and -0.022 ns of hold at ff, and
+detailed routing of that database (run R4, at most 24 passes) is running. No
+routed database, GDS or full sign-off run exists yet. Every figure below
+comes from the runs at commit daafa59 and the settings committed after it,
+recorded in runs/ (RTL at 52f4aa3).
 
 ## Targets and results
 
@@ -28,15 +29,15 @@ settings committed after it, recorded in runs/ (RTL at f61505e).
 | Both polarizations on every clock | 1.000 samples per clock per polarization | testbench, workload |
 | Next pulse accepted 1,300 clocks after the last | 1,300 (1,299 is refused) | testbench, workload and spacing |
 | About 40,000 cells | 55,357 cells at `FIT_WIDTH` 12 with unit names kept (planned size corrected) | runs/synthesis_width.rst, runs/place_congestion.rst |
-| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | func -0.077 ns on the global routes after the tree (+0.52 ns placed) | runs/place_congestion.rst (T2) |
-| Hold at ss and ff with 50 ps uncertainty | -0.101 ns at ss, -0.181 ns at ff on the global routes | runs/place_congestion.rst (T2) |
-| Scan shift at 20 MHz | met after the tree and the shift-mode repair (placement parasitics) | runs/place_congestion.rst (T2) |
+| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | met on the global routes after their repair (-0.781 ns before it) | runs/route_density.rst (J) |
+| Hold at ss and ff with 50 ps uncertainty | met at ss, -0.022 ns at ff on the global routes after their repair | runs/route_density.rst (J) |
+| Scan shift at 20 MHz | met after the tree and the shift-mode repair (placement parasitics) | runs/route_density.rst (J) |
 | Starting utilization 43%, about 3:1 | 42.95%, die 3062.7 x 1158.7 um (2.6:1) | doc/plan.rst, section 7.1 |
 | Thin revision at 47% | 46.91%, die 3062.7 x 1117.9 um (floorplan only) | doc/plan.rst, section 7.1 |
 | Signals on met1 to met4, met5 for supply only | flow setting and CI check; not yet routed | make ci-flow |
 | Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and held by the early check; not measured after routing | signoff --early |
 | Static IR drop at most 3% per rail | not measured | none |
-| Routing, DRC, LVS, antennas | detailed routing started with 749 global-route overflow; 17,917 router violations after iteration 5, not finished | runs/route_base.rst |
+| Routing, DRC, LVS, antennas | detailed routing running with 200 global-route overflow; 59,856 router violations after pass 2 | runs/route_base.rst (R4) |
 
 ## Closed and open
 
@@ -58,10 +59,15 @@ Closed:
 
 Open (each is a row in signoff/pending):
 
-- Global routing after the tree overflows in 749 cells (down from 50,376),
-  so detailed routing starts under a limit of 800 rather than at zero. No
+- Global routing after the tree and its repair overflows in 200 cells,
+  most of them in the gcell row of the south macros' port-0 pins, so
+  detailed routing starts under a limit of 250 rather than at zero. No
   routed database, GDS, extraction, power, IR, DRC or LVS exists yet, and the
   full sign-off run of the routed block has not been made.
+- The sign-off check that compares the netlist with the RTL fails on
+  registers that synthesis packed into memory words or merged, 355 of them
+  after the registers that synthesis moved were listed
+  (runs/rtl_check.rst).
 - Antenna repair on the global routes stops while cells overflow (GRT-0232),
   so antennas are left to the rounds after detailed routing.
 - The clock report (`make clock-report`, with its bad input in
@@ -75,7 +81,7 @@ Open (each is a row in signoff/pending):
   test: a reset-less synchronizer stage in the stream receiver and the slot
   settle counter (the bars are met).
 - The global router stopped with GRT-0229 (an edge usage of 65,535) in four
-  routability-driven experiments; the committed settings have not met it.
+  routability-driven experiments. Routability-driven placement is now off.
 
 ## Tools
 
