@@ -68,7 +68,7 @@ endef
 
 PYTHON_EXE ?= python3
 
-.PHONY: macro-views views synth floorplan pdn global-place place place-thin cts scan-repair global-route route eco final gds clock-report clock-report-bad views reports paths picture \
+.PHONY: macro-views views synth floorplan pdn global-place place place-thin cts scan-repair global-route route eco final gds clock-report clock-report-bad views reports paths picture picture-routed \
         ci-flow check-floorplan check-floorplan-bad bench scan-netlist scan-sim scan-sim-bad xcheck xcheck-bad \
         signoff signoff-ci signoff-early clean
 
@@ -280,6 +280,13 @@ picture: reports
 	  -rd placement_png=runs/$(notdir $(BUILD))_placement.png \
 	  -rd congestion_png=runs/$(notdir $(BUILD))_congestion.png
 
+# The routed block from the final DEF, supply straps above met4 hidden.
+picture-routed: final
+	klayout -b -r flow/picture.py -rd layout_def=$(BUILD)/final.def \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(VIEW_LEFS))" \
+	  -rd congestion= -rd congestion_png= \
+	  -rd placement_png=runs/$(notdir $(BUILD))_routed.png
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
@@ -364,10 +371,13 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The full sign-off of the routed block: the command itself, then the
 # project's own scripts for what it does not judge. Every part runs, and the
-# target fails if any of them failed.
+# target fails if any of them failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
+
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory clock-report-bad || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/final.odb || status=1; \

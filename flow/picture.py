@@ -5,6 +5,7 @@
 
 # Run as: klayout -b -r flow/picture.py -rd layout_def=DEF -rd lefs="A B" \
 #           -rd congestion=RPT -rd placement_png=PNG -rd congestion_png=PNG
+# With congestion empty, only the layout picture is written.
 
 import re
 
@@ -39,6 +40,8 @@ while not layer.at_end():
 box = top.bbox()
 height = int(WIDTH * box.height() / box.width())
 view.save_image(placement_png, WIDTH, height)
+if not congestion:
+    raise SystemExit(0)
 
 # -----------------------------------------------------------------------------
 # Congestion
