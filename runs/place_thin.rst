@@ -36,3 +36,23 @@ the input strip becomes a fourth.
 The thin trial keeps no chain order of the base revision. The frozen
 scan-inserted netlist, the pin comparison and the met5 track of the thin
 outline are open and are listed in signoff/pending.
+
+4. Trial with the base's current settings
+=========================================
+
+The thin outline was taken to the global route with the settings of base
+run J (density caps loosened, routability-driven placement off, repair on
+the global routes), with the base's synthesized netlist, at commit 83bc02d.
+The placer raised its target density to 0.73 against 0.65 in the base.
+
+.. code-block:: text
+
+   global route ss  setup WNS   -0.317 ns, TNS     -0.317 ns, hold WNS    0.000 ns
+   global route ff  setup WNS    0.000 ns, TNS      0.000 ns, hold WNS    0.000 ns
+   global route overflow before repair 2470
+   global route overflow 2565
+   shift repair ss  setup WNS   -0.353 ns, TNS     -1.963 ns
+
+Global routing overflows in 2,565 cells against 200 in the base, and the
+shift-mode repair leaves -0.353 ns at ss. The thin revision stays
+unroutable with this floorplan. Detailed routing was not started.

@@ -9,15 +9,16 @@ design   = "design.json"
 # 3.5 mm2 of die with eight macros: every tool gets three times its time-out
 patience = 3
 
-# The database that is judged. CI judges the globally placed one with
-# -D stage=global_place and --early.
+# The database that is judged, and the build folder that holds it. CI judges
+# the globally placed one with --early.
 [vars]
 stage = "final"
+build = "build/gurla_rfi"
 
 [files]
-synth = "build/gurla_rfi/synth.v"
-odb   = "build/gurla_rfi/$stage.odb"
-gds   = "build/gurla_rfi/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/$stage.odb"
+gds   = "$build/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
