@@ -21,6 +21,26 @@ routed database, GDS or full sign-off run exists yet. Every figure below
 comes from the runs at commit daafa59 and the settings committed after it,
 recorded in runs/ (RTL at 52f4aa3).
 
+## RTL freeze
+
+The RTL is frozen at commit 52f4aa3, the last commit that changed rtl/. The
+runs of the base outline (placement, clock trees, global and detailed
+routing, the scan shift simulation, and the logic and gate-level checks of
+`signoff` on the netlist of the global-route stage) called for no RTL
+change. The registers that the RTL comparison could not pair were packed or
+merged by synthesis (runs/rtl_check.rst), and the gate-level simulation
+passed every testbench run on both netlists. From here on an RTL change needs
+a reason from a report, a review or a failing test. The outline figures at
+freeze, by the utilization definition of doc/plan.rst section 7.1, are:
+
+| Figure | Base revision (43%) | Thin revision (47%) |
+|---|---|---|
+| Standard-cell area entering the floorplan | 633,407 um2 | 633,407 um2 |
+| Utilization | 42.95% | 46.91% |
+| Core | 3051.6 x 1137.0 um | 3051.6 x 1096.2 um |
+| Die | 3062.7 x 1158.7 um | 3062.7 x 1117.9 um |
+| die_area_um2 | 3,548,789 | 3,423,831 |
+
 ## Targets and results
 
 | Target (the specification's) | Result | Run |
@@ -76,7 +96,6 @@ Open (each is a row in signoff/pending):
 - The thin revision has not been placed with the current floorplan, does not
   yet reuse the base revision's scan-inserted netlist and chain order, and its
   met5 straps leave the chip's track.
-- RTL freeze is not declared: it waits for the routed runs.
 - Two mutant survivors, argued unreachable from the ports and left without a
   test: a reset-less synchronizer stage in the stream receiver and the slot
   settle counter (the bars are met).
