@@ -5,9 +5,10 @@ Run record: detailed routing of the base
 1. Result
 =========
 
-Detailed routing of the base outline at 43% was started four times, each on
-14 threads. R1 to R3 were stopped before they ended. R4 ran on the
-placement of run J (runs/route_density.rst) with at most 24 passes.
+Detailed routing of the base outline at 43% was started five times. R1 to
+R4 ran on 14 threads and were stopped before they ended. R5 repeats R4 on
+eight threads with at most 8 passes, so that a routed database, however
+dirty, reaches fill, GDS and the full sign-off run within the session.
 
 =====  ==========================  ========  ==========  =================================  ==============
 Run    Placement and settings      Overflow  Pass 0      Last pass reached                  Result
@@ -15,7 +16,8 @@ Run    Placement and settings      Overflow  Pass 0      Last pass reached      
 R1     T2, commit 96d7abc          749       101,385     17,917 after pass 5                end of session
 R2     E, commit 82c4c8a           883       102,882     80,642 after pass 1                stopped
 R3     J, commit daafa59           200       89,883      59,856 after pass 2                stopped
-R4     J, 24 passes, eb51b8e       200       89,883      59,856 after pass 2                running
+R4     J, 24 passes, eb51b8e       200       89,883      5,959 after pass 9                 stopped
+R5     J, 8 passes, 8 threads      200       89,883      see below                          see below
 =====  ==========================  ========  ==========  =================================  ==============
 
 R2 was stopped once run J had less overflow, and R3 once it was clear that
@@ -33,8 +35,19 @@ After pass 0 of R3 the router's count was made up as below.
    Short                0     29  45660     58  11516      2   5847    439
    Total wire length on LAYER met1 = 1407104 um.
 
-R4 was still running when this record was written, and its end is given
-in the next version of the record.
+R4's passes, with the count after each and the time each took:
+
+.. code-block:: text
+
+   pass   0       1       2       3       4       5       6       7      8      9
+   count  89,883  64,668  59,856  26,841  16,393  12,110  9,443   7,745  6,779  5,959
+   time   5:48    6:27    6:19    9:36    6:33    5:49    4:33    4:14   8:21   18:37
+
+From pass 3 on the count fell by a quarter, then by a sixth and less a pass,
+while pass 9 took 18 minutes with the router using about five of its 14
+threads on the last crowded windows. At that rate 24 passes could not end
+within the session, so R4 was stopped during pass 10. Pass 0 of R5 gave the
+same count as R4's on eight threads.
 
 2. Diagnosis
 ============
