@@ -175,5 +175,6 @@ ROUTE_MAX_OVERFLOW = 250
 # route summary and in signoff. Antenna rounds run only with at most
 # ANTENNA_MAX_VIOLATIONS router violations left.
 ROUTE_ITERATIONS       = 24
+ECO_REPAIR             = 1
 ANTENNA_ROUNDS         = 2
 ANTENNA_MAX_VIOLATIONS = 200

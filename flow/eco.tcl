@@ -80,7 +80,11 @@ proc cell_states {block} {
   return $states
 }
 
-if {$failing} {
+# With ECO_REPAIR at 0 the stage only reports, for a route that is still too
+# dirty for its reroute to be worth a pass of the router.
+if {$failing && !$::env(ECO_REPAIR)} {
+  lappend lines "eco: repair skipped (ECO_REPAIR 0)"
+} elseif {$failing} {
   set states [cell_states $block]
   set before [llength [$block getInsts]]
   repair_timing -setup -setup_margin 0.0
