@@ -377,7 +377,7 @@ SIGNOFF_ARGS ?=
 
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory clock-report-bad || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/final.odb || status=1; \
