@@ -9,12 +9,15 @@ clocks unless the stage is the clock tree. Overflow is the global-route total
 on met1 to met4. Area is the placed standard-cell and tap area without the
 macros. Runs from H1 on use the netlist with unit names (55,357 cells), and
 their overflow is taken with met1 to met4 held back as the record gives. No
-run has finished detailed routing. The DRC column of R1 is the detailed
+run has finished detailed routing to zero violations. The DRC column of R1 is the detailed
 router's own violation count at the iteration where the session ended, not a
 sign-off DRC count. The DRC column of R2 and R3 is the router's count after
 its second and third pass, where those runs were stopped. Runs J and K
 report setup and hold after the repair on the global routes, the others
-before it.
+before it. R4's DRC column is the router's count after pass 9, where it was
+stopped. R5 reports the sign-off command's extracted timing at ss and ff,
+its DRC column is the router's count at its end, and its area is the
+command's cell area without fill, decap and taps.
 
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 Run    Outline   Netlist                 Stage reached    WNS     TNS     Hold    Overflow  DRC      Area mm2   Record
@@ -45,6 +48,8 @@ H      43%       E, caps loosened        global route     -4.265  -84.63  -0.224
 J      43%       E, caps loosened more   global route     0.000   0.000   -0.022  200       n/a      n/a        route_density.rst
 K      43%       J, pin-edge cap         global route     -0.192  -0.192  -0.076  323       n/a      n/a        route_density.rst
 R3     43%       J                       detailed route   n/a     n/a     n/a     200       59,856   n/a        route_base.rst
+R4     43%       J, 24 passes            detailed route   n/a     n/a     n/a     200       5,959    n/a        route_base.rst
+R5     43%       J, 8 passes             sign-off         -7.243  -3379   -0.175  200       6,779    0.707      signoff_base.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.

@@ -7,8 +7,12 @@ Run record: detailed routing of the base
 
 Detailed routing of the base outline at 43% was started five times. R1 to
 R4 ran on 14 threads and were stopped before they ended. R5 repeats R4 on
-eight threads with at most 8 passes, so that a routed database, however
+eight threads and ends after pass 8 (``make route BUILD=build/route8
+ROUTE_ITERATIONS=8 ROUTE_THREADS=8``), so that a routed database, however
 dirty, reaches fill, GDS and the full sign-off run within the session.
+R5 ended with 6,779 router violations and 994 nets that break the antenna
+rule, and its database is the one that the full sign-off run judged
+(runs/signoff_base.rst).
 
 =====  ==========================  ========  ==========  =================================  ==============
 Run    Placement and settings      Overflow  Pass 0      Last pass reached                  Result
@@ -17,7 +21,7 @@ R1     T2, commit 96d7abc          749       101,385     17,917 after pass 5    
 R2     E, commit 82c4c8a           883       102,882     80,642 after pass 1                stopped
 R3     J, commit daafa59           200       89,883      59,856 after pass 2                stopped
 R4     J, 24 passes, eb51b8e       200       89,883      5,959 after pass 9                 stopped
-R5     J, 8 passes, 8 threads      200       89,883      see below                          see below
+R5     J, 8 passes, 8 threads      200       89,883      6,779 after pass 8                 ended
 =====  ==========================  ========  ==========  =================================  ==============
 
 R2 was stopped once run J had less overflow, and R3 once it was clear that
@@ -46,8 +50,18 @@ R4's passes, with the count after each and the time each took:
 From pass 3 on the count fell by a quarter, then by a sixth and less a pass,
 while pass 9 took 18 minutes with the router using about five of its 14
 threads on the last crowded windows. At that rate 24 passes could not end
-within the session, so R4 was stopped during pass 10. Pass 0 of R5 gave the
-same count as R4's on eight threads.
+within the session, so R4 was stopped during pass 10. R5 gave the same
+count as R4 after every pass on eight threads, so the router's result does
+not depend on the thread count here. With more than 200 violations left,
+R5 ran no antenna round.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6779.
+   [INFO ANT-0002] Found 994 net violations.
+   [INFO ANT-0001] Found 1356 pin violations.
+   route violations 6779
+   route antenna violations 994 after 0 repair rounds
 
 2. Diagnosis
 ============

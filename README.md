@@ -10,16 +10,18 @@ the block is configured over a byte-wide register ring on its own clock. The
 block is one flat level, `gurla_rfi`, on sky130hd with eight SRAM macros. Its
 late revision `gurla_rfi_thin` loses a strip at the south edge.
 
-![Base outline after the clock trees, run T2 (runs/place_congestion.rst)](runs/gurla_rfi_placement.png)
+![Base outline routed to pass 8, run R5 (runs/route_base.rst), met5 straps hidden](runs/gurla_rfi_routed.png)
 
-**Status: not signed off.** The RTL, testbench and flow reach detailed
-routing of the base outline. Placement at a density of 0.65, the clock trees,
-the shift-mode repair and a repair on the global routes leave 200 overflowing
-global-route cells with setup met at ss and -0.022 ns of hold at ff, and
-detailed routing of that database (run R4, at most 24 passes) is running. No
-routed database, GDS or full sign-off run exists yet. Every figure below
-comes from the runs at commit daafa59 and the settings committed after it,
-recorded in runs/ (RTL at 52f4aa3).
+**Status: not signed off.** The base outline has been taken through
+placement, scan, the clock trees, routing, fill and GDS, and the first full
+`signoff` run has judged it in both modes at every corner
+(runs/signoff_base.rst). Detailed routing is not finished: the routed
+database (run R5) ends after pass 8 of the router with 6,779 violations, so
+routing, antennas, LVS, timing, slew and clock checks fail on its detours,
+and each miss stands in signoff/pending. The logic, gate-level, coverage,
+mutant, constraint, placement, grid, power and IR checks pass. Figures come
+from the runs at commits daafa59 to 0739994, recorded in runs/ (RTL at
+52f4aa3, frozen).
 
 ## RTL freeze
 
@@ -49,15 +51,15 @@ freeze, by the utilization definition of doc/plan.rst section 7.1, are:
 | Both polarizations on every clock | 1.000 samples per clock per polarization | testbench, workload |
 | Next pulse accepted 1,300 clocks after the last | 1,300 (1,299 is refused) | testbench, workload and spacing |
 | About 40,000 cells | 55,357 cells at `FIT_WIDTH` 12 with unit names kept (planned size corrected) | runs/synthesis_width.rst, runs/place_congestion.rst |
-| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | met on the global routes after their repair (-0.781 ns before it) | runs/route_density.rst (J) |
-| Hold at ss and ff with 50 ps uncertainty | met at ss, -0.022 ns at ff on the global routes after their repair | runs/route_density.rst (J) |
-| Scan shift at 20 MHz | met after the tree and the shift-mode repair (placement parasitics) | runs/route_density.rst (J) |
+| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -7.243 ns on the unfinished route (met on the global routes after their repair) | runs/signoff_base.rst (R5), runs/route_density.rst (J) |
+| Hold at ss and ff with 50 ps uncertainty | -0.602 ns at ss, -0.175 ns at ff on the unfinished route | runs/signoff_base.rst (R5) |
+| Scan shift at 20 MHz | -4.486 ns at ss on the unfinished route; the scan shift simulation passes on its netlist | runs/signoff_base.rst (R5) |
 | Starting utilization 43%, about 3:1 | 42.95%, die 3062.7 x 1158.7 um (2.6:1) | doc/plan.rst, section 7.1 |
-| Thin revision at 47% | 46.91%, die 3062.7 x 1117.9 um (floorplan only) | doc/plan.rst, section 7.1 |
-| Signals on met1 to met4, met5 for supply only | flow setting and CI check; not yet routed | make ci-flow |
-| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and held by the early check; not measured after routing | signoff --early |
-| Static IR drop at most 3% per rail | not measured | none |
-| Routing, DRC, LVS, antennas | detailed routing running with 200 global-route overflow; 59,856 router violations after pass 2 | runs/route_base.rst (R4) |
+| Thin revision at 47% | 46.91%, die 3062.7 x 1117.9 um; 2,565 overflowing global-route cells | runs/place_thin.rst |
+| Signals on met1 to met4, met5 for supply only | held by the router's layer setting and the CI check | make ci-flow, runs/signoff_base.rst |
+| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes); timed with the slack above | runs/signoff_base.rst (R5) |
+| Static IR drop at most 3% per rail | VPWR 0.38%, VGND 0.32%, fed at the met5 strap ends alone | runs/signoff_base.rst (R5) |
+| Routing, DRC, LVS, antennas | 6,779 router violations after pass 8, 147 LVS shorts, 994 antenna nets | runs/route_base.rst, runs/signoff_base.rst (R5) |
 
 ## Closed and open
 
@@ -69,33 +71,37 @@ Closed:
 - Complete RTL at full size, eight macros included.
 - Self-checking testbench of eleven runs, passing in about 2 s, with coverage
   over 90% and the mutant bars met. Coverage runs in CI.
-- Flow from synthesis through the clock trees, the shift-mode repair and
-  global routing, with the stages for detailed routing, fill, extraction,
-  final timing per mode and corner, GDS, block views (`make views`) and
-  `make signoff` written. Synthesis keeps each unit's name on its cells.
-- Scan shift simulation of the placed netlist through all eight chains
-  (`make scan-sim`, runs/scan_sim.rst), the four-state reset check in Icarus
-  (`make xcheck`), each refusing its bad input.
+- Flow from synthesis to GDS driven by make: clock trees, shift-mode
+  repair, repair on the global routes, detailed routing, a timing ECO
+  stage, fill, extraction, final timing per mode and corner, GDS, block
+  views (`make views`, run on R5) and `make signoff`. Synthesis keeps each
+  unit's name on its cells.
+- Scan shift simulation of the routed netlist through all eight chains
+  (`make scan-sim`), the four-state reset check in Icarus (`make xcheck`)
+  and the clock report (`make clock-report`), each refusing its bad input.
+- The first full sign-off run of the routed base, recorded in
+  runs/signoff_base.rst, with power from the workload and static IR per
+  rail within the limit.
+- RTL freeze, above.
 
 Open (each is a row in signoff/pending):
 
-- Global routing after the tree and its repair overflows in 200 cells,
-  most of them in the gcell row of the south macros' port-0 pins, so
-  detailed routing starts under a limit of 250 rather than at zero. No
-  routed database, GDS, extraction, power, IR, DRC or LVS exists yet, and the
-  full sign-off run of the routed block has not been made.
-- The sign-off check that compares the netlist with the RTL fails on
-  registers that synthesis packed into memory words or merged, 355 of them
-  after the registers that synthesis moved were listed
-  (runs/rtl_check.rst).
-- Antenna repair on the global routes stops while cells overflow (GRT-0232),
-  so antennas are left to the rounds after detailed routing.
-- The clock report (`make clock-report`, with its bad input in
-  `make clock-report-bad`) is written and has not run, since it reads the
-  final database. The pin comparison between the revisions is not written.
-- The thin revision has not been placed with the current floorplan, does not
-  yet reuse the base revision's scan-inserted netlist and chain order, and its
-  met5 straps leave the chip's track.
+- Detailed routing is not finished. Global routing after the tree and its
+  repair leaves 200 overflowing cells, so detailed routing starts under a
+  limit of 250 rather than at zero, and the router's count falls to about
+  6,000 in nine passes and slowly after that (runs/route_base.rst). The
+  signed-off database of run R5 stops after pass 8, so routing, antennas,
+  LVS, DRC, setup, hold, slew, capacitance, clock slew and port skew fail on
+  its detours, and `make clock-report` fails on clock-pin slew. No ECO was
+  run on it. The next pass needs a placement with more room where the
+  cells crowd, so that global routing can hold back more of met1.
+- The check that compares the netlist with the RTL fails on registers that
+  synthesis packed into memory words or merged, 355 of them after the
+  registers that synthesis moved were listed (runs/rtl_check.rst).
+- The thin revision overflows in 2,565 global-route cells with the base's
+  settings, does not yet reuse the base revision's scan-inserted netlist and
+  chain order, and its met5 straps leave the chip's track. The pin
+  comparison between the revisions is not written.
 - Two mutant survivors, argued unreachable from the ports and left without a
   test: a reset-less synchronizer stage in the stream receiver and the slot
   settle counter (the bars are met).
