@@ -213,14 +213,20 @@ gds: final
 
 CONSTRAINT_DIR ?= constraints
 
+# Every mode and corner is reported, and the target fails after them if any
+# of them failed.
 clock-report: final
-	@for mode in func shift; do \
+	@status=0; \
+	for mode in func shift; do \
 	  for corner in ss ff; do \
+	    rm -f $(REPORTS)/clocks_$${mode}_$$corner.txt; \
 	    MODE=$$mode CORNER=$$corner CONSTRAINT_DIR=$(CONSTRAINT_DIR) \
-	      $(call openroad,clock_report_$${mode}_$$corner,flow/clock_report.tcl); \
-	    cat $(REPORTS)/clocks_$${mode}_$$corner.txt; \
+	      $(OPENROAD) flow/clock_report.tcl > $(LOGS)/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
+	    cat $(REPORTS)/clocks_$${mode}_$$corner.txt 2>/dev/null \
+	      || { tail -5 $(LOGS)/clock_report_$${mode}_$$corner.log; status=1; }; \
 	  done; \
-	done
+	done; \
+	exit $$status
 
 # The copy of the constraints limits every pin to 0.05 ns, which no clock
 # pin meets. The report must refuse it.
