@@ -15,8 +15,13 @@ ff_n40C_1v95 from commit 0739994 with
    make gds BUILD=build/route8 ROUTE_ITERATIONS=8 ROUTE_THREADS=8 ECO_REPAIR=0
    signoff run signoff/gurla_rfi.toml -D build=build/route8 --record
 
-The run had not ended when this version of the record was written: the
-DRC deck was still running. The table gives every check that did not pass,
+The first run, with ``--record``, wrote runs/signoff.csv and ended in
+SIGNOFF FAIL. Thirteen of its failures said only that a row of
+signoff/pending had nothing left to fail (gatesim, equiv, structure,
+crossings, placement, macros, grid, power, ir, corners, parasitics, goals
+and record), so those rows were removed and the other rows given this run's
+figures. The run was then repeated without ``--record`` on the same
+database; that run had not ended when this version of the record was written. The table gives every check that did not pass,
 with the command's own figure.
 
 ===========  =======  ==============================================================================
@@ -28,7 +33,8 @@ routing      open     1 via cut short, 22 mcon and 2 via cut spacing, 1,459 met1
 antenna      open     994 nets break an antenna rule, worst ratio 618.8 against 400 at
                       ``u_capture.u_cap_v.u_sram/wmask0[2]``
 lvs          open     147 shorts, among them VPWR with VGND
-drc          running  the deck had not ended
+drc          open     10 rules broken: m1.2 1,066, m2.2 348, m3.2 88, m1.7 39, ct.2 27, m1.1 26,
+                      m2.7 22, npc.2 7, m2.1 4, via.2 2
 slack        open     func setup -7.243 ns at ss (1,184 of 23,787 endpoints), hold -0.602 ns at
                       ss, -0.376 ns at tt, -0.175 ns at ff; shift setup -4.486 ns at ss and
                       -0.263 ns at tt
@@ -42,10 +48,20 @@ rtl          open     1 output, 355 of 11,719 registers and 18 macro inputs unpa
 
 The checks lock, design, size, bench, coverage, mutants, gatesim, equiv,
 structure, crossings, constrained, exceptions, sdc, placement, macros, grid,
-parasitics, corners, power and ir passed. Power from the workload run on the
-final netlist was not yet reported, and the static drop is 0.38% on VPWR and
+parasitics, corners, power, ir, goals and record passed, and frozen,
+rebuilt, levels and faults had nothing to judge. Power from the workload
+run on the final netlist is 81.5 mW at tt, and the static drop is 0.38% on VPWR and
 0.32% on VGND, each rail fed only at its met5 pin shapes on the west and
-east edges (82 on VPWR, 84 on VGND), against a limit of 3%.
+east edges (82 on VPWR, 84 on VGND), against a limit of 3%. The
+command's figures line:
+
+.. code-block:: text
+
+   figures: bench_latency_cycles=1040 bench_samples_per_cycle=1 bench_pulse_spacing_cycles=1300
+   synth_cells=55349 die_area_um2=3.5488e+06 core_area_um2=3.4696e+06 cell_area_um2=7.0684e+05
+   wire_length_um=4.0629e+06 power_mw=81.499 period_ns=13.333 setup_slack_ns=-7.2431
+   hold_slack_ns=-0.6015 timed_endpoints=68431 exceptions=13 excepted_endpoints=9548
+   max_delays_ns=13.333
 
 2. The project's own scripts
 ============================

@@ -58,8 +58,9 @@ freeze, by the utilization definition of doc/plan.rst section 7.1, are:
 | Thin revision at 47% | 46.91%, die 3062.7 x 1117.9 um; 2,565 overflowing global-route cells | runs/place_thin.rst |
 | Signals on met1 to met4, met5 for supply only | held by the router's layer setting and the CI check | make ci-flow, runs/signoff_base.rst |
 | Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes); timed with the slack above | runs/signoff_base.rst (R5) |
+| Power from the workload | 81.5 mW at tt_025C_1v80, each macro counted at 4 mW or more | runs/signoff_base.rst (R5) |
 | Static IR drop at most 3% per rail | VPWR 0.38%, VGND 0.32%, fed at the met5 strap ends alone | runs/signoff_base.rst (R5) |
-| Routing, DRC, LVS, antennas | 6,779 router violations after pass 8, 147 LVS shorts, 994 antenna nets | runs/route_base.rst, runs/signoff_base.rst (R5) |
+| Routing, DRC, LVS, antennas | 6,779 router violations after pass 8, 1,629 DRC markers in 10 rules, 147 LVS shorts, 994 antenna nets | runs/route_base.rst, runs/signoff_base.rst (R5) |
 
 ## Closed and open
 
