@@ -21,8 +21,9 @@ signoff/pending had nothing left to fail (gatesim, equiv, structure,
 crossings, placement, macros, grid, power, ir, corners, parasitics, goals
 and record), so those rows were removed and the other rows given this run's
 figures. The run was then repeated without ``--record`` on the same
-database; that run had not ended when this version of the record was written. The table gives every check that did not pass,
-with the command's own figure.
+database; that run had not ended when this version of the record was
+written. The table gives every check that did not pass, with the command's
+own figure.
 
 ===========  =======  ==============================================================================
 Check        Status   The command's figure
