@@ -20,10 +20,16 @@ SIGNOFF FAIL. Thirteen of its failures said only that a row of
 signoff/pending had nothing left to fail (gatesim, equiv, structure,
 crossings, placement, macros, grid, power, ir, corners, parasitics, goals
 and record), so those rows were removed and the other rows given this run's
-figures. The run was then repeated without ``--record`` on the same
-database; that run had not ended when this version of the record was
-written. The table gives every check that did not pass, with the command's
-own figure.
+figures. The run was then repeated without ``--record`` on the same database,
+with signoff/pending as it now stands:
+
+.. code-block:: text
+
+   SIGNOFF OPEN gurla_rfi (not signed off): 22 passed; open: rtl, routing, antenna, drc, lvs,
+   slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The table gives every check that did not pass, with the command's own
+figure. Both runs gave the same figures.
 
 ===========  =======  ==============================================================================
 Check        Status   The command's figure

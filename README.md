@@ -14,8 +14,8 @@ late revision `gurla_rfi_thin` loses a strip at the south edge.
 
 **Status: not signed off.** The base outline has been taken through
 placement, scan, the clock trees, routing, fill and GDS, and the first full
-`signoff` run has judged it in both modes at every corner
-(runs/signoff_base.rst). Detailed routing is not finished: the routed
+`signoff` run has judged it in both modes at every corner: SIGNOFF OPEN,
+with 22 checks passed and 8 open (runs/signoff_base.rst). Detailed routing is not finished: the routed
 database (run R5) ends after pass 8 of the router with 6,779 violations, so
 routing, antennas, LVS, timing, slew and clock checks fail on its detours,
 and each miss stands in signoff/pending. The logic, gate-level, coverage,
