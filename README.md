@@ -13,11 +13,12 @@ late revision `gurla_rfi_thin` loses a strip at the south edge.
 ![Base outline routed to pass 8, run R5 (runs/route_base.rst), met5 straps hidden](runs/gurla_rfi_routed.png)
 
 **Status: not signed off.** The base outline has been taken through
-placement, scan, the clock trees, routing, fill and GDS, and the first full
+placement, scan, the clock trees, routing, fill and GDS, and a full
 `signoff` run has judged it in both modes at every corner: SIGNOFF OPEN,
-with 22 checks passed and 8 open (runs/signoff_base.rst). Detailed routing is not finished: the routed
-database (run R5) ends after pass 8 of the router with 6,779 violations, so
-routing, antennas, LVS, timing, slew and clock checks fail on its detours,
+with 22 checks passed and 8 open (runs/signoff_base.rst). Detailed routing
+is not finished: the routed database (run R5) ends after pass 8 of the
+router with 6,779 violations, so routing, antennas, DRC, LVS, timing, slew
+and clock checks fail on its detours,
 and each miss stands in signoff/pending. The logic, gate-level, coverage,
 mutant, constraint, placement, grid, power and IR checks pass. Figures come
 from the runs at commits daafa59 to 0739994, recorded in runs/ (RTL at
