@@ -87,3 +87,15 @@ min    = 1.0
 [[goal]]
 figure = "bench_pulse_spacing_cycles"
 max    = 1300
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Base outline at 43% of the free core area, from the netlist frozen with the
+# RTL: 633,407 um2 of standard cells and eight macros give a die of
+# 3,548,789 um2. The bound leaves room for the die margin's shape at about 3:1
+# and a small change of cell area in synthesis.
+[[goal]]
+figure = "die_area_um2"
+max    = 3580000
