@@ -74,7 +74,8 @@
       "+test=backpressure +seed=2",
       "+test=ring_framing +seed=4",
       "+test=wrap",
-      "+test=burst"
+      "+test=burst",
+      "+test=template_reset +seed=6"
     ]
   },
   "spec": "doc/plan.rst",

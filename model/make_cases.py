@@ -143,6 +143,7 @@ SAMPLE_ZERO = 40 + gm.RELEASE_EDGES
 SWEEP_FIRST = 62
 SWEEP_LAST  = 80
 SWEEP_STEP  = 3000
+TPL_OFFSETS = 48
 
 # ------------------------------------------------------------------------------
 # Templates and pulses
@@ -1075,6 +1076,71 @@ def run_reset_sweep():
     return case
 
 
+def run_template_reset():
+    shape = SHAPES["hump"]
+    case = Case("template_reset", 30000, seed=22)
+    case.options |= OPTION_CYCLIC
+    case.reset_sample(0, 40)
+    case.reset_ring(gate=2, length=38)
+    case.accept()
+    case.write(CTRL, DET_EN | FIT_EN)
+    case.write(slot_pri(4), 5000)
+    case.settle()
+
+    # Point 0 of slot 4 reaches the queue while rst_n holds the sample side.
+    # It is given an envelope so that a lost or misplaced write changes the
+    # cancelled samples.
+    points = shape.points(24)
+    points[0] = (0x6000, 0x2000)
+    gate = case.cursor + 100
+    case.checkpoint(gate)
+    case.write(tpl(4, 0), (points[0][0] << 16) | points[0][1], gate=gate)
+    case.reset_sample(gate + 40, 64)
+    release = gate + 104
+    case.wait(release)
+    case.poll(STATUS, CFG_VALID | 0xFF00, 0xFFFFFFFF)
+
+    # the rest of the load, then a fitted pulse
+    case.load_template(4, points, order=range(1, 64))
+    case.write(SLOT_EN, active(4))
+    ready = case.settle()
+    case.config_event(ready, "template", (4, points))
+    case.config_event(ready, "slot_active", active(4))
+    case.config_event(ready, "cfg_valid", True)
+    case.poll(STATUS, CFG_VALID | active(4) | loaded(4) | (0xFF00 & ~idle(4)), 0xFFFFFFFF)
+    det = max(case.cursor, ready) + 300
+    case.checkpoint(det - 100)
+    case.add_pulse(Pulse(shape, det, 220 * np.exp(0.8j), 150 * np.exp(-1.1j), offset=0.025, chirp=3e-5))
+    case.wait(det + 1400)
+    case.write(CTRL, 0)
+    case.settle()
+    case.trim((case.cursor + 2000 + 99) // 100 * 100)
+
+    # rst_n falls in every clock from the last byte of a template write
+    # until its handshake is over. After each release the copy requests
+    # slot 4 again, which is refused.
+    after = CFG_VALID | ENABLE_REFUSED | 0xFF00
+    for offset in range(TPL_OFFSETS):
+        slot, point = offset % 8, (29 * offset + 5) % 64
+        want = after
+        if offset == 0:
+            # rst_n clears a counter that stood at 63
+            slot, point = 2, 63
+            case.load_template(2, points, order=range(63))
+        elif offset == 1:
+            # a cut point 0 is sent again and counts as the start of a load
+            slot, point = 6, 0
+            want |= loaded(6)
+        envelope, phase = points[point]
+        data = (envelope << 16) | (phase ^ offset)
+        case.reset_ring(which=RESET_SAMPLE, offset=offset, packet=(0x00, tpl(slot, point), data))
+        if offset == 1:
+            case.load_template(6, points, order=range(1, 64))
+        case.poll(STATUS, want, 0xFFFFFFFF)
+    finish_run(case)
+    return case
+
+
 # ------------------------------------------------------------------------------
 # Expected results and files
 # ------------------------------------------------------------------------------
@@ -1189,6 +1255,7 @@ RUNS = {
     "ring_framing": run_ring_framing,
     "wrap": run_wrap,
     "burst": run_burst,
+    "template_reset": run_template_reset,
 }
 
 
