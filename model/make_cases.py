@@ -1078,7 +1078,7 @@ def run_reset_sweep():
 
 def run_template_reset():
     shape = SHAPES["hump"]
-    case = Case("template_reset", 30000, seed=22)
+    case = Case("template_reset", 40000, seed=22)
     case.options |= OPTION_CYCLIC
     case.reset_sample(0, 40)
     case.reset_ring(gate=2, length=38)
@@ -1086,11 +1086,31 @@ def run_template_reset():
     case.write(CTRL, DET_EN | FIT_EN)
     case.write(slot_pri(4), 5000)
     case.settle()
-
-    # Point 0 of slot 4 reaches the queue while rst_n holds the sample side.
-    # It is given an envelope so that a lost or misplaced write changes the
-    # cancelled samples.
     points = shape.points(24)
+
+    # Five points are written while rst_n holds the sample side. The queue
+    # keeps four, and the fifth is dropped.
+    gate = case.cursor + 100
+    case.checkpoint(gate)
+    for point in range(5):
+        envelope, phase = points[point]
+        case.write(tpl(4, point), (envelope << 16) | phase, gate=gate)
+    case.reset_sample(gate + 40, 400)
+    release = gate + 440
+    case.wait(release)
+    case.config_event(release + CROSSING, "regs", case.regs_view())
+    case.poll(STATUS, CFG_VALID | STREAM_OVERFLOW | 0xFF00, 0xFFFFFFFF)
+
+    # the load goes on without the lost point, and the enable is refused
+    case.load_template(4, points, order=range(5, 64))
+    case.write(SLOT_EN, active(4))
+    case.poll(STATUS, CFG_VALID | STREAM_OVERFLOW | ENABLE_REFUSED | 0xFF00, 0xFFFFFFFF)
+    case.write(SLOT_EN, 0)
+    case.write(STATUS_CLR, STICKY_BITS)
+
+    # Point 0 reaches the queue during rst_n and is written after the
+    # release. It is given an envelope so that a lost or misplaced write
+    # changes the cancelled samples.
     points[0] = (0x6000, 0x2000)
     gate = case.cursor + 100
     case.checkpoint(gate)
@@ -1098,6 +1118,7 @@ def run_template_reset():
     case.reset_sample(gate + 40, 64)
     release = gate + 104
     case.wait(release)
+    case.config_event(release + CROSSING, "regs", case.regs_view())
     case.poll(STATUS, CFG_VALID | 0xFF00, 0xFFFFFFFF)
 
     # the rest of the load, then a fitted pulse
@@ -1111,6 +1132,24 @@ def run_template_reset():
     det = max(case.cursor, ready) + 300
     case.checkpoint(det - 100)
     case.add_pulse(Pulse(shape, det, 220 * np.exp(0.8j), 150 * np.exp(-1.1j), offset=0.025, chirp=3e-5))
+
+    # Slot 2 is loaded while the fit reads slot 4 from the same port. The
+    # start is placed so that two writes meet a read and wait one clock.
+    case.wait(det + 40)
+    case.load_template(2, points)
+
+    # a second pulse is fitted from slot 2
+    case.write(slot_pri(4), 0)
+    case.write(slot_pri(2), 5000)
+    case.write(SLOT_EN, active(2) | active(4))
+    ready = case.settle()
+    case.config_event(ready, "template", (2, points))
+    case.config_event(ready, "slot_active", active(2) | active(4))
+    both = active(2) | active(4)
+    case.poll(STATUS, CFG_VALID | both | both << 16 | (0xFF00 & ~(both << 8)), 0xFFFFFFFF)
+    det = max(case.cursor, ready, det + 1300) + 300
+    case.checkpoint(det - 100)
+    case.add_pulse(Pulse(shape, det, 160 * np.exp(-2.0j), 240 * np.exp(0.4j), offset=-0.035, chirp=-2e-5))
     case.wait(det + 1400)
     case.write(CTRL, 0)
     case.settle()
@@ -1119,16 +1158,11 @@ def run_template_reset():
     # rst_n falls in every clock from the last byte of a template write
     # until its handshake is over. After each release the copy requests
     # slot 4 again, which is refused.
-    after = CFG_VALID | ENABLE_REFUSED | 0xFF00
     for offset in range(TPL_OFFSETS):
         slot, point = offset % 8, (29 * offset + 5) % 64
-        want = after
-        if offset == 0:
-            # rst_n clears a counter that stood at 63
-            slot, point = 2, 63
-            case.load_template(2, points, order=range(63))
-        elif offset == 1:
-            # a cut point 0 is sent again and counts as the start of a load
+        want = CFG_VALID | ENABLE_REFUSED | 0xFF00
+        if offset == 1:
+            # a cut point 0 is sent again and starts a load
             slot, point = 6, 0
             want |= loaded(6)
         envelope, phase = points[point]
