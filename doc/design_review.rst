@@ -21,21 +21,21 @@ R1  Samples before the trigger are written    Serious   The window is chosen by 
     number of pre-trigger samples.                      t0. Refused windows queue by their times for
                                                         ``ch_uncancelled``.
 
-R2  At ``FIT_WIDTH`` 18 a complex model word  Serious   ``FIT_WIDTH`` is 12 to 16, and the            saturated
-    needs 36 bits, and a full-scale pulse               accumulators are ``FIT_WIDTH`` + 19 and 2
-    sums to 2^35 in a 35-bit accumulator, so            ``FIT_WIDTH`` + 9 bits, derived in the
-    the amplitude changes sign and the                  design specification.
-    canceller adds the pulse. Energy reaches
+R2  At ``FIT_WIDTH`` 18 a complex model word  Serious   ``FIT_WIDTH`` is 12 to 16, and the            saturated, at
+    needs 36 bits, and a full-scale pulse               accumulators are ``FIT_WIDTH`` + 19 and 2     ``FIT_WIDTH`` 12 only.
+    sums to 2^35 in a 35-bit accumulator, so            ``FIT_WIDTH`` + 9 bits, derived in the        No run covers 13 to 16,
+    the amplitude changes sign and the                  design specification.                         because the bench keeps
+    canceller adds the pulse. Energy reaches                                                          the default width.
     2^43 against 41 bits.
 
-R3  A disable and reload of the slot of a     Serious   The slot is latched at acceptance. A disable  reload
+R3  A disable and reload of the slot of a     Serious   The slot is latched at acceptance. A disable  reload, template_reset
     fit in flight mixes old and new template            is acknowledged only when no fit holds the
     points, and a read and a write of one               slot, template writes need that
     address in one clock return undefined               acknowledgement, and they use the free
     data.                                               cycles of port 0.
 
-R4  A reset of one domain during a            Serious   Crossing data registers have no reset. The    resets, reset_sweep
-    configuration transfer leaves the other             ring domain holds the configuration and
+R4  A reset of one domain during a            Serious   Crossing data registers have no reset. The    resets, reset_sweep,
+    configuration transfer leaves the other             ring domain holds the configuration and       template_reset
     side with a cleared or mixed word, and              copies it across after ``rst_n``, and no
     ``rst_n`` alone loses the sample-side               trigger is raised until the copy ends.
     configuration.
@@ -83,9 +83,12 @@ m6  A second trigger inside a window was not  Minor     It is not fitted, its wi
     specified.                                          ``ch_uncancelled``, and the first fit goes
                                                         on.
 
-m7  The thin revision could lose the base     Minor     The thin revision keeps the frozen netlist,   Frozen and equivalence
-    revision's scan chain order, although               chain order included.                         checks of
-    its scan-inserted netlist is frozen.                                                              ``gurla_rfi_thin``
+m7  The thin revision could lose the base     Minor     The thin revision keeps the frozen netlist,   None. No frozen or
+    revision's scan chain order, although               chain order included.                         equivalence check of
+    its scan-inserted netlist is frozen.                                                              ``gurla_rfi_thin`` has
+                                                                                                      run, because the thin
+                                                                                                      revision does not reuse
+                                                                                                      the frozen netlist yet.
 
 m8  Leaving test mode can start a domain      Minor     Both resets are held for their minimum        Scan shift simulation
     from a shifted reset state.                         length after ``test_mode`` falls.             followed by a functional
@@ -113,20 +116,24 @@ counter wrap. Its findings are given in the table below in the same form.
 ==  ========================================  ========  ============================================  ========================
 ID  Failing case                              Severity  Fix                                           Covered by
 ==  ========================================  ========  ============================================  ========================
-S1  Template words are lost while the sample  Serious   Each slot has an in-order point counter and   reload, resets
-    domain is in reset or the word queue is             a loaded flag. An enable is refused unless
+S1  Template words are lost while the sample  Serious   Each slot has an in-order point counter and   reload, resets,
+    domain is in reset or the word queue is             a loaded flag. An enable is refused unless    template_reset
     full, and the slot is then enabled with             all 64 points arrived in order since the
     a partly old template.                              disable acknowledgement and the last
                                                         ``rst_n``. STATUS shows TPL_LOADED,
                                                         ENABLE_REFUSED and the sticky
                                                         STREAM_OVERFLOW.
 
-S2  An asynchronous assertion of ``rst_n``    Serious   Every register that feeds an SRAM pin or a    Partly open: resets and
-    in the cycle of a template write can                macro clock-gate enable is reset by the       reset_sweep assert
-    change the address before the write                 fully synchronous ``rst_sram_n`` or not at    ``rst_n`` in traffic and
-    enable falls and write a wrong word into            all.                                          in configuration words,
-    another slot.                                                                                     but no run asserts it
-                                                                                                      inside a template write
+S2  An asynchronous assertion of ``rst_n``    Serious   Every register that feeds an SRAM pin or a    template_reset, in every
+    in the cycle of a template write can                macro clock-gate enable is reset by the       clock of a template
+    change the address before the write                 fully synchronous ``rst_sram_n`` or not at    write, and reload. A
+    enable falls and write a wrong word into            all.                                          word written to a wrong
+    another slot.                                                                                     address is not visible
+                                                                                                      at the ports, because
+                                                                                                      every slot needs a full
+                                                                                                      reload after ``rst_n``.
+                                                                                                      No test covers that
+                                                                                                      write itself.
 
 S3  When the 32-bit sample time wraps, the    Serious   Each fitted window has a valid bit, set at    wrap
     times of an old fitted window recur and             hand-over and cleared after its last sample,
@@ -138,11 +145,11 @@ S4  A ring reset alone replaced the running   Serious   After ``ring_rst_n`` alo
                                                         copies to the sample domain only after
                                                         ``rst_n``.
 
-S5  A burst of refused triggers can overflow  Serious   Queue entries hold a start and an end, a      burst
-    the unfitted queue, and the samples of              window that overlaps or touches the newest
-    the lost windows leave unflagged.                   entry is merged into it, the queue has six
-                                                        entries, and on overflow the newest entry is
-                                                        extended.
+S5  A burst of refused triggers can overflow  Serious   Queue entries hold a start and an end, a      burst, backpressure. No
+    the unfitted queue, and the samples of              window that overlaps or touches the newest    test reaches the
+    the lost windows leave unflagged.                   entry is merged into it, the queue has six    extension on overflow,
+                                                        entries, and on overflow the newest entry is  because a sixth disjoint
+                                                        extended.                                     window cannot be live.
 
 S6  A scan capture cycle that pulses both     Minor     Each capture cycle pulses only one of         Scan shift simulation
     clocks can race across the crossings,               ``clk`` and ``ring_clk``, as the design       (``make scan-sim``),
