@@ -1139,13 +1139,13 @@ def run_template_reset():
     case.load_template(2, points)
 
     # a second pulse is fitted from slot 2
+    both = active(2) | active(4)
     case.write(slot_pri(4), 0)
     case.write(slot_pri(2), 5000)
-    case.write(SLOT_EN, active(2) | active(4))
+    case.write(SLOT_EN, both)
     ready = case.settle()
     case.config_event(ready, "template", (2, points))
-    case.config_event(ready, "slot_active", active(2) | active(4))
-    both = active(2) | active(4)
+    case.config_event(ready, "slot_active", both)
     case.poll(STATUS, CFG_VALID | both | both << 16 | (0xFF00 & ~(both << 8)), 0xFFFFFFFF)
     det = max(case.cursor, ready, det + 1300) + 300
     case.checkpoint(det - 100)
@@ -1157,7 +1157,7 @@ def run_template_reset():
 
     # rst_n falls in every clock from the last byte of a template write
     # until its handshake is over. After each release the copy requests
-    # slot 4 again, which is refused.
+    # slots 2 and 4 again, which is refused.
     for offset in range(TPL_OFFSETS):
         slot, point = offset % 8, (29 * offset + 5) % 64
         want = CFG_VALID | ENABLE_REFUSED | 0xFF00
