@@ -71,8 +71,9 @@ Closed:
   table (doc/design_review.rst) and integration notes (doc/integration.rst).
 - Bit-exact reference model (model/) that generates the testbench cases.
 - Complete RTL at full size, eight macros included.
-- Self-checking testbench of eleven runs, passing in about 2 s, with coverage
-  over 90% and the mutant bars met. Coverage runs in CI.
+- Self-checking testbench of twelve runs, passing in about 2 s, with coverage
+  over 90% and the mutant bars met. Coverage runs in CI. The newest run,
+  template_reset, has not yet been through the gate-level simulation.
 - Flow from synthesis to GDS driven by make: clock trees, shift-mode
   repair, repair on the global routes, detailed routing, a timing ECO
   stage, fill, extraction, final timing per mode and corner, GDS, block
@@ -104,9 +105,27 @@ Open (each is a row in signoff/pending):
   settings, does not yet reuse the base revision's scan-inserted netlist and
   chain order, and its met5 straps leave the chip's track. The pin
   comparison between the revisions is not written.
-- Two mutant survivors, argued unreachable from the ports and left without a
-  test: a reset-less synchronizer stage in the stream receiver and the slot
-  settle counter (the bars are met).
+- Two mutant survivors are left without a test, because no test at the ports
+  can reach them (the bars are met):
+  - `u_ring.u_sample.u_sync_stream.stage2` without its reset
+    (rtl/rfi_sync.sv). The stage can then hand a request from before `rst_n`
+    to the receiver once more after the release, and the word held in the
+    crossing is executed again. Its handshake was cut by the reset, and the
+    Interface Specification lets such a word be repeated after a reset of the
+    sample domain (sections 8.1 and 10), so every output stays as specified.
+  - The settle counter's condition inverted (rtl/rfi_ring_sample.sv), which
+    ends the 32-clock settle one clock after the SLOT_EN word. Words reach
+    the sample domain about six ring clocks (45 clocks) apart, so no template
+    word can execute within the settle time, and a trigger accepted in it
+    holds its slot through FIT_BUSY. The difference shows only in a STATUS
+    readback word assembled in those 32 clocks, and a ring read cannot choose
+    which readback word it returns.
+- No test sees a template word that `rst_n` sends to a wrong address (review
+  finding S2). After `rst_n` every slot needs a full in-order reload before
+  its template is used, so the store's content from before the reset never
+  reaches a port. The run template_reset asserts `rst_n` in every clock of a
+  template write and checks the outcome at the ports. A copy of the RTL whose
+  template address register is cleared by `rst_n` also passes it.
 - The global router stopped with GRT-0229 (an edge usage of 65,535) in four
   routability-driven experiments. Routability-driven placement is now off.
 
