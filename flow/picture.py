@@ -39,7 +39,135 @@ while not layer.at_end():
 
 box = top.bbox()
 height = int(WIDTH * box.height() / box.width())
-view.save_image(placement_png, WIDTH, height)
+if placement_png:
+    view.save_image(placement_png, WIDTH, height)
+
+# -----------------------------------------------------------------------------
+# Routing diagnosis
+# -----------------------------------------------------------------------------
+
+# The drawing that flow/diagnose.tcl writes goes over the layout, which is
+# drawn pale: region outlines, overflowing gcells with one quarter of the
+# gcell for each layer, the congestion report's gcells framed, and router
+# violations grown to a visible size. A legend sits under the die.
+diagnosis = globals().get("diagnosis", "")
+if diagnosis:
+    DIAGNOSIS_WIDTH = 3600
+    COLOURS = {"li1": 0x808080, "met1": 0x1f4fd8, "met2": 0xd81f1f, "met3": 0x139a2c, "met4": 0x9a1fc8}
+    CUTS = {"mcon": "li1", "via": "met1", "via2": "met2", "via3": "met3", "via4": "met4"}
+    QUARTERS = {"met1": (0, 0), "met2": (1, 0), "met3": (0, 1), "met4": (1, 1)}
+
+    layer = view.begin_layers()
+    while not layer.at_end():
+        props = layer.current()
+        props.frame_color = 0xd8d8d8
+        props.fill_color = 0xececec
+        props.dither_pattern = 0
+        props.width = 1
+        if "LABEL" in props.source or "PIN" in props.source:
+            props.visible = False
+        view.set_layer_properties(layer, props)
+        layer.next()
+
+    overlays = {}
+
+    def overlay(name, colour, dither, width):
+        if name not in overlays:
+            number = 9000 + len(overlays)
+            overlays[name] = layout.layer(pya.LayerInfo(number, 0, name))
+            props = pya.LayerPropertiesNode()
+            props.source = f"{number}/0@1"
+            props.name = name
+            props.frame_color = colour
+            props.fill_color = colour
+            props.dither_pattern = dither
+            props.width = width
+            view.insert_layer(view.end_layers(), props)
+        return top.shapes(overlays[name])
+
+    die = top.dbbox()
+    text_size = die.height() / 70
+    generator = pya.TextGenerator.default_generator()
+
+    # Labels are drawn as polygons, so that the layout's own texts stay hidden.
+    # The left end (or with rotate, the top end) of the text sits at x, y.
+    def label(text, x, y, height, rotate=False, centre=False):
+        region = generator.text(text, layout.dbu, height / (generator.height() * generator.dbu()))
+        box = region.bbox()
+        region.move(-box.width() // 2 if centre else 0, -box.height() // 2)
+        if rotate:
+            region.transform(pya.Trans(pya.Trans.R270))
+        overlay("labels", 0x000000, 0, 1).insert(region.moved(round(x / layout.dbu), round(y / layout.dbu)))
+
+    counts = {}
+    for number, line in enumerate(open(diagnosis), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        kind = fields[0]
+        try:
+            x1, y1, x2, y2 = (float(value) for value in fields[1:5])
+        except ValueError:
+            raise SystemExit(f"picture: {diagnosis} line {number} cannot be read: {line.strip()}")
+        if kind == "region":
+            name = " ".join(fields[5:])
+            overlay("regions", 0x000000, 1, 2).insert(pya.DBox(x1, y1, x2, y2))
+            if name.startswith("over "):
+                label(name[5:], (x1 + x2) / 2, (y1 + y2) / 2, 2 * text_size, centre=True)
+            elif x2 - x1 < 0.8 * len(name) * text_size:
+                label(name, (x1 + x2) / 2, y2 - text_size, text_size, rotate=True)
+            else:
+                label(name, x1 + text_size / 2, y2 - text_size, text_size)
+        elif kind == "strip":
+            overlay("pin-edge strips", 0x606060, 1, 1).insert(pya.DBox(x1, y1, x2, y2))
+        elif kind == "gcell" and fields[5] in QUARTERS:
+            column, row = QUARTERS[fields[5]]
+            x = x1 + column * (x2 - x1) / 2
+            y = y1 + row * (y2 - y1) / 2
+            overlay(f"overflow {fields[5]}", COLOURS[fields[5]], 0, 1).insert(
+                pya.DBox(x, y, x + (x2 - x1) / 2, y + (y2 - y1) / 2))
+            counts[fields[5]] = counts.get(fields[5], 0) + 1
+            unit = "overflowing gcells"
+        elif kind == "marker":
+            overlay("congestion report", 0x000000, 1, 2).insert(pya.DBox(x1, y1, x2, y2))
+        elif kind == "violation":
+            name = fields[5]
+            metal = CUTS.get(name, name)
+            if metal not in COLOURS:
+                raise SystemExit(f"picture: {diagnosis} line {number}: no colour for layer {name}")
+            grow = max(0.0, 4.0 - (x2 - x1)) / 2, max(0.0, 4.0 - (y2 - y1)) / 2
+            shape = pya.DBox(x1 - grow[0], y1 - grow[1], x2 + grow[0], y2 + grow[1])
+            overlay(f"violations {name}", COLOURS[metal], 1 if name in CUTS else 0, 1).insert(shape)
+            counts[name] = counts.get(name, 0) + 1
+            unit = "violations"
+        else:
+            raise SystemExit(f"picture: {diagnosis} line {number} cannot be read: {line.strip()}")
+
+    # Legend
+    size = 1.5 * text_size
+    y = die.bottom - 3 * size
+    names = sorted(counts, key=lambda name: (list(COLOURS).index(CUTS.get(name, name)), name in CUTS))
+    entries = [(f"legend {name}", COLOURS[CUTS.get(name, name)], 1 if name in CUTS else 0, f"{name}: {counts[name]}")
+               for name in names]
+    if "congestion report" in overlays:
+        entries.append(("legend report", 0x000000, 1, "congestion report"))
+    entries.append(("legend strips", 0x606060, 1, "pin-edge strips"))
+    step = die.width() / len(entries)
+    for index, (layer_name, colour, dither, text) in enumerate(entries):
+        x = die.left + index * step
+        overlay(layer_name, colour, dither, 2).insert(pya.DBox(x, y, x + size, y + size))
+        label(text, x + 1.5 * size, y + size / 2, size)
+    title = globals().get("title", "")
+    if counts:
+        title += f" ({unit} by layer)"
+    label(title, die.left, y - 1.5 * size, size)
+
+    view.set_config("cell-box-visible", "false")
+    shown = pya.DBox(die.left - size, y - 3 * size, die.right + size, die.top + size)
+    view.zoom_box(shown)
+    view.save_image(diagnosis_png, DIAGNOSIS_WIDTH, int(DIAGNOSIS_WIDTH * shown.height() / shown.width()))
+    print(f"diagnosis picture: {diagnosis_png}, " + ", ".join(f"{name} {counts[name]}" for name in sorted(counts)))
+    raise SystemExit(0)
 if not congestion:
     raise SystemExit(0)
 
