@@ -1,11 +1,13 @@
 # -----------------------------------------------------------------------------
 # picture.py
-# Placement and congestion pictures in KLayout
+# Placement, congestion and routing diagnosis pictures in KLayout
 # -----------------------------------------------------------------------------
 
 # Run as: klayout -b -r flow/picture.py -rd layout_def=DEF -rd lefs="A B" \
 #           -rd congestion=RPT -rd placement_png=PNG -rd congestion_png=PNG
-# With congestion empty, only the layout picture is written.
+# With congestion empty, only the layout picture is written, and with
+# placement_png empty, none. With -rd diagnosis=DRAWING -rd diagnosis_png=PNG
+# -rd title=TEXT the routing diagnosis is drawn instead of the congestion.
 
 import re
 
