@@ -297,35 +297,35 @@ picture-routed: final
 # Routing diagnosis
 # -----------------------------------------------------------------------------
 
-.PHONY: diagnose diagnose-routed diagnose-bad
+.PHONY: diagnose diagnose-routed diagnose-bad diagnose-routed-bad
 
 DIAGNOSE_LEFS = $(abspath $(TECH_LEF) $(CELL_LEF) $(VIEW_LEFS))
 
-# $(call diagnose,STAGE,DATABASE,MARKERS,ROUTER SUMMARY,OUTPUT PREFIX,PICTURE)
-# The database and reports are read as they stand and never rebuilt, and a
-# missing one fails.
+# $(call diagnose,STAGE,DATABASE,MARKERS,ROUTER SUMMARY,ROUTER LOG,OUTPUT PREFIX,PICTURE)
+# The database, reports and log are read as they stand and never rebuilt,
+# and a missing one fails.
 define diagnose
-	@for file in $(2) $(3) $(4); do \
+	@for file in $(2) $(3) $(4) $(5); do \
 	  [[ -f $$file ]] || { echo "diagnose: $$file not found"; exit 1; }; \
 	done
-	@mkdir -p $(LOGS) $(dir $(5)) runs
-	@DIAGNOSE_STAGE=$(1) DIAGNOSE_ODB=$(2) DIAGNOSE_MARKERS=$(3) DIAGNOSE_CHECK=$(4) DIAGNOSE_OUT=$(5) \
-	  DIAGNOSE_RTL=rtl/$(DESIGN).sv $(call openroad,diagnose_$(1),flow/diagnose.tcl)
-	@klayout -b -r flow/picture.py -rd layout_def=$(5).def -rd lefs="$(DIAGNOSE_LEFS)" \
-	  -rd congestion= -rd placement_png= -rd diagnosis=$(5).drawing -rd diagnosis_png=$(6) \
+	@mkdir -p $(LOGS) $(dir $(6)) runs
+	@DIAGNOSE_STAGE=$(1) DIAGNOSE_ODB=$(2) DIAGNOSE_MARKERS=$(3) DIAGNOSE_CHECK=$(4) DIAGNOSE_LOG=$(5) \
+	  DIAGNOSE_OUT=$(6) DIAGNOSE_RTL=rtl/$(DESIGN).sv $(call openroad,diagnose_$(1),flow/diagnose.tcl)
+	@klayout -b -r flow/picture.py -rd layout_def=$(6).def -rd lefs="$(DIAGNOSE_LEFS)" \
+	  -rd congestion= -rd placement_png= -rd diagnosis=$(6).drawing -rd diagnosis_png=$(7) \
 	  -rd title="$(notdir $(BUILD)) $(subst _, ,$(1))" > $(LOGS)/diagnose_$(1)_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/diagnose_$(1)_picture.log; exit 1; }
-	@cat $(5).txt
+	@cat $(6).txt
 	@tail -1 $(LOGS)/diagnose_$(1)_picture.log
 endef
 
 # The routed database is diagnosed too where it exists.
 diagnose:
-	$(call diagnose,global_route,$(BUILD)/global_route.odb,$(REPORTS)/global_route_congestion.rpt,$(REPORTS)/global_route_repaired.txt,$(REPORTS)/diagnose_global_route,runs/$(notdir $(BUILD))_diagnose_global_route.png)
+	$(call diagnose,global_route,$(BUILD)/global_route.odb,$(REPORTS)/global_route_congestion.rpt,$(REPORTS)/global_route_repaired.txt,,$(REPORTS)/diagnose_global_route,runs/$(notdir $(BUILD))_diagnose_global_route.png)
 	@if [[ -f $(BUILD)/route.odb ]]; then $(MAKE) --no-print-directory diagnose-routed; fi
 
 diagnose-routed:
-	$(call diagnose,route,$(BUILD)/route.odb,$(REPORTS)/route_drc.rpt,$(REPORTS)/route_summary.txt,$(REPORTS)/diagnose_route,runs/$(notdir $(BUILD))_diagnose_route.png)
+	$(call diagnose,route,$(BUILD)/route.odb,$(REPORTS)/route_drc.rpt,$(REPORTS)/route_summary.txt,$(LOGS)/detail_route.log,$(REPORTS)/diagnose_route,runs/$(notdir $(BUILD))_diagnose_route.png)
 
 # Two broken copies of the congestion report: one cut in the middle of a
 # line, and one without its last marker, which still reads cleanly but no
@@ -344,11 +344,27 @@ diagnose-bad:
 	[[ $$(grep -c '^violation type:' $(DIAGNOSE_BAD)/short.rpt) -eq $$(( $$(grep -c '^violation type:' $$report) - 1 )) ]]
 	@for case in cut short; do \
 	  ! DIAGNOSE_STAGE=global_route DIAGNOSE_ODB=$(BUILD)/global_route.odb DIAGNOSE_MARKERS=$(DIAGNOSE_BAD)/$$case.rpt \
-	    DIAGNOSE_CHECK=$(REPORTS)/global_route_repaired.txt DIAGNOSE_OUT=$(DIAGNOSE_BAD)/$$case DIAGNOSE_RTL=rtl/$(DESIGN).sv \
+	    DIAGNOSE_CHECK=$(REPORTS)/global_route_repaired.txt DIAGNOSE_LOG= \
+	    DIAGNOSE_OUT=$(DIAGNOSE_BAD)/$$case DIAGNOSE_RTL=rtl/$(DESIGN).sv \
 	    $(OPENROAD) flow/diagnose.tcl > $(DIAGNOSE_BAD)/$$case.log 2>&1 || exit 1; \
 	  grep "^ERROR diagnose:" $(DIAGNOSE_BAD)/$$case.log || exit 1; \
 	done
 	@echo "diagnose refused $(DIAGNOSE_BAD)/cut.rpt and $(DIAGNOSE_BAD)/short.rpt"
+
+# The same for the router's report, cut in the middle of a line.
+diagnose-routed-bad:
+	@rm -rf $(DIAGNOSE_BAD)_routed
+	@mkdir -p $(DIAGNOSE_BAD)_routed
+	@report=$(REPORTS)/route_drc.rpt; \
+	[[ -f $$report && -f $(BUILD)/route.odb ]] || { echo "diagnose-routed-bad: $$report or $(BUILD)/route.odb not found"; exit 1; }; \
+	head -c $$(( $$(stat -c %s $$report) / 2 )) $$report > $(DIAGNOSE_BAD)_routed/cut.rpt; \
+	[[ "$$(tail -c 1 $(DIAGNOSE_BAD)_routed/cut.rpt | od -An -c | tr -d ' ')" != '\n' ]]
+	@! DIAGNOSE_STAGE=route DIAGNOSE_ODB=$(BUILD)/route.odb DIAGNOSE_MARKERS=$(DIAGNOSE_BAD)_routed/cut.rpt \
+	  DIAGNOSE_CHECK=$(REPORTS)/route_summary.txt DIAGNOSE_LOG=$(LOGS)/detail_route.log \
+	  DIAGNOSE_OUT=$(DIAGNOSE_BAD)_routed/cut DIAGNOSE_RTL=rtl/$(DESIGN).sv \
+	  $(OPENROAD) flow/diagnose.tcl > $(DIAGNOSE_BAD)_routed/cut.log 2>&1
+	@grep "^ERROR diagnose:" $(DIAGNOSE_BAD)_routed/cut.log
+	@echo "diagnose refused $(DIAGNOSE_BAD)_routed/cut.rpt"
 
 # -----------------------------------------------------------------------------
 # Continuous integration

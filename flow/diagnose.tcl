@@ -336,6 +336,20 @@ proc read_markers {file} {
 
 set marker_list [read_markers $markers]
 
+# The database keeps at most a set number of markers in each category, and
+# its report holds no more, so a category at its limit is cut short.
+proc marker_limit {top name} {
+  foreach category [[$::block getChip] getMarkerCategories] {
+    if {[$category getName] ne $top} continue
+    foreach sub [$category getMarkerCategories] {
+      if {[$sub getName] eq $name} {
+        return [$sub getMaxMarkers]
+      }
+    }
+  }
+  return 0
+}
+
 if {$stage eq "global_route"} {
   # ---------------------------------------------------------------------------
   # Global-route congestion
@@ -371,10 +385,17 @@ if {$stage eq "global_route"} {
     }
     lappend drawing [format "marker %s %s %s %s %s %s" $x1 $y1 $x2 $y2 $direction $overflow]
   }
+  set note ""
   dict for {direction layers} $directions {
     set total 0
     foreach name $layers {
       incr total [dict get $expected $name]
+    }
+    set type "[string totitle $direction] congestion"
+    set found [llength [lsearch -all -index 0 -exact $marker_list $type]]
+    if {$found > 0 && $found == [marker_limit "Global route" $type]} {
+      append note "The report stops at the marker limit of $found for [string tolower $type], so its region counts are partial.\n"
+      continue
     }
     if {[dict get $direction_sum $direction] != $total} {
       fail "$markers: [string tolower $direction] overflow adds up to [dict get $direction_sum $direction],\
@@ -419,20 +440,47 @@ if {$stage eq "global_route"} {
     region [region_rows gcell_table] [concat $routing_layers total] gcell_table]
   lappend tables [print_table "Overflow by region and layer, in tracks over capacity" \
     region [region_rows overflow_table] [concat $routing_layers total] overflow_table]
-  lappend tables [print_table "Congestion report markers by region and direction" \
-    region [region_rows marker_table] {horizontal vertical total} marker_table]
+  lappend tables [string trimright "[print_table "Congestion report markers by region and direction" \
+    region [region_rows marker_table] {horizontal vertical total} marker_table]\n$note"]
 } else {
   # ---------------------------------------------------------------------------
   # Detailed-route violations
   # ---------------------------------------------------------------------------
 
-  # The report must hold every violation that the router counted.
+  # The router's own count by type and layer is the last table in its log,
+  # and it must add up to the count in the route summary.
   if {![regexp -line {^route violations (\d+)$} $check_text -> expected]} {
     fail "$check: no line \"route violations N\""
   }
-  if {[llength $marker_list] != $expected} {
-    fail "$markers holds [llength $marker_list] violations, the router reports $expected ($check)"
+  set router [dict create]
+  set router_layers [dict create]
+  if {$expected > 0} {
+    set log $::env(DIAGNOSE_LOG)
+    if {![file isfile $log]} {
+      fail "$log not found"
+    }
+    set handle [open $log]
+    set log_lines [split [read $handle] "\n"]
+    close $handle
+    set first [lindex [lsearch -all -regexp $log_lines {^Viol/Layer\s}] end]
+    if {$first eq ""} {
+      fail "$log: no violation table (Viol/Layer)"
+    }
+    set columns [lrange [regexp -all -inline {\S+} [lindex $log_lines $first]] 1 end]
+    set row_re "^(\\S.*?)((?:\\s+\\d+){[llength $columns]})\\s*$"
+    foreach line [lrange $log_lines [expr {$first + 1}] end] {
+      if {![regexp $row_re $line -> type numbers]} break
+      foreach layer $columns number $numbers {
+        dict incr router [string trim $type] $number
+        dict incr router_layers $layer $number
+      }
+    }
   }
+  set router_total [tcl::mathop::+ 0 {*}[dict values $router]]
+  if {$router_total != $expected} {
+    fail "the violation table in $::env(DIAGNOSE_LOG) adds up to $router_total, $check gives $expected"
+  }
+
   set layer_names [lmap layer [$tech getLayers] {$layer getName}]
   set type_totals [dict create]
   set layer_totals [dict create]
@@ -453,12 +501,58 @@ if {$stage eq "global_route"} {
     }
     lappend drawing [format "violation %s %s %s %s %s %s" $x1 $y1 $x2 $y2 $layer [string map {" " _} $type]]
   }
-  set type_columns  [dict keys [lsort -stride 2 -index 1 -integer -decreasing $type_totals]]
-  set layer_columns [lmap name $layer_names {expr {[dict exists $layer_totals $name] ? $name : [continue]}}]
-  lappend tables [print_table "Router violations by region and type" \
-    region [region_rows violation_table] [concat $type_columns total] violation_table]
-  lappend tables [print_table "Router violations by region and layer" \
-    region [region_rows violation_layer_table] [concat $layer_columns total] violation_layer_table]
+
+  # Every type must be in the report in full, or be cut at the limit. The
+  # router's table counts a short between cuts as a short on the cut layer,
+  # which the report names Cut Short.
+  set groups [dict create]
+  dict for {type found} $type_totals {
+    set counted_as $type
+    if {![dict exists $router $type] && [regsub {^Cut } $type "" plain] && [dict exists $router $plain]} {
+      set counted_as $plain
+    }
+    dict lappend groups $counted_as $type
+  }
+  set capped {}
+  foreach type [lsort -unique [concat [dict keys $groups] [dict keys $router]]] {
+    set counted [expr {[dict exists $router $type] ? [dict get $router $type] : 0}]
+    set found 0
+    set at_limit 0
+    foreach category [expr {[dict exists $groups $type] ? [dict get $groups $type] : {}}] {
+      incr found [dict get $type_totals $category]
+      if {[dict get $type_totals $category] == [marker_limit DRC $category]} {
+        set at_limit 1
+      }
+    }
+    if {$found == $counted} continue
+    if {$at_limit && $found < $counted} {
+      lappend capped "$type ($found of $counted)"
+      continue
+    }
+    fail "$markers holds $found $type violations, the router counted $counted"
+  }
+
+  set type_columns  [dict keys [lsort -stride 2 -index 1 -integer -decreasing $router]]
+  set layer_columns [lmap name $layer_names {expr {[dict exists $router_layers $name] ? $name : [continue]}}]
+  dict for {type number} $router {
+    count violation_table "router's count" $type $number
+    count violation_table "router's count" total $number
+  }
+  dict for {layer number} $router_layers {
+    count violation_layer_table "router's count" $layer $number
+    count violation_layer_table "router's count" total $number
+  }
+  set note ""
+  if {$capped ne {}} {
+    set note "The report stops at the marker limit for [join $capped " and "], so the region counts of those types are partial."
+    lappend drawing "note report holds [llength $marker_list] of $expected violations"
+  }
+  foreach {title table_name columns} [list "Router violations by region and type" violation_table $type_columns \
+                                           "Router violations by region and layer" violation_layer_table $layer_columns] {
+    set rows [region_rows $table_name]
+    set rows [linsert $rows [expr {[lsearch $rows "whole die"] + 1}] "router's count"]
+    lappend tables [string trimright "[print_table $title region $rows [concat $columns total] $table_name]\n$note"]
+  }
 }
 
 # -----------------------------------------------------------------------------

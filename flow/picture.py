@@ -102,11 +102,15 @@ if diagnosis:
         overlay("labels", 0x000000, 0, 1).insert(region.moved(round(x / layout.dbu), round(y / layout.dbu)))
 
     counts = {}
+    notes = []
     for number, line in enumerate(open(diagnosis), 1):
         fields = line.split()
         if not fields:
             continue
         kind = fields[0]
+        if kind == "note":
+            notes.append(" ".join(fields[1:]))
+            continue
         try:
             x1, y1, x2, y2 = (float(value) for value in fields[1:5])
         except ValueError:
@@ -162,6 +166,8 @@ if diagnosis:
     title = globals().get("title", "")
     if counts:
         title += f" ({unit} by layer)"
+    if notes:
+        title += ", " + ", ".join(notes)
     label(title, die.left, y - 1.5 * size, size)
 
     view.set_config("cell-box-visible", "false")
