@@ -577,7 +577,7 @@ foreach {match unit ports} [regexp -all -inline {rfi_reset_sync\w*\s+(u_\w+)\s*\
 }
 set config_names {}
 if {[regexp {rfi_ring\s+u_ring\s*\(([^;]*)\);} $rtl -> ports]} {
-  set config_names [lmap {match port name} [regexp -all -inline {\.cfg_\w+\s*\(\s*(\w+)\s*\)} $ports] {set name}]
+  set config_names [lmap {match name} [regexp -all -inline {\.cfg_\w+\s*\(\s*(\w+)\s*\)} $ports] {set name}]
 }
 foreach {what names} [list "40-bit wires" $sample_names "reset synchronizers" $reset_units \
                            "configuration outputs of u_ring" $config_names] {
@@ -668,12 +668,15 @@ proc grow {seeds pattern} {
 
 set signal_nets [lmap net [$block getNets] {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
 
+# A tie cell on an unused SRAM clock pin does not make a clock.
 set seeds [dict create clock {} scan {} reset {} sample {} config {}]
 foreach net $signal_nets {
   set name [plain [$net getName]]
-  if {[$net getSigType] eq "CLOCK"} {
+  set source [driver $net]
+  set tied [expr {$source ne "" && [string match *__conb_* [[[$source getInst] getMaster] getName]]}]
+  if {!$tied && [$net getSigType] eq "CLOCK"} {
     dict lappend seeds clock $net
-  } else {
+  } elseif {!$tied} {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $clock_pins} {
         dict lappend seeds clock $net
@@ -690,7 +693,6 @@ foreach net $signal_nets {
   if {$name in $config_names} {
     dict lappend seeds config $net
   }
-  set source [driver $net]
   if {$source ne "" && [lindex [split [[$source getInst] getName] .] 0] in $reset_units} {
     dict lappend seeds reset $net
   }
@@ -852,6 +854,11 @@ lappend tables [print_table \
   "Wire length by net class and layer, in mm ([expr {$stage eq "global_route" ? "global route, read from the guides" : "detailed route"}])" \
   class [concat $class_rows - all] [concat $used_layers total] length_table %.1f]
 lappend tables [print_table "Nets by class" class [concat $class_rows - all] nets length_table %d]
+lappend tables [join [list "Net class seeds, from [file tail $top_rtl] and the ports" "" \
+  "scan enable tree       scan_en" \
+  "reset trees            [join [lsort -unique [concat $reset_ports $reset_names]] " "], nets driven in [join $reset_units " "]" \
+  "sample buses           [join $sample_names " "]" \
+  "configuration fan-out  [llength $config_names] outputs of u_ring, [lindex $config_names 0] to [lindex $config_names end]"] "\n"]
 
 # -----------------------------------------------------------------------------
 # Output
