@@ -38,7 +38,29 @@ foreach unit $::env(SYNTH_UNITS) {
 # Coarse synthesis
 # -----------------------------------------------------------------------------
 
-synth -top $top -flatten -booth -run :fine
+# The steps of synth's coarse script, but register arrays are mapped to
+# flip-flops word by word. Widened memories pack several array elements into
+# one word, and a register merged into a table read loses its name, so the
+# netlist's registers no longer pair with the RTL's.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+memory -nomap -nowiden -nordff
+opt_clean
+memory_map
 
 # -----------------------------------------------------------------------------
 # Fine synthesis

@@ -119,16 +119,6 @@ reason = "test_mode routes the raw reset ports to the reset nets so that the tes
 # ------------------------------------------------------------------------------
 
 [[retimed]]
-registers = ["u_fit.u_generator.u_rotate.x*", "u_fit.u_generator.u_rotate.y*",
-             "u_fit.u_generator.u_rotate.z*", "u_fit.model_re*", "u_fit.model_im*",
-             "u_fit.u_project.history_re*", "u_fit.u_project.history_im*"]
-reason = "Yosys packs several elements of these register arrays into one memory word before mapping them to flip-flops, so the netlist's indices count packed words rather than the RTL's elements."
-
-[[retimed]]
-registers = ["u_fit.u_vector.step_a", "u_fit.u_vector.count[0]"]
-reason = "Yosys moves step_a behind the arctangent table, which becomes a registered table read, and gives the x and y context reads their own copy of count[0]."
-
-[[retimed]]
 registers = ["ch_cancelled[1]", "cap_t0",
              "trk_det_time[0]", "trk_det_time[1]", "trk_det_time[2]", "trk_det_time[3]", "trk_det_time[4]",
              "u_fit.chirp[28]", "u_fit.chirp[29]", "u_fit.chirp[30]", "u_fit.chirp[31]",
