@@ -119,14 +119,7 @@ reason = "test_mode routes the raw reset ports to the reset nets so that the tes
 # ------------------------------------------------------------------------------
 
 [[retimed]]
-registers = ["ch_cancelled[1]", "cap_t0",
+registers = ["cap_t0",
              "trk_det_time[0]", "trk_det_time[1]", "trk_det_time[2]", "trk_det_time[3]", "trk_det_time[4]",
-             "u_fit.chirp[28]", "u_fit.chirp[29]", "u_fit.chirp[30]", "u_fit.chirp[31]",
-             "u_fit.u_vector.chirp_angle[28]", "u_fit.u_vector.chirp_angle[29]",
-             "u_fit.u_vector.chirp_angle[30]", "u_fit.u_vector.chirp_angle[31]",
-             "u_fit.offset_re[32]", "u_fit.offset_im[32]",
-             "u_fit.mdl_wdata[11]", "u_fit.mdl_wdata[12]", "u_fit.mdl_wdata[13]", "u_fit.mdl_wdata[14]",
-             "u_fit.mdl_wdata[28]", "u_fit.mdl_wdata[29]", "u_fit.mdl_wdata[30]", "u_fit.mdl_wdata[31]",
-             "u_delay.u_dly_v0.wdata0[20]", "u_delay.u_dly_v0.wdata0[21]",
              "u_delay.write_enable", "u_delay.read_enable"]
-reason = "Yosys merges each of these registers into one with the same next state: a second copy of the same value, the bit whose sign it repeats, or position[0], which the delay line's bank enables follow from reset on."
+reason = "Yosys merges each of these registers into one with the same next state: a second copy of the same value, or position[0], which the delay line bank enables follow from reset on."
