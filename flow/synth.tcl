@@ -38,10 +38,11 @@ foreach unit $::env(SYNTH_UNITS) {
 # Coarse synthesis
 # -----------------------------------------------------------------------------
 
-# The steps of synth's coarse script, but register arrays are mapped to
-# flip-flops word by word. Widened memories pack several array elements into
-# one word, and a register merged into a table read loses its name, so the
-# netlist's registers no longer pair with the RTL's.
+# The steps of synth's coarse script, except that memories are neither
+# widened nor given registered reads, and register arrays become flip-flops
+# here, one element each. Widening packs several elements into one word, and
+# a register taken into a table read loses its name, so the netlist's
+# registers would no longer pair with the RTL's.
 yosys proc
 check
 flatten

@@ -119,7 +119,5 @@ reason = "test_mode routes the raw reset ports to the reset nets so that the tes
 # ------------------------------------------------------------------------------
 
 [[retimed]]
-registers = ["cap_t0",
-             "trk_det_time[0]", "trk_det_time[1]", "trk_det_time[2]", "trk_det_time[3]", "trk_det_time[4]",
-             "u_delay.write_enable", "u_delay.read_enable"]
-reason = "Yosys merges each of these registers into one with the same next state: a second copy of the same value, or position[0], which the delay line bank enables follow from reset on."
+registers = ["u_delay.write_enable", "u_delay.read_enable"]
+reason = "Yosys merges the delay line's bank enables by their next state. write_enable[0] and read_enable[1] take ~position[0] and reset to 0 like position[0], and write_enable[1] takes position[0] like read_enable[0]."

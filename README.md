@@ -31,7 +31,8 @@ runs of the base outline (placement, clock trees, global and detailed
 routing, the scan shift simulation, and the logic and gate-level checks of
 `signoff` on the netlist of the global-route stage) called for no RTL
 change. The registers that the RTL comparison could not pair were packed or
-merged by synthesis (runs/rtl_check.rst), and the gate-level simulation
+merged by synthesis, which now maps register arrays so that every register
+pairs (run record of the RTL comparison), and the gate-level simulation
 passed every testbench run on both netlists. From here on an RTL change needs
 a reason from a report, a review or a failing test. The outline figures at
 freeze, by the utilization definition of doc/plan.rst section 7.1, are:
@@ -97,9 +98,11 @@ Open (each is a row in signoff/pending):
   its detours, and `make clock-report` fails on clock-pin slew. No ECO was
   run on it. The next pass needs a placement with more room where the
   cells crowd, so that global routing can hold back more of met1.
-- The check that compares the netlist with the RTL fails on registers that
-  synthesis packed into memory words or merged, 355 of them after the
-  registers that synthesis moved were listed (runs/rtl_check.rst).
+- The comparison with the RTL passes on the netlist of the changed
+  synthesis (55,502 cells, 633,977 um2 of standard cells, the same outline).
+  The back end has not been run on that netlist, and the routed database of
+  run R5 still holds the earlier one, on which the comparison fails (run
+  record of the RTL comparison, section 1).
 - The thin revision overflows in 2,565 global-route cells with the base's
   settings, does not yet reuse the base revision's scan-inserted netlist and
   chain order, and its met5 straps leave the chip's track. The pin
