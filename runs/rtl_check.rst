@@ -171,13 +171,19 @@ after. The worst endpoint in ``u_vector`` moves from an arrival of 8.20 ns
 (``y[0][25]``) to 7.01 ns, and the paths from ``step_a`` through the table
 reach ``z`` at 6.88 ns at most.
 
-6. Not checked
-==============
+6. Other checks and open points
+==============================
+
+On the same floorplan database, ``gatesim`` passed 22 of 22 items (the
+testbench runs from four starts, on the synthesized netlist and on the
+database's), and ``size``, ``equiv`` and ``crossings`` passed. ``structure``
+failed on 11,626 open scan inputs, eight unread ``scan_in`` and eight
+constant ``scan_out`` ports, because the scan chains are stitched only in
+global placement.
 
 The placement, clock tree and routing runs of the base outline use the
 earlier netlist and were not repeated with this one, so no run in the run
 table reflects it. The routed database of run R5 holds the earlier netlist,
 and the check was not repeated on it. Without the pending row, its failure
-there is no longer covered. ``equiv``, ``gatesim`` and the other sign-off
-checks were not run on the new netlist. The 378 points that rest on random
-runs (the Booth multipliers and ``u_event.records``) were not examined.
+there is no longer covered. The 378 points that rest on random runs (the
+Booth multipliers and ``u_event.records``) were not examined.
