@@ -172,7 +172,7 @@ after. The worst endpoint in ``u_vector`` moves from an arrival of 8.20 ns
 reach ``z`` at 6.88 ns at most.
 
 6. Other checks and open points
-==============================
+===============================
 
 On the same floorplan database, ``gatesim`` passed 22 of 22 items (the
 testbench runs from four starts, on the synthesized netlist and on the
