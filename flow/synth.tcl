@@ -38,7 +38,30 @@ foreach unit $::env(SYNTH_UNITS) {
 # Coarse synthesis
 # -----------------------------------------------------------------------------
 
-synth -top $top -flatten -booth -run :fine
+# The steps of synth's coarse script, except that memories are neither
+# widened nor given registered reads, and register arrays become flip-flops
+# here, one element each. Widening packs several elements into one word, and
+# a register taken into a table read loses its name, so the netlist's
+# registers would no longer pair with the RTL's.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+memory -nomap -nowiden -nordff
+opt_clean
+memory_map
 
 # -----------------------------------------------------------------------------
 # Fine synthesis
