@@ -30,11 +30,11 @@ openroad = $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).l
 export THREADS ROUTE_THREADS DESIGN TECH_LEF CELL_LEF LIB_SLOW LIB_FAST LIB_TYP RCX_SLOW RCX_FAST
 export SRAM_LARGE SRAM_SMALL SRAMS DONT_USE RTL_FILES SYNTH_UNITS SYNTH_PERIOD_PS CLOCK_GATE_MIN_BITS
 export UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y NORTH_ROW NORTH_GAPS SOUTH_ROW SOUTH_GAPS
-export NORTH_ORIENT SOUTH_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF MACRO_HALO WEST_CAP_REACH END_CAP_DENSITY WEST_END_DENSITY MIDDLE_CAP_DENSITY FIT_CAP_DENSITY GAP_CAP_DENSITY STRIP_CAP_DENSITY PIN_EDGE_DEPTH PIN_EDGE_DENSITY
+export NORTH_ORIENT SOUTH_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF MACRO_HALO PIN_KEEPOUT_PINS PIN_EDGE_DEPTH
 export NARROW_GAP PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST CORNER_KEEPOUT
 export PIN_LAYER_HOR PIN_LAYER_VER RAIL_WIDTH MET4_WIDTH MET4_PITCH MET4_OFFSET
 export MET5_WIDTH MET5_PITCH MET5_OFFSET SUPPLY_PIN_LENGTH TAP_DISTANCE PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_ROUTABILITY GLOBAL_PAD DETAIL_PAD TREE_FANOUT TREE_GROUP
-export SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL SCAN_END_REACH MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ADJUSTMENT ROUTE_MAX_OVERFLOW ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MAX_VIOLATIONS ECO_REPAIR
+export SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL SCAN_END_REACH SCAN_LANES FENCE_STRIP_UNITS FENCE_GAP_UNITS FENCE_GAP_DEPTH MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ADJUSTMENT ROUTE_MAX_OVERFLOW ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MAX_VIOLATIONS ECO_REPAIR
 export STAGE_DIR = $(BUILD)
 export REPORT_DIR = $(REPORTS)
 export SRAM_LIBS = $(VIEW_LIBS)
@@ -103,9 +103,9 @@ synth: macro-views
 
 FLOORPLAN_VARIABLES = UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y NORTH_ROW NORTH_GAPS SOUTH_ROW \
                       SOUTH_GAPS NORTH_ORIENT SOUTH_ORIENT INPUT_STRIP SOUTH_MARGIN MACRO_TOP_MOD MACRO_TOP_OFF \
-                      MACRO_HALO NARROW_GAP PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST CORNER_KEEPOUT \
+                      MACRO_HALO PIN_KEEPOUT_PINS NARROW_GAP PINS_NORTH PINS_SOUTH PINS_EAST PINS_WEST CORNER_KEEPOUT \
                       PIN_LAYER_HOR PIN_LAYER_VER TAP_DISTANCE DONT_USE THREADS \
-                      WEST_CAP_REACH END_CAP_DENSITY WEST_END_DENSITY MIDDLE_CAP_DENSITY FIT_CAP_DENSITY GAP_CAP_DENSITY STRIP_CAP_DENSITY PIN_EDGE_DEPTH PIN_EDGE_DENSITY
+                     
 
 floorplan: $(if $(filter $(BUILD)/synth.v,$(NETLIST)),synth,macro-views)
 	$(call stage,floorplan,$(BUILD)/floorplan.odb,$(NETLIST) flow/floorplan.tcl $(VIEW_LEFS),$(FLOORPLAN_VARIABLES), \
@@ -117,12 +117,12 @@ pdn: floorplan
 	  $(call openroad,pdn,flow/pdn.tcl))
 
 global-place: pdn
-	$(call stage,global_place,$(BUILD)/global_place.odb,$(BUILD)/pdn.odb flow/global_place.tcl $(SDC_FILES),PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_ROUTABILITY GLOBAL_PAD SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL SCAN_END_REACH MIN_ROUTE_LAYER MAX_ROUTE_LAYER DONT_USE THREADS, \
+	$(call stage,global_place,$(BUILD)/global_place.odb,$(BUILD)/pdn.odb flow/global_place.tcl flow/regions.tcl $(SDC_FILES),PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_ROUTABILITY GLOBAL_PAD SCAN_CHAINS SCAN_CHAINS_RING SCAN_END_POOL SCAN_END_REACH SCAN_LANES FENCE_STRIP_UNITS FENCE_GAP_UNITS FENCE_GAP_DEPTH NORTH_ROW SOUTH_ROW MIN_ROUTE_LAYER MAX_ROUTE_LAYER DONT_USE THREADS, \
 	  $(call openroad,global_place,flow/global_place.tcl); \
 	  grep -E "^chain" $(LOGS)/global_place.log)
 
 place: global-place
-	$(call stage,detail_place,$(BUILD)/detail_place.odb,$(BUILD)/global_place.odb flow/detail_place.tcl $(SDC_FILES),DONT_USE TREE_FANOUT TREE_GROUP DETAIL_PAD THREADS, \
+	$(call stage,detail_place,$(BUILD)/detail_place.odb,$(BUILD)/global_place.odb flow/detail_place.tcl flow/regions.tcl $(SDC_FILES),DONT_USE TREE_FANOUT TREE_GROUP DETAIL_PAD THREADS, \
 	  $(call openroad,detail_place,flow/detail_place.tcl))
 
 # The thin revision places the base revision's netlist in the thinner outline.
@@ -134,18 +134,18 @@ place-thin: synth
 # -----------------------------------------------------------------------------
 
 cts: place
-	$(call stage,cts,$(BUILD)/cts.odb,$(BUILD)/detail_place.odb flow/cts.tcl $(SDC_FILES) $(VIEW_LIBS),DETAIL_PAD DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
+	$(call stage,cts,$(BUILD)/cts.odb,$(BUILD)/detail_place.odb flow/cts.tcl flow/regions.tcl $(SDC_FILES) $(VIEW_LIBS),DETAIL_PAD DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
 	  $(call openroad,cts,flow/cts.tcl); \
 	  cat $(REPORTS)/cts_timing.txt)
 
 # Shift-mode repair follows in a session of its own, with the shift SDC alone.
 scan-repair: cts
-	$(call stage,scan_repair,$(BUILD)/scan_repair.odb,$(BUILD)/cts.odb flow/scan_repair.tcl $(SDC_FILES) $(VIEW_LIBS),DETAIL_PAD DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
+	$(call stage,scan_repair,$(BUILD)/scan_repair.odb,$(BUILD)/cts.odb flow/scan_repair.tcl flow/regions.tcl $(SDC_FILES) $(VIEW_LIBS),DETAIL_PAD DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER THREADS, \
 	  $(call openroad,scan_repair,flow/scan_repair.tcl); \
 	  cat $(REPORTS)/scan_repair_timing.txt)
 
 global-route: scan-repair
-	$(call stage,global_route,$(BUILD)/global_route.odb,$(BUILD)/scan_repair.odb flow/global_route.tcl $(SDC_FILES),DETAIL_PAD DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ADJUSTMENT ROUTE_MAX_OVERFLOW THREADS, \
+	$(call stage,global_route,$(BUILD)/global_route.odb,$(BUILD)/scan_repair.odb flow/global_route.tcl flow/regions.tcl $(SDC_FILES),DETAIL_PAD DONT_USE LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ADJUSTMENT ROUTE_MAX_OVERFLOW THREADS, \
 	  $(call openroad,global_route,flow/global_route.tcl); \
 	  cat $(REPORTS)/global_route_timing.txt)
 	@overflow=$$(sed -n 's/^global route overflow \([0-9]*\)$$/\1/p' $(REPORTS)/global_route_timing.txt); \
@@ -173,7 +173,7 @@ eco: route
 	  for corner in ss ff; do \
 	    MODE=extract CORNER=$$corner $(call openroad,eco_extract_$$corner,flow/eco.tcl); \
 	  done)
-	$(call stage,eco,$(BUILD)/eco.odb,$(BUILD)/route.odb $(BUILD)/route_ss.spef $(BUILD)/route_ff.spef flow/eco.tcl $(SDC_FILES) $(VIEW_LIBS),LIB_SLOW LIB_FAST DONT_USE DETAIL_PAD MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ITERATIONS ROUTE_THREADS ECO_REPAIR, \
+	$(call stage,eco,$(BUILD)/eco.odb,$(BUILD)/route.odb $(BUILD)/route_ss.spef $(BUILD)/route_ff.spef flow/eco.tcl flow/regions.tcl $(SDC_FILES) $(VIEW_LIBS),LIB_SLOW LIB_FAST DONT_USE DETAIL_PAD MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ITERATIONS ROUTE_THREADS ECO_REPAIR, \
 	  MODE=repair $(call openroad,eco,flow/eco.tcl); \
 	  cat $(REPORTS)/eco_summary.txt)
 

@@ -70,38 +70,25 @@ CORE_MARGIN_Y = 4
 # each macro, in um. The north row sets the core width, and the south row's
 # east end takes what is left. Gaps up to NARROW_GAP get soft blockages.
 NORTH_ROW    = u_dly_h0 u_dly_h1 u_dly_v0 u_dly_v1
-NORTH_GAPS   = 14 60 170 60 14
+NORTH_GAPS   = 28 254 85 85 28
 SOUTH_ROW    = u_template u_cap_h u_model u_cap_v
-SOUTH_GAPS   = 130 60 60 520
+SOUTH_GAPS   = 220 80 80 540
 NORTH_ORIENT = MX
 SOUTH_ORIENT = MX
 NARROW_GAP   = 100
 
 # Strip above the north row and margin below the south row, in um. Macro top
 # edges lie MACRO_TOP_OFF above a multiple of MACRO_TOP_MOD.
-INPUT_STRIP   = 45
-SOUTH_MARGIN  = 10
+INPUT_STRIP   = 21
+SOUTH_MARGIN  = 5
 MACRO_TOP_MOD = 6.9
 MACRO_TOP_OFF = 0.8
 MACRO_HALO    = 4
+PIN_KEEPOUT_PINS = 4
 
-# Density caps, in percent, over the ends of the south row and the centre
-# channel's west part up to WEST_CAP_REACH um east of the first south macro's
-# west edge, the west end beside that macro, the wide north-row gaps and the
-# input strip. Every cap takes rows from the global placer, which then raises
-# its target density over the rest (runs/route_density.rst); the west part
-# and the east end at 75%, the wide gap at 50% and the strip at 60% gave the
-# least overflow of the trials. PIN_EDGE_DENSITY caps a strip over the south
-# row's pin edges, which did not help (run K) and is off at 100.
-WEST_CAP_REACH    = 750
-END_CAP_DENSITY   = 75
-WEST_END_DENSITY  = 15
-MIDDLE_CAP_DENSITY = 100
-FIT_CAP_DENSITY    = 100
-GAP_CAP_DENSITY   = 50
-STRIP_CAP_DENSITY = 60
-PIN_EDGE_DEPTH    = 12
-PIN_EDGE_DENSITY  = 100
+# Depth of the strip along each macro pin edge that the routing diagnosis
+# counts apart, in um
+PIN_EDGE_DEPTH = 12
 
 # Pins by edge, and none on the west or east edge this close to a south corner
 PINS_NORTH     = dc_*
@@ -135,7 +122,7 @@ TAP_DISTANCE      = 14
 # its own (GPL-0302): 0.76 with the earlier caps, 0.65 with these.
 # Routability-driven placement raised that further, since its estimate
 # flagged 57% of all tiles, and it is off.
-PLACE_DENSITY       = 0.50
+PLACE_DENSITY       = 0.62
 PLACE_OVERFLOW      = 0.1
 PLACE_TIMING_DRIVEN = 0
 PLACE_ROUTABILITY   = 0
@@ -145,12 +132,18 @@ PLACE_ROUTABILITY   = 0
 # are zero.
 GLOBAL_PAD          = 0
 DETAIL_PAD          = 0
+# Units held by exclusive fences to the input strip and to the widest
+# north-row gap, which reaches FENCE_GAP_DEPTH um into the centre channel
+FENCE_STRIP_UNITS   =
+FENCE_GAP_UNITS     =
+FENCE_GAP_DEPTH     = 60
 TREE_FANOUT         = 128
 TREE_GROUP          = 16
 SCAN_CHAINS         = 8
 SCAN_CHAINS_RING    = 1
 SCAN_END_POOL       = 32
 SCAN_END_REACH      = 240
+SCAN_LANES          = 6
 MIN_ROUTE_LAYER     = met1
 MAX_ROUTE_LAYER     = met4
 

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 set_thread_count $::env(THREADS)
+source flow/regions.tcl
 
 read_db $::env(STAGE_DIR)/detail_place.odb
 
@@ -107,9 +108,14 @@ foreach name {clk ring_clk} {
     -location [list $x $y] -buffer_name ${name}_root_buffer -net_name ${name}_trunk
 }
 
+# The trunk from each port to its tree runs over a millimetre, so it gets
+# repeaters of its own.
+repair_clock_nets -max_wire_length 500
+
 set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
   -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
+puts "fence members added: [join_unit_fences [ord::get_db_block]]"
 detailed_placement
 
 # -----------------------------------------------------------------------------
@@ -135,6 +141,7 @@ repair_timing -hold -hold_margin 0.05
 set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
   -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
+puts "fence members added: [join_unit_fences [ord::get_db_block]]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 set_thread_count $::env(THREADS)
+source flow/regions.tcl
 
 read_db $::env(STAGE_DIR)/global_place.odb
 
@@ -117,6 +118,38 @@ proc build_fanout_tree {net size master} {
   return [list $level $count]
 }
 
+# Clock gates check scan_en against their own clock pin, which the tree
+# reaches about a nanosecond before the registers, so their test enables get
+# a branch of their own from the port buffer, apart from the eleven thousand
+# register pins. The branch joins the port buffer's net once that net's own
+# tree is built, so that it hangs from the root.
+set gate_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_2"} continue
+  lappend gate_pins [$inst findITerm SCE]
+}
+set enable_net [[lindex $gate_pins 0] getNet]
+foreach iterm $gate_pins {
+  if {[$iterm getNet] ne $enable_net} {
+    error "clock gate [[$iterm getInst] getName] takes its test enable from [[$iterm getNet] getName]"
+  }
+}
+set gate_net    [odb::dbNet_create $block scan_en_gates]
+set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] scan_en_gates_buffer]
+[$gate_buffer findITerm X] connect $gate_net
+set sum_x 0
+set sum_y 0
+foreach iterm $gate_pins {
+  lassign [pin_xy $iterm] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  $iterm disconnect
+  $iterm connect $gate_net
+}
+$gate_buffer setLocation [expr {$sum_x / [llength $gate_pins]}] [expr {$sum_y / [llength $gate_pins]}]
+$gate_buffer setPlacementStatus PLACED
+puts "scan enable: [llength $gate_pins] clock gates on their own branch from [$enable_net getName]"
+
 set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set wide_nets {}
 foreach net [$block getNets] {
@@ -140,6 +173,7 @@ foreach net $wide_nets {
   lassign [build_fanout_tree $net $::env(TREE_GROUP) $tree_master] levels buffers
   puts [format "fanout tree: %-24s %6d loads, %d levels, %d buffers" $name $loads $levels $buffers]
 }
+[$gate_buffer findITerm A] connect $enable_net
 
 # -----------------------------------------------------------------------------
 # Electrical repair
@@ -180,6 +214,7 @@ foreach scene {func_ss shift_ss} {
 set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
   -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
+puts "fence members added: [join_unit_fences [ord::get_db_block]]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -14,6 +14,7 @@ set mode   $::env(MODE)
 
 if {$mode eq "extract"} {
   set_thread_count $::env(THREADS)
+source flow/regions.tcl
   read_db $::env(STAGE_DIR)/route.odb
   set corner $::env(CORNER)
   set rules [expr {$corner eq "ss" ? $::env(RCX_SLOW) : $::env(RCX_FAST)}]
@@ -96,6 +97,7 @@ if {$failing && !$::env(ECO_REPAIR)} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
     -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
   global_route -start_incremental -allow_congestion
+  puts "fence members added: [join_unit_fences [ord::get_db_block]]"
   detailed_placement
   check_placement -verbose
   set touched [dict create]

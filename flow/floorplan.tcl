@@ -218,16 +218,83 @@ foreach row [$block getRows] {
   }
 }
 
-cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) \
-  -row_min_width $::env(TAP_DISTANCE)
+# Each macro keeps MACRO_HALO um free on every side, and more at an edge
+# with many signal pins: one met3 track for every PIN_KEEPOUT_PINS pins, so
+# that their vias down to met3 and met2 land beside the macro rather than
+# among the cells' met1 pins.
+proc edge_of {box iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set distances [list \
+    west  [expr {abs($x - [$box xMin])}] east  [expr {abs([$box xMax] - $x)}] \
+    south [expr {abs($y - [$box yMin])}] north [expr {abs([$box yMax] - $y)}]]
+  set best ""
+  foreach {edge distance} $distances {
+    if {$best eq "" || $distance < $best_distance} {
+      set best $edge
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set keepouts {}
+foreach inst $macros {
+  set box   [$inst getBBox]
+  set count [dict create west 0 south 0 east 0 north 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    dict incr count [edge_of $box $iterm]
+  }
+  set depth {}
+  foreach edge {west south east north} {
+    set tracks [expr {ceil(double([dict get $count $edge]) / $::env(PIN_KEEPOUT_PINS))}]
+    dict set depth $edge [expr {max($::env(MACRO_HALO), $tracks * 0.68)}]
+  }
+  set keepout [list \
+    [expr {max($core_lx, [to_um [$box xMin]] - [dict get $depth west])}] \
+    [expr {max($core_ly, [to_um [$box yMin]] - [dict get $depth south])}] \
+    [expr {min($core_ux, [to_um [$box xMax]] + [dict get $depth east])}] \
+    [expr {min($core_uy, [to_um [$box yMax]] + [dict get $depth north])}]]
+  lappend keepouts $keepout
+  puts [format "keep-out %-32s pins W %d S %d E %d N %d, depth W %.2f S %.2f E %.2f N %.2f um" \
+    [$inst getName] {*}[dict values $count] {*}[dict values $depth]]
+}
+
+# Rows are cut at every keep-out, and pieces shorter than the tap distance
+# dropped, since they would get no tap.
+proc cut_row_at {row x1 x2} {
+  set box   [$row getBBox]
+  set site  [$row getSite]
+  set step  [$site getWidth]
+  set left  [$box xMin]
+  set right [$box xMax]
+  set name  [$row getName]
+  set orient [$row getOrient]
+  set y     [$box yMin]
+  odb::dbRow_destroy $row
+  set pieces {}
+  foreach {from to} [list $left [to_dbu $x1] [to_dbu $x2] $right] {
+    set from [expr {$left + int(ceil(double($from - $left) / $step)) * $step}]
+    set sites [expr {int(floor(double(min($to, $right) - $from) / $step))}]
+    if {$sites * $step < [to_dbu $::env(TAP_DISTANCE)]} continue
+    lappend pieces [odb::dbRow_create $::block "${name}_[llength $pieces]" $site $from $y $orient HORIZONTAL $sites $step]
+  }
+  return $pieces
+}
+
+foreach keepout $keepouts {
+  lassign $keepout x1 y1 x2 y2
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[to_um [$box yMax]] <= $y1 + 1e-6 || [to_um [$box yMin]] >= $y2 - 1e-6} continue
+    if {[to_um [$box xMax]] <= $x1 + 1e-6 || [to_um [$box xMin]] >= $x2 - 1e-6} continue
+    cut_row_at $row $x1 $x2
+  }
+}
 
 # The global placer sees no rows, so the keep-out is a blockage for it too.
-foreach inst $macros {
-  set box  [$inst getBBox]
-  set halo $::env(MACRO_HALO)
-  create_blockage -region [list \
-    [expr {max($core_lx, [to_um [$box xMin]] - $halo)}] [expr {max($core_ly, [to_um [$box yMin]] - $halo)}] \
-    [expr {min($core_ux, [to_um [$box xMax]] + $halo)}] [expr {min($core_uy, [to_um [$box yMax]] + $halo)}]]
+foreach keepout $keepouts {
+  create_blockage -region $keepout
 }
 
 tapcell -distance $::env(TAP_DISTANCE) \
@@ -255,62 +322,6 @@ proc block_gaps {row} {
 
 block_gaps $north_macros
 block_gaps $south_macros
-
-# The ring node's configuration store, the event records and the sample
-# buses that cross the north row through its wide gap need more wire per cell
-# than the placement density leaves. Partial blockages hold the cells there to
-# a lower density. The west end beside the template is held lowest, so that
-# the ring node keeps to the centre channel and its wires do not crowd the
-# neck between the west end and the channel.
-proc cap_density {x1 y1 x2 y2 density label} {
-  if {$density >= 100} return
-  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
-  puts [format "density cap: %s at %s%%, (%.2f %.2f) (%.2f %.2f)" $label $density $x1 $y1 $x2 $y2]
-}
-
-set first_south [to_um [[[lindex $south_macros 0] getBBox] xMin]]
-set last_south  [to_um [[[lindex $south_macros end] getBBox] xMax]]
-
-# The south macros' port-0 pins line their top edges, and the global route
-# of the first placements overflowed most in the row of cells just above
-# them. A strip PIN_EDGE_DEPTH um deep over the south row is held to
-# PIN_EDGE_DENSITY, and the west part's cap starts above it.
-set west_part_bottom $south_top
-if {$::env(PIN_EDGE_DENSITY) < 100} {
-  set west_part_bottom [expr {$south_top + $::env(PIN_EDGE_DEPTH)}]
-  cap_density $first_south $south_top $last_south $west_part_bottom \
-    $::env(PIN_EDGE_DENSITY) "south pin edge"
-}
-cap_density $core_lx $west_part_bottom [expr {$first_south + $::env(WEST_CAP_REACH)}] $north_bottom \
-  $::env(END_CAP_DENSITY) "centre, west part"
-cap_density $core_lx $core_ly $first_south $south_top $::env(WEST_END_DENSITY) "west end"
-cap_density $last_south $core_ly $core_ux $north_bottom $::env(END_CAP_DENSITY) "east end"
-cap_density $core_lx $north_top $core_ux $core_uy $::env(STRIP_CAP_DENSITY) "input strip"
-foreach left [lrange $north_macros 0 end-1] right [lrange $north_macros 1 end] {
-  set x1 [to_um [[$left getBBox] xMax]]
-  set x2 [to_um [[$right getBBox] xMin]]
-  if {$x2 - $x1 <= $::env(NARROW_GAP)} continue
-  cap_density $x1 $north_bottom $x2 $north_top $::env(GAP_CAP_DENSITY) "north gap"
-  if {![info exists wide_gap]} {
-    set wide_gap $x1
-  }
-}
-
-# The canceller's output stage and the fit logic share the wide gap of the
-# south row with the routes to the south pins.
-foreach left [lrange $south_macros 0 end-1] right [lrange $south_macros 1 end] {
-  set x1 [to_um [[$left getBBox] xMax]]
-  set x2 [to_um [[$right getBBox] xMin]]
-  if {$x2 - $x1 <= $::env(NARROW_GAP)} continue
-  cap_density $x1 $core_ly $x2 $south_top $::env(FIT_CAP_DENSITY) "south gap"
-}
-
-# The tracker and the ring's sample side meet between the west part and the
-# wide gap, under the sample buses that come down through it.
-if {[info exists wide_gap] && $wide_gap > $first_south + $::env(WEST_CAP_REACH)} {
-  cap_density [expr {$first_south + $::env(WEST_CAP_REACH)}] $south_top $wide_gap $north_bottom \
-    $::env(MIDDLE_CAP_DENSITY) "centre, middle part"
-}
 
 # -----------------------------------------------------------------------------
 # Pins

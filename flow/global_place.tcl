@@ -46,6 +46,11 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
 if {$::env(PLACE_ROUTABILITY)} {
   lappend options -routability_driven
 }
+# Unit fences
+source flow/regions.tcl
+puts [create_unit_fences $block $::env(NORTH_ROW) $::env(SOUTH_ROW) \
+  $::env(FENCE_STRIP_UNITS) $::env(FENCE_GAP_UNITS) $::env(FENCE_GAP_DEPTH)]
+
 # The placer stops once the share of cell area over the target density is
 # below -overflow. At the default of 0.1 the canceller and the ring's sample
 # side were left at 73% and 65% against a target of 50%.
@@ -150,23 +155,29 @@ proc can_end {inst} {
   return [expr {$net eq "NULL" || [llength [$net getBTerms]] == 0}]
 }
 
-# Flops in bands by height, each band ordered as a U: every second flop
-# eastward, the others back westward, so that both ends lie at its west end.
+# Flops in bands by height. Each band is split again by height into
+# SCAN_LANES lanes, which the chain runs through in turn, eastward and back
+# westward, so that both ends lie at its west end. A single U over a whole
+# band left its links about 47 um long on average, since consecutive flops
+# lay anywhere in the band's height.
 proc bands_of {flops count} {
   set flops [lsort -integer -index 2 [lmap inst $flops {concat [list $inst] [centre $inst]}]]
   set size  [expr {double([llength $flops]) / $count}]
+  set lanes $::env(SCAN_LANES)
   set bands {}
   for {set band 0} {$band < $count} {incr band} {
     set members [lrange $flops [expr {round($band * $size)}] [expr {round(($band + 1) * $size) - 1}]]
-    set outward {}
-    set inward  {}
-    foreach {east west} [lsort -integer -index 1 $members] {
-      lappend outward [lindex $east 0]
-      if {$west ne ""} {
-        set inward [linsert $inward 0 [lindex $west 0]]
+    set lane_size [expr {double([llength $members]) / $lanes}]
+    set order {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      set lane_members [lrange $members [expr {round($lane * $lane_size)}] [expr {round(($lane + 1) * $lane_size) - 1}]]
+      set sorted [lsort -integer -index 1 $lane_members]
+      if {$lane % 2} {
+        set sorted [lreverse $sorted]
       }
+      lappend order {*}[lmap entry $sorted {lindex $entry 0}]
     }
-    lappend bands [concat $outward $inward]
+    lappend bands $order
   }
   return $bands
 }

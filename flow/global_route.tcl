@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 set_thread_count $::env(THREADS)
+source flow/regions.tcl
 
 read_db $::env(STAGE_DIR)/scan_repair.odb
 
@@ -85,6 +86,7 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 set overflow_before $overflow
+puts "fence members added: [join_unit_fences [ord::get_db_block]]"
 detailed_placement
 check_placement -verbose
 tee -quiet -file $report/global_route_repaired.txt "global_route -allow_congestion \

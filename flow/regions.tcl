@@ -122,3 +122,79 @@ proc format_regions {table} {
   }
   return [join $lines "\n"]
 }
+
+# -----------------------------------------------------------------------------
+# Unit fences
+# -----------------------------------------------------------------------------
+
+# Exclusive fences hold the input-side units to the input strip and the
+# tracker to the widest north-row gap, reaching FENCE_GAP_DEPTH um into the
+# centre channel below it, so that the fit engine cannot spill into them.
+# The placer takes one box to a region.
+proc create_unit_fence {block name box units} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    foreach unit $units {
+      if {[string match "$unit.*" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  return $members
+}
+
+proc create_unit_fences {block north_names south_names strip_units gap_units gap_depth} {
+  set regions [floorplan_regions $block $north_names $south_names]
+  set dbu     [$block getDbUnitsPerMicron]
+  set lines   {}
+  if {[llength $strip_units]} {
+    set box [lindex [dict get $regions input_strip] 0]
+    lappend lines "fence strip: [create_unit_fence $block strip_units $box $strip_units] cells of $strip_units"
+  }
+  if {[llength $gap_units]} {
+    set widest {}
+    foreach box [dict get $regions north_gaps] {
+      if {![llength $widest] || [lindex $box 2] - [lindex $box 0] > [lindex $widest 2] - [lindex $widest 0]} {
+        set widest $box
+      }
+    }
+    lset widest 1 [expr {[lindex $widest 1] - round($gap_depth * $dbu)}]
+    lappend lines "fence gap: [create_unit_fence $block gap_units $widest $gap_units] cells of $gap_units"
+  }
+  return [join $lines "\n"]
+}
+
+# Buffers and resized cells that later steps add join no group, and the
+# legalizer would move them out of the fence they were put in. Each joins
+# the fence that holds its location.
+proc join_unit_fences {block} {
+  set joined 0
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] != 1} continue
+    set group [lindex $groups 0]
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach region_box $boxes {
+        lassign $region_box x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+  }
+  return $joined
+}

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 set_thread_count $::env(THREADS)
+source flow/regions.tcl
 
 read_db $::env(STAGE_DIR)/cts.odb
 
@@ -55,6 +56,7 @@ repair_timing -hold -hold_margin 0.05
 set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
   -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
+puts "fence members added: [join_unit_fences [ord::get_db_block]]"
 detailed_placement
 check_placement -verbose
 
