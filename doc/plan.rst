@@ -311,28 +311,28 @@ the sign-off configuration lists them as macro pins.
 Utilization is the standard-cell area of the netlist that enters the floorplan
 (scan flops and clock gates included, taps and fill excluded) over the core
 area less the macro footprints. The core width is set by the north macro row,
-four 683.1 um banks with gaps of at least 60 um and room for the tracker, and
-is about 3.02 mm. The core height follows as
+four 683.1 um banks with 480 um of gaps and ends, and is 3.21 mm. The core
+height follows as
 
-   H = (1.995 mm\ :sup:`2` + A\ :sub:`cells` / U) / 3.02 mm
+   H = (1.995 mm\ :sup:`2` + A\ :sub:`cells` / U) / 3.21 mm
 
-for a cell area A\ :sub:`cells` and utilization U. The netlist that enters
-the floorplan holds 0.633 mm\ :sup:`2` of standard cells (633,407 um\ :sup:`2`,
-scan flops and clock gates included, from ``make floorplan`` at commit
-8db5676), which gives the outlines in the table below.
+for a cell area A\ :sub:`cells` and utilization U, rounded to whole rows. The
+netlist that enters the floorplan holds 633,977 um\ :sup:`2` of standard cells
+(``make floorplan`` at commit 433907e), which gives the outlines in the table
+below.
 
 ==============  ===========  ===============  ===============  ============  ==============
 Revision        Utilization  Core (um)        Die (um)         Aspect ratio  Centre channel
 ==============  ===========  ===============  ===============  ============  ==============
-gurla_rfi       42.95%       3051.6 x 1137.0  3062.7 x 1158.7  2.6           239 um
-gurla_rfi_thin  46.91%       3051.6 x 1096.2  3062.7 x 1117.9  2.7           198 um
+gurla_rfi       42.99%       3213.1 x 1079.8  3224.1 x 1101.6  2.93          211 um
+gurla_rfi_thin  46.87%       3213.1 x 1041.8  3224.1 x 1063.5  3.03          173 um
 ==============  ===========  ===============  ===============  ============  ==============
 
-The cell area is 40% larger than the plan's 0.45 mm\ :sup:`2`, so the core
-is about 130 um taller than planned and the aspect ratio is about 2.6 rather
-than 3. The core width stays set by the north macro row and its 14 um end
-channels. The base die covers 3,548,789 um\ :sup:`2`. The thin revision loses
-40.8 um from its south edge. The outline joins the limits at RTL freeze.
+The base die covers 3,551,633 um\ :sup:`2`. The height is the squeezed
+dimension, between the down-converter and the channelizer, and the width
+gained over a 2.6:1 outline went into the north-row gaps and the south row's
+west end and logic gap. The thin revision loses 14 rows (38.08 um) at its
+south edge. The aspect ratio stays within 2.9 to 3.1 for both.
 
 7.2 Macro rows
 --------------
@@ -343,9 +343,9 @@ The core holds two macro rows and three channels, sketched below (not to scale).
 
               north edge: dc_* pins, each polarization over its own banks
     +-------------------------------------------------------------------------------+
-    | input strip: input registers, detector, delay-line write side                 |
-    | [u_dly_h0] gap [u_dly_h1]   tracker   [u_dly_v0] gap [u_dly_v1]               |
-    | centre channel: read registers, canceller H, projection, canceller V          |
+    | input strip: input registers and pin buffers                                  |
+    | [u_dly_h0]  wide gap  [u_dly_h1] gap [u_dly_v0] gap [u_dly_v1]                |
+    | centre channel: detector, tracker, read registers, cancellers, projection     |
   W | ring [u_template] [u_cap_h] [u_model]   fit logic   [u_cap_v]   event link    | E
     | routing margin, no rows                                                       |
     +-------------------------------------------------------------------------------+
@@ -356,28 +356,32 @@ strip and their read ports face the centre channel. The fit macros, the
 template store included, are mirrored so that port 0 faces the centre channel,
 and their unused port-1 pins are tied from the side gaps and the routing
 margin. Both rows are 416.5 um tall, because ``u_template`` sits in the south
-row. The 40-bit sample buses cross the north row through the gap between the
-polarizations, and the canceller outputs reach the south pins through the fit
-logic region.
+row. The wide north-row gap lies between ``u_dly_h0`` and ``u_dly_h1``,
+above the ring's sample side and the tracker, whose slot tables and template
+writes crowded the centre channel there when the wide gap lay between the
+polarizations (runs/place_outline.rst). The 40-bit sample buses cross the
+north row through the gaps beside their banks, and the canceller outputs
+reach the south pins through the fit logic region.
 
-Macros are at least 60 um apart and flush with the core's east and west edges
-where the row left beside them would be narrower than 14 um. The north row
-keeps 14 um at each end, because the delay banks' port-0 address pins lie on
-their west sides and port-1 address pins on their east sides, and a flush bank
-left their wires only the die margin. Soft blockages
-20 um deep cover the channel mouths between macros. The order of each row,
-from west to east, is given in the table below with the widths of the gaps.
+Macros are at least 80 um apart and flush with the core's east and west edges
+where the row left beside them would be narrower than 14 um. Each macro keeps
+4 um free on every side, and one met3 track more for every four connected
+signal pins on an edge, which gives 12.2 to 12.9 um at the port-0 edges and
+6.1 um at the port-1 edges. Soft blockages cover the gaps of the south row up
+to 100 um wide. The order of each row, from west to east, is given in the
+table below with the widths of the gaps.
 
 =====  ======================================================================================================================================
 Row    West to east (um)
 =====  ======================================================================================================================================
-North  end 14, ``u_dly_h0`` 683.1, gap 60, ``u_dly_h1`` 683.1, tracker gap 170, ``u_dly_v0`` 683.1, gap 60, ``u_dly_v1`` 683.1, end 14
-South  ring 130, ``u_template`` 683.1, gap 60, ``u_cap_h`` 479.8, gap 60, ``u_model`` 479.8, fit logic 520, ``u_cap_v`` 479.8, event link 130
+North  end 28, ``u_dly_h0`` 683.1, wide gap 254, ``u_dly_h1`` 683.1, gap 85, ``u_dly_v0`` 683.1, gap 85, ``u_dly_v1`` 683.1, end 28
+South  ring 220, ``u_template`` 683.1, gap 80, ``u_cap_h`` 479.8, gap 80, ``u_model`` 479.8, fit logic 540, ``u_cap_v`` 479.8, event link 171
 =====  ======================================================================================================================================
 
-Both rows add up to the core width of 3,051.6 um. The north row's gaps and
-ends hold 318 um of its width, and the south row leaves about 930 um for
-logic.
+Both rows add up to the core width of 3,213.1 um. The north row's gaps and
+ends hold 480 um of its width, and the south row leaves about 1,090 um for
+logic. The north row's top edge lies 27.3 um below the core's north edge, and
+the south row's top edge 424.6 um above its south edge.
 
 7.3 Regions
 -----------
