@@ -68,7 +68,7 @@ endef
 
 PYTHON_EXE ?= python3
 
-.PHONY: macro-views views synth floorplan pdn global-place place place-thin cts scan-repair global-route route eco final gds clock-report clock-report-bad views reports paths picture picture-routed \
+.PHONY: macro-views views synth floorplan pdn global-place place cts scan-repair global-route route eco final gds clock-report clock-report-bad views reports paths picture picture-routed \
         ci-flow check-floorplan check-floorplan-bad bench scan-netlist scan-sim scan-sim-bad xcheck xcheck-bad \
         signoff signoff-ci signoff-early clean
 
@@ -124,10 +124,6 @@ global-place: pdn
 place: global-place
 	$(call stage,detail_place,$(BUILD)/detail_place.odb,$(BUILD)/global_place.odb flow/detail_place.tcl $(SDC_FILES),DONT_USE TREE_FANOUT TREE_GROUP DETAIL_PAD THREADS, \
 	  $(call openroad,detail_place,flow/detail_place.tcl))
-
-# The thin revision places the base revision's netlist in the thinner outline.
-place-thin: synth
-	$(MAKE) --no-print-directory place reports BUILD=$(THIN) NETLIST=$(BUILD)/synth.v UTILIZATION=$(UTILIZATION_THIN)
 
 # -----------------------------------------------------------------------------
 # Clock trees and routing
@@ -294,6 +290,12 @@ picture-routed: final
 	  -rd placement_png=runs/$(notdir $(BUILD))_routed.png
 
 # -----------------------------------------------------------------------------
+# Thin revision
+# -----------------------------------------------------------------------------
+
+include flow/thin.mk
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
@@ -381,15 +383,18 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 # runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-signoff: gds
+signoff: gds gds-thin
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_thin.toml -D build=$(THIN) -D base=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory clock-report-bad || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-sim-bad SCAN_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory xcheck-bad || status=1; \
+	$(MAKE) --no-print-directory pin-compare || status=1; \
+	$(MAKE) --no-print-directory pin-compare-bad || status=1; \
 	echo "make signoff: $$( (( status )) && echo FAILED || echo done)"; \
 	exit $$status
 
