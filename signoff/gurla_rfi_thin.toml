@@ -1,0 +1,163 @@
+# ------------------------------------------------------------------------------
+# gurla_rfi_thin.toml
+# Sign-off configuration of gurla_rfi_thin
+# ------------------------------------------------------------------------------
+
+include  = "signoff/gurla_rfi.limits.toml"
+design   = "design.json"
+
+patience = 3
+
+# The thin build folder and the base's, whose scan-inserted netlist the thin
+# revision starts from
+[vars]
+stage = "final"
+build = "build/gurla_rfi_thin"
+base  = "build/gurla_rfi"
+
+# The start netlist as the thin flow wrote it from the base's globally placed
+# database. equiv proves the final netlist against it.
+[files]
+synth = "$build/scan.v"
+odb   = "$build/$stage.odb"
+gds   = "$build/final.gds"
+
+# ------------------------------------------------------------------------------
+# Late change
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "$base/global_place.odb"
+keep   = ["logic", "pin_order"]
+reason = "The thin revision is the late change on the frozen base: the same scan-inserted netlist, chain order included, placed and routed again in an outline cut at the south edge. Only repair and clock-tree cells may differ, and every pin keeps its edge and order."
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# 47% of the free core with the base's 633,407 um2 of standard cells: the core
+# loses 15 rows (40.8 um) at the south edge, 3062.68 x 1117.92 um of die.
+[[goal]]
+figure = "die_area_um2"
+max    = 3423832
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The LEF copies add an antenna gate area to every SRAM input, which the kit's
+# LEF lacks. The flow builds them under build/views.
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[timing.macro_pin]]
+name   = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
+reason = "The SRAM Liberty limits these pins to 0.04 ns of slew, which no cell of the kit reaches. They are held to the SDC's limit instead."
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "synthesis"
+reason = "The thin revision starts from the base's netlist after scan replacement and chain stitching, so the start netlist holds the scan flops and chains. The RTL ties the scan outputs low."
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Each macro counts at least 4 mW at 75 MHz. The SRAM Liberty gives each clock
+# edge a fixed internal energy, whatever the port does:
+#   32x512: 13.81 pJ an edge, 2 x 13.81 pJ x 75 MHz = 2.07 mW for each clock pin
+#   32x256:  9.59 pJ an edge, 2 x  9.59 pJ x 75 MHz = 1.44 mW for each clock pin
+# The delay banks run both clock pins (4.14 mW, no shortfall). The template
+# store, the capture buffers and the model buffer tie clk1 off, so each type's
+# largest shortfall is that of an instance with clk0 alone:
+#   32x512: 4.0 - 2.07 = 1.93 mW
+#   32x256: 4.0 - 1.44 = 2.56 mW
+# These assume that clk0 runs on every cycle. The gated macros' clocks stop
+# when idle, so the workload's power report can show a larger shortfall, and
+# these figures must then follow it.
+[power]
+macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 1.93, sky130_sram_1kbyte_1rw1r_32x256_8 = 2.56 }
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Handshake requests and acknowledges, one two-stage synchronizer each
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_node.stream_req_reg", "u_ring.u_node.readback_ack_reg",
+          "u_ring.u_sample.stream_ack_reg", "u_ring.u_sample.readback_req_reg",
+          "u_ring.u_sample.sample_alive_reg"]
+reason = "Single-bit handshake levels between clk and ring_clk, each through its own rfi_sync."
+
+# Configuration and template words, and the readback words, held from request to acknowledge
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_node.stream_addr[*]_reg", "u_ring.u_node.stream_data[*]_reg",
+          "u_ring.u_sample.readback_addr[*]_reg", "u_ring.u_sample.readback_data[*]_reg"]
+reason = "Each word register has no reset and holds its word from the request until the synchronized acknowledge. The receiving side takes it only after its synchronized request."
+
+# Resets, through their own synchronizers in operation
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "Asynchronous assertion, release through a two-stage reset synchronizer of each domain."
+
+# In test mode the synchronizers are bypassed, so that scan drives the resets.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode routes the raw reset ports to the reset nets so that the tester controls them; no clock edge and reset change together in a test pattern."
+
+# ------------------------------------------------------------------------------
+# Registers that synthesis moved
+# ------------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_fit.u_generator.u_rotate.x*", "u_fit.u_generator.u_rotate.y*",
+             "u_fit.u_generator.u_rotate.z*", "u_fit.model_re*", "u_fit.model_im*",
+             "u_fit.u_project.history_re*", "u_fit.u_project.history_im*"]
+reason = "Yosys packs several elements of these register arrays into one memory word before mapping them to flip-flops, so the netlist's indices count packed words rather than the RTL's elements."
+
+[[retimed]]
+registers = ["u_fit.u_vector.step_a", "u_fit.u_vector.count[0]"]
+reason = "Yosys moves step_a behind the arctangent table, which becomes a registered table read, and gives the x and y context reads their own copy of count[0]."
+
+[[retimed]]
+registers = ["ch_cancelled[1]", "cap_t0",
+             "trk_det_time[0]", "trk_det_time[1]", "trk_det_time[2]", "trk_det_time[3]", "trk_det_time[4]",
+             "u_fit.chirp[28]", "u_fit.chirp[29]", "u_fit.chirp[30]", "u_fit.chirp[31]",
+             "u_fit.u_vector.chirp_angle[28]", "u_fit.u_vector.chirp_angle[29]",
+             "u_fit.u_vector.chirp_angle[30]", "u_fit.u_vector.chirp_angle[31]",
+             "u_fit.offset_re[32]", "u_fit.offset_im[32]",
+             "u_fit.mdl_wdata[11]", "u_fit.mdl_wdata[12]", "u_fit.mdl_wdata[13]", "u_fit.mdl_wdata[14]",
+             "u_fit.mdl_wdata[28]", "u_fit.mdl_wdata[29]", "u_fit.mdl_wdata[30]", "u_fit.mdl_wdata[31]",
+             "u_delay.u_dly_v0.wdata0[20]", "u_delay.u_dly_v0.wdata0[21]",
+             "u_delay.write_enable", "u_delay.read_enable"]
+reason = "Yosys merges each of these registers into one with the same next state: a second copy of the same value, the bit whose sign it repeats, or position[0], which the delay line's bank enables follow from reset on."
