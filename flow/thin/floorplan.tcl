@@ -254,5 +254,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Global placement moves the chain ends by the same rule.
+odb::dbIntProperty_create $block thin_strip $strip
+odb::dbIntProperty_create $block thin_split $split
+
 odb::dbDatabase_destroy $base_db
 write_db $::env(STAGE_DIR)/floorplan.odb

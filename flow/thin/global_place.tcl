@@ -155,8 +155,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set stitched 0
-set chains   0
+set chains {}
 foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
   if {![regexp {^scan_in\[(\d+)\]$} $bterm -> index]} continue
   set flop  [next_flop [[$block findBTerm $bterm] getNet]]
@@ -168,20 +167,43 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}
   if {![llength $chain]} {
     error "scan_in\[$index\] reaches no scan flop"
   }
-  set output [[$block findBTerm "scan_out\[$index\]"] getNet]
-  if {[[[lindex $chain end] findITerm Q] getNet] ne $output} {
+  if {[[[lindex $chain end] findITerm Q] getNet] ne [[$block findBTerm "scan_out\[$index\]"] getNet]} {
     error "chain $index does not end at scan_out\[$index\]"
   }
+  dict set chains $index $chain
+}
+set stitched [tcl::mathop::+ {*}[lmap chain [dict values $chains] {llength $chain}]]
+if {[dict size $chains] != $::env(SCAN_CHAINS) || $stitched != $scan_flops} {
+  error "[dict size $chains] chains hold $stitched of $scan_flops scan flops"
+}
+
+# The base chose each chain's ends among the flops by the west edge, but
+# the placer here pulls them back to their logic, up to 500 um east. Each end
+# takes its place in the base, moved as the floorplan moved the rows, so the
+# chains keep starting and ending by the scan ports.
+set strip  [[odb::dbIntProperty_find $block thin_strip] getValue]
+set split  [[odb::dbIntProperty_find $block thin_split] getValue]
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(BASE_DIR)/global_place.odb
+set base [[$base_db getChip] getBlock]
+dict for {index chain} $chains {
+  foreach inst [list [lindex $chain 0] [lindex $chain end]] {
+    set from [$base findInst [$inst getName]]
+    if {$from eq "NULL"} {
+      error "chain $index: [$inst getName] is not in the base"
+    }
+    lassign [$from getLocation] x y
+    $inst setLocation $x [expr {$y > $split ? $y - $strip : $y}]
+  }
+}
+odb::dbDatabase_destroy $base_db
+
+dict for {index chain} $chains {
   lassign [centre [lindex $chain 0]] first_x first_y
   lassign [centre [lindex $chain end]] last_x last_y
   puts [format "chain %d: %-8s %5d flops, first at (%.1f %.1f), last at (%.1f %.1f) %s" $index \
     [clock_root [[lindex $chain 0] findITerm CLK]] [llength $chain] \
     $first_x $first_y $last_x $last_y [[lindex $chain end] getName]]
-  incr stitched [llength $chain]
-  incr chains
-}
-if {$chains != $::env(SCAN_CHAINS) || $stitched != $scan_flops} {
-  error "$chains chains hold $stitched of $scan_flops scan flops"
 }
 
 write_db $::env(STAGE_DIR)/global_place.odb
