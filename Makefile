@@ -377,7 +377,7 @@ xcheck-bad:
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# The full sign-off of the routed block: the command itself, then the
+# The full sign-off of both routed revisions: the command on each, then the
 # project's own scripts for what it does not judge. Every part runs, and the
 # target fails if any of them failed. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the figures.

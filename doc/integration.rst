@@ -29,8 +29,8 @@ Pins are placed by edge as listed below. Signal pins use met2 on the north and
 south edges and met3 on the west and east edges. No west or east pin lies
 within 80 um of a south corner, so the thin revision keeps every west and east
 pin at the same distance from the north-west corner. South pins move with the
-south edge and keep their order and positions along it. The comparison of
-pins between the two revisions has not been run yet.
+south edge and keep their order and positions along it. ``make pin-compare``
+compares the pin shapes of the two revisions and fails on any other change.
 
 =====  =====================================================================
 Edge   Pins
@@ -56,16 +56,16 @@ Item                    Value
 ======================  ===============================================
 met5 strap width        1.6 um
 met5 pitch              27.2 um, one VPWR and one VGND strap per pitch
-met5 offset             13.6 um from the core's south edge
+met5 offset             13.6 um from the core's south edge of gurla_rfi
 met4 straps             1.6 um on a 27.14 um pitch, cut at the macros
 Supply pins             VPWR and VGND, 4 um strap ends, west and east
 Static IR drop          3% per rail of the block's own, fed at its pins
 ======================  ===============================================
 
-The met5 offset is counted from the core's south edge. The thin revision
-moves that edge by 40.8 um, which is not a multiple of the pitch, so its straps
-do not yet stay on the chip's track. This is open and is listed among the
-pending items.
+The thin revision keeps every met5 strap at the base's distance from the
+north edge, so its straps stay on the chip's track. Its core's south edge
+moves by 40.8 um, one and a half pitches, so its offset from that edge is
+0 um and its lowest VGND strap lies on the core's south edge.
 
 4. Clocks and resets
 ====================

@@ -12,7 +12,7 @@ their overflow is taken with met1 to met4 held back as the record gives. No
 run has finished detailed routing to zero violations. The DRC column of R1 is the detailed
 router's own violation count at the iteration where the session ended, not a
 sign-off DRC count. The DRC column of R2 and R3 is the router's count after
-its second and third pass, where those runs were stopped. Runs J and K
+its second and third pass, where those runs were stopped. Runs J, K, J4 and J4t
 report setup and hold after the repair on the global routes, the others
 before it. R4's DRC column is the router's count after pass 9, where it was
 stopped. R5 reports the sign-off command's extracted timing at ss and ff,
@@ -50,6 +50,8 @@ K      43%       J, pin-edge cap         global route     -0.192  -0.192  -0.076
 R3     43%       J                       detailed route   n/a     n/a     n/a     200       59,856   n/a        route_base.rst
 R4     43%       J, 24 passes            detailed route   n/a     n/a     n/a     200       5,959    n/a        route_base.rst
 R5     43%       J, 8 passes             sign-off         -7.243  -3379   -0.175  200       6,779    0.707      signoff_base.rst
+J4     43%       J, four threads         global route     0.000   0.000   -0.022  200       n/a      n/a        place_thin.rst
+J4t    47%       J4's scan netlist       global route     -0.307  -0.307  -0.016  4,734     n/a      n/a        place_thin.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.

@@ -56,3 +56,153 @@ The placer raised its target density to 0.73 against 0.65 in the base.
 Global routing overflows in 2,565 cells against 200 in the base, and the
 shift-mode repair leaves -0.353 ns at ss. The thin revision stays
 unroutable with this floorplan. Detailed routing was not started.
+
+5. Thin revision from the base's scan-inserted netlist
+=======================================================
+
+The thin revision now starts from the base's globally placed database. Its
+netlist is the one written after scan replacement and chain stitching, chain
+order included, and its floorplan takes the outline, the macro places, the
+blockages and the pins from the base's floorplan database. The base was built
+with ``make global-route THREADS=4`` and the thin revision with
+``make global-route-thin THREADS=4``, both in one build root at commit
+e8b6757 on the base settings of commit f8f4ff9.
+
+5.1 Outline
+-----------
+
+The floorplan reads the base's recorded cell area, macro area and core, and
+removes as many whole rows from the core as bring the utilization to 47%,
+rounded as the base floorplan rounds. Everything north of the middle of the
+centre channel keeps its distance from the north edge, and everything south
+of it keeps its distance from the south edge, so the strip in effect comes
+out of the centre channel. The floorplan printed these lines.
+
+.. code-block:: text
+
+   base: core 3051.64 x 1136.96 um, 633407 um2 of standard cells, 1994830 um2 of macros, utilization 42.95%
+   strip: 40.80 um, 15 rows
+   outline: die 3062.68 x 1117.92 um
+   core: 3051.64 x 1096.16 um at (5.52, 10.88)
+   utilization: 46.91% (target 47%), 46.90% with the 633317 um2 of this netlist
+   centre channel: 198.16 um between the rows
+   pins: north 42, south 45, west 40, east 34
+
+The figures of both revisions are given in the table below. The thin
+netlist holds 90 um\ :sup:`2` less than the base's floorplan netlist because
+stitching swept the ties of the scan outputs.
+
+=======================  ===============  ===============
+Figure                   gurla_rfi        gurla_rfi_thin
+=======================  ===============  ===============
+Utilization              42.95%           46.91%
+Core (um)                3051.6 x 1137.0  3051.6 x 1096.2
+Die (um)                 3062.7 x 1158.7  3062.7 x 1117.9
+Die area (um2)           3,548,789        3,423,831
+Centre channel           239.0 um         198.2 um
+met5 offset from core    13.6 um          0.0 um
+met5 strap ends          166              162
+=======================  ===============  ===============
+
+5.2 Pins and supply straps
+--------------------------
+
+The met5 offset is taken from the base's track, measured from the north
+edge, and reduced to one pitch. 40.8 um is one and a half pitches, so the
+thin revision's lowest VGND strap lies on the core's south edge.
+
+.. code-block:: text
+
+   met5: track 1134.24 um below the north edge, offset 0.000 um from the core's south edge (base 13.6 um)
+   supply pins: VPWR on 80 met5 strap ends
+   supply pins: VGND on 82 met5 strap ends
+
+``make pin-compare`` compares the pin shapes of both databases of one stage.
+It was run on the globally placed and on the globally routed databases, with
+the same result, and ``make pin-compare-bad`` refused a copy with ``clk``
+moved up by one met3 track.
+
+.. code-block:: text
+
+   die: base 3062.680 x 1158.720 um, thin 3062.680 x 1117.920 um
+   pins: 161 compared, north 42, south 45, west 40, east 34
+   supply: 160 strap ends kept from the north-west corner, 6 of the base's outside the thin core
+   pin_compare: all passed
+   FAIL pin clk west: base met3 1.000 x 0.300 at (0.000, 487.070) from the north-west corner, thin met3 1.000 x 0.300 at (0.000, 486.390) from the north-west corner
+   pin-compare refused build/gurla_rfi_thin/pins/moved.odb with clk moved
+
+Every thin strap end lies where a base strap end lies from the north-west
+corner, so the straps stay on the chip's track.
+
+5.3 Scan chains
+---------------
+
+In the first thin run the global placer pulled the chain ends back to their
+logic, and ``make check-floorplan`` found ten ends between 313 and 496 um
+from the west edge. Each chain's first and last flop is now put where the
+base placed it before legalization, moved with its side of the centre
+channel. The chains keep the base's lengths.
+
+.. code-block:: text
+
+   chain 0: ring_clk  1100 flops, first at (11.3 460.8), last at (11.3 532.3) u_ring.u_node.slot_pri\[151\]_reg
+   chain 1: clk       1509 flops, first at (135.6 456.3), last at (135.9 448.9) u_fit.tpl_addr\[4\]_reg
+   chain 7: clk       1508 flops, first at (117.3 283.0), last at (69.2 1071.4) u_delay.write_pipe\[0\]\[0\]_reg
+
+5.4 Timing and global routing
+-----------------------------
+
+Both revisions were taken to the global route at four threads with the same
+settings. The results are compared in the table below (ns, and overflowing
+global-route cells).
+
+=====================================  =========  ==============
+Figure                                 gurla_rfi  gurla_rfi_thin
+=====================================  =========  ==============
+Clock tree, hold WNS at ss             -0.172     -0.263
+Repaired tree, setup worst slack, ss   0.318      0.472
+Shift repair, setup WNS at ss          -0.040     -0.183
+Global route, setup WNS at ss          0.000      -0.307
+Global route, hold WNS at ff           -0.022     -0.016
+Global route overflow before repair    191        4,658
+Global route overflow                  200        4,734
+=====================================  =========  ==============
+
+The thin revision's overflow by band of the core, from the congestion
+report, is 2,682 cells in the centre channel, 1,022 beside the south row,
+883 beside the north row, 100 in the input strip and 47 in the routing
+margin. The base's 200 lie in the centre channel (178), the south row (16)
+and the input strip (6). The thin centre channel holds the same cells as
+the base's in 41 um less height.
+
+.. code-block:: text
+
+   global route ss  setup WNS   -0.307 ns, TNS     -0.307 ns, hold WNS    0.000 ns
+   global route overflow before repair 4658
+   global route overflow 4734
+   route: global route overflow 4734 over 250, detailed routing not started
+
+``make check-floorplan`` on the thin global placement (``BUILD`` set to the
+thin folder and ``UTILIZATION=47``) fails five items. The centre region is at
+61.4% against 60%. The four north macros' top edges lie at 1057.10 um, which
+is 0.6 um off the 6.9 um grid, because they keep the base's distance from the
+north edge. Their pins keep their place against the met1 and met3 tracks,
+since 40.8 um is a multiple of 0.68 um.
+
+5.5 Sign-off checks
+-------------------
+
+The thin configuration passed ``lock`` and ``design``, and ``--early`` on
+the thin global placement passed lock, placement (taps), constrained,
+exceptions and sdc. With ``-D stage=global_place``, ``frozen`` passed with
+no change of logic or pin order, ``size`` passed, and ``equiv`` proved the
+placed netlist equal to the base's scan-inserted netlist (6 of 6 items).
+
+5.6 Not run
+-----------
+
+Detailed routing, the ECO, fill, extraction and GDS were not run for the
+thin revision, since the global route overflows far above
+ROUTE_MAX_OVERFLOW. The thin revision's full sign-off run and the pin
+comparison of the final databases, which ``make signoff`` holds, were
+therefore not run, and ``make signoff`` was not run.

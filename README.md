@@ -56,7 +56,7 @@ freeze, by the utilization definition of doc/plan.rst section 7.1, are:
 | Hold at ss and ff with 50 ps uncertainty | -0.602 ns at ss, -0.175 ns at ff on the unfinished route | runs/signoff_base.rst (R5) |
 | Scan shift at 20 MHz | -4.486 ns at ss on the unfinished route; the scan shift simulation passes on its netlist | runs/signoff_base.rst (R5) |
 | Starting utilization 43%, about 3:1 | 42.95%, die 3062.7 x 1158.7 um (2.6:1) | doc/plan.rst, section 7.1 |
-| Thin revision at 47% | 46.91%, die 3062.7 x 1117.9 um; 2,565 overflowing global-route cells | runs/place_thin.rst |
+| Thin revision at 47% | 46.91%, die 3062.7 x 1117.9 um; 4,734 overflowing global-route cells against the base's 200 at four threads | runs/place_thin.rst |
 | Signals on met1 to met4, met5 for supply only | held by the router's layer setting and the CI check | make ci-flow, runs/signoff_base.rst |
 | Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes); timed with the slack above | runs/signoff_base.rst (R5) |
 | Power from the workload | 81.5 mW at tt_025C_1v80, each macro counted at 4 mW or more | runs/signoff_base.rst (R5) |
@@ -100,10 +100,11 @@ Open (each is a row in signoff/pending):
 - The check that compares the netlist with the RTL fails on registers that
   synthesis packed into memory words or merged, 355 of them after the
   registers that synthesis moved were listed (runs/rtl_check.rst).
-- The thin revision overflows in 2,565 global-route cells with the base's
-  settings, does not yet reuse the base revision's scan-inserted netlist and
-  chain order, and its met5 straps leave the chip's track. The pin
-  comparison between the revisions is not written.
+- The thin revision starts from the base's scan-inserted netlist and chain
+  order, and keeps its pins and met5 straps where the base has them from the
+  north-west corner (`make pin-compare` passes on the placed and globally
+  routed databases). Its global route overflows in 4,734 cells against the
+  base's 200 at the same settings, so it has not been routed.
 - Two mutant survivors, argued unreachable from the ports and left without a
   test: a reset-less synchronizer stage in the stream receiver and the slot
   settle counter (the bars are met).
@@ -132,7 +133,8 @@ the flow through global placement with its own checks (`make ci-flow`), the
 early sign-off check on the placed database, and the floorplan check with its
 bad-input case.
 
-Other targets: `make synth`, `make place`, `make reports`, `make place-thin`,
+Other targets: `make synth`, `make place`, `make reports`, the thin revision's
+`-thin` stages up to `make gds-thin`, `make pin-compare`, `make pin-compare-bad`,
 `make picture`, `make cts`, `make scan-repair`, `make global-route` (repair
 on the global routes; it stops above `ROUTE_MAX_OVERFLOW`), `make route`
 (detailed routing, at most `ROUTE_ITERATIONS` passes), `make eco` (timing
