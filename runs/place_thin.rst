@@ -194,11 +194,45 @@ since 40.8 um is a multiple of 0.68 um.
 
 The thin configuration passed ``lock`` and ``design``, and ``--early`` on
 the thin global placement passed lock, placement (taps), constrained,
-exceptions and sdc. With ``-D stage=global_place``, ``frozen`` passed with
-no change of logic or pin order, ``size`` passed, and ``equiv`` proved the
-placed netlist equal to the base's scan-inserted netlist (6 of 6 items).
+exceptions and sdc. ``frozen``, ``size`` and ``equiv`` were run on the
+globally placed database and again on the globally routed one
+(``-D stage=global_route``), and passed both times. The lines of the second
+run are given below.
 
-5.6 Not run
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  equiv        6 of 6 items passed, 20 s
+           pass registers: 11656 of 11656 registers' next states proved equal to the synthesised netlist
+   PASS  frozen       2 of 2 items passed, 22 s
+           pass logic: 0 changes
+           pass pin_order: 0 changes
+   figures: synth_cells=55333 logic_cells=52197 registers=11652 cells_added=4437 cells_removed=1 cells_resized=591 cells_moved=55336 nets_rerouted=2
+
+5.6 Wider base
+--------------
+
+The derivation was also run on a base with a wider core (NORTH_GAPS
+``14 160 170 160 14``, core 3251.3 um wide) in a build root of its own,
+through the thin global placement. The thin floorplan then removes 14 rows.
+
+.. code-block:: text
+
+   base: core 3251.28 x 1066.24 um, 633407 um2 of standard cells, 1994830 um2 of macros, utilization 43.04%
+   strip: 38.08 um, 14 rows
+   outline: die 3262.32 x 1049.92 um
+   utilization: 46.99% (target 47%), 46.98% with the 633317 um2 of this netlist
+   centre channel: 131.88 um between the rows
+   met5: track 1063.52 um below the north edge, offset 2.720 um from the core's south edge (base 13.6 um)
+   supply: 152 strap ends kept from the north-west corner, 4 of the base's outside the thin core
+   pin_compare: all passed
+
+The thin die then covers 3,425,175 um\ :sup:`2`, above the 3,423,832 um\ :sup:`2`
+that the thin sign-off configuration allows today, so that goal must follow
+the base outline. The centre channel is 132 um tall, against 198 um with the
+current base.
+
+5.7 Not run
 -----------
 
 Detailed routing, the ECO, fill, extraction and GDS were not run for the

@@ -35,8 +35,9 @@ reason = "The thin revision is the late change on the frozen base: the same scan
 # Outline
 # ------------------------------------------------------------------------------
 
-# 47% of the free core with the base's 633,407 um2 of standard cells: the core
-# loses 15 rows (40.8 um) at the south edge, 3062.68 x 1117.92 um of die.
+# 47% of the free core with the base's 633,407 um2 of standard cells. The core
+# loses 15 rows (40.8 um) at the south edge, which leaves 3062.68 x 1117.92 um
+# of die. The bound follows the base outline and must be renewed with it.
 [[goal]]
 figure = "die_area_um2"
 max    = 3423832
