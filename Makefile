@@ -379,14 +379,17 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The full sign-off of both routed revisions: the command on each, then the
 # project's own scripts for what it does not judge. Every part runs, and the
-# target fails if any of them failed. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv after a change that moves the figures.
+# target fails if any of them failed. The thin revision is built in the list
+# rather than as a prerequisite, so that a thin flow that stops fails only
+# its own part. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change
+# that moves the figures.
 SIGNOFF_ARGS ?=
 
-signoff: gds gds-thin
+signoff: gds
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN)_thin.toml -D build=$(THIN) -D base=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	{ $(MAKE) --no-print-directory gds-thin && \
+	  $(SIGNOFF) run signoff/$(DESIGN)_thin.toml -D build=$(THIN) -D base=$(BUILD) $(SIGNOFF_ARGS); } || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory clock-report-bad || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/final.odb || status=1; \
