@@ -209,6 +209,17 @@ run are given below.
            pass pin_order: 0 changes
    figures: synth_cells=55333 logic_cells=52197 registers=11652 cells_added=4437 cells_removed=1 cells_resized=591 cells_moved=55336 nets_rerouted=2
 
+``placement`` passed on the globally routed database, and ``goals`` passed
+both die-area bounds (the base's and the thin revision's own). The bench
+figures, which ``--only placement,goals`` does not measure, made ``goals``
+stop with an error in that run.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 9 s
+           pass die_area_um2: 3.4238e+06 (at most 3.58e+06)
+           pass die_area_um2: 3.4238e+06 (at most 3.4238e+06)
+
 5.6 Wider base
 --------------
 
