@@ -149,6 +149,19 @@ channel. The chains keep the base's lengths.
    chain 1: clk       1509 flops, first at (135.6 456.3), last at (135.9 448.9) u_fit.tpl_addr\[4\]_reg
    chain 7: clk       1508 flops, first at (117.3 283.0), last at (69.2 1071.4) u_delay.write_pipe\[0\]\[0\]_reg
 
+``make scan-sim`` with ``BUILD`` set to the thin folder simulated the
+netlist of the thin global routes, with the thin stage's chain lines, and
+passed in about 7 minutes.
+
+.. code-block:: text
+
+   scan flops in netlist 11652, in chains 11652
+   flush: 0 errors
+   capture on clk: 0 errors
+   capture on ring_clk: 0 errors
+   reset after test mode: 0 errors
+   SCAN PASS
+
 5.4 Timing and global routing
 -----------------------------
 
