@@ -89,9 +89,9 @@ PIN_MOVED    ?= clk
 
 pin-compare:
 	@mkdir -p $(PIN_DIR)
-	@BASE_ODB=$(PIN_BASE_ODB) THIN_ODB=$(PIN_THIN_ODB) \
-	  $(OPENROAD) flow/thin/pin_compare.tcl > $(PIN_DIR)/pin_compare.log 2>&1; \
-	status=$$?; \
+	@status=0; \
+	BASE_ODB=$(PIN_BASE_ODB) THIN_ODB=$(PIN_THIN_ODB) \
+	  $(OPENROAD) flow/thin/pin_compare.tcl > $(PIN_DIR)/pin_compare.log 2>&1 || status=$$?; \
 	grep -E "^(FAIL|die|pins|supply|pin_compare)" $(PIN_DIR)/pin_compare.log || tail -20 $(PIN_DIR)/pin_compare.log; \
 	exit $$status
 
