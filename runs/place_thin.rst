@@ -141,7 +141,9 @@ In the first thin run the global placer pulled the chain ends back to their
 logic, and ``make check-floorplan`` found ten ends between 313 and 496 um
 from the west edge. Each chain's first and last flop is now put where the
 base placed it before legalization, moved with its side of the centre
-channel. The chains keep the base's lengths.
+channel. The chains keep the base's lengths. The first run reached the
+global route with 4,665 overflowing cells and -0.200 ns of shift setup at
+ss, against 4,734 and -0.183 ns with the ends moved.
 
 .. code-block:: text
 
@@ -263,4 +265,5 @@ Detailed routing, the ECO, fill, extraction and GDS were not run for the
 thin revision, since the global route overflows far above
 ROUTE_MAX_OVERFLOW. The thin revision's full sign-off run and the pin
 comparison of the final databases, which ``make signoff`` holds, were
-therefore not run, and ``make signoff`` was not run.
+therefore not run, and ``make signoff`` was not run. The wider base was
+taken only to the thin global placement and its pin comparison.
