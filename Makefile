@@ -247,8 +247,8 @@ export VIEW_DIR
 views: gds
 	$(call stage,views,$(VIEW_DIR)/$(DESIGN)_ff.lib,$(BUILD)/final.odb $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef flow/views.tcl $(SDC_FILES),LIB_SLOW LIB_FAST THREADS, \
 	  mkdir -p $(VIEW_DIR); \
-	  for corner in none ss ff; do \
-	    CORNER=$$corner $(call openroad,views_$$corner,flow/views.tcl); \
+	  for part in abstract sdc_func sdc_shift model_ss model_ff; do \
+	    VIEW_PART=$$part $(call openroad,views_$$part,flow/views.tcl); \
 	  done; \
 	  cp $(BUILD)/final.gds $(VIEW_DIR)/$(DESIGN).gds; \
 	  ls $(VIEW_DIR))
@@ -471,6 +471,8 @@ signoff: gds
 	$(MAKE) --no-print-directory xcheck-bad || status=1; \
 	$(MAKE) --no-print-directory pin-compare || status=1; \
 	$(MAKE) --no-print-directory pin-compare-bad || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-thin || status=1; \
 	echo "make signoff: $$( (( status )) && echo FAILED || echo done)"; \
 	exit $$status
 

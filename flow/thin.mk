@@ -7,7 +7,7 @@
 BASE := $(BUILD)
 
 THIN_STAGES = netlist-thin floorplan-thin pdn-thin global-place-thin place-thin reports-thin \
-              cts-thin scan-repair-thin global-route-thin route-thin eco-thin final-thin gds-thin
+              cts-thin scan-repair-thin global-route-thin route-thin eco-thin final-thin gds-thin views-thin
 
 .PHONY: $(THIN_STAGES) pin-compare pin-compare-bad
 
@@ -74,6 +74,9 @@ final-thin: eco-thin
 
 gds-thin: final-thin
 	@$(MAKE) --no-print-directory gds BUILD=$(THIN) -o final
+
+views-thin: gds-thin
+	@$(MAKE) --no-print-directory views BUILD=$(THIN) -o gds
 
 # -----------------------------------------------------------------------------
 # Pin comparison

@@ -1,21 +1,72 @@
 # -----------------------------------------------------------------------------
 # views.tcl
-# Abstract, netlist, constraints and timing models
+# Abstract, netlist, pins, constraints and timing models
 # -----------------------------------------------------------------------------
 
 set_thread_count $::env(THREADS)
 
 read_db $::env(STAGE_DIR)/final.odb
-set out $::env(VIEW_DIR)
+set out   $::env(VIEW_DIR)
+set part  $::env(VIEW_PART)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
-# Abstract and netlist
+# Abstract, netlist and pins
 # -----------------------------------------------------------------------------
 
-if {$::env(CORNER) eq "none"} {
+if {$part eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
   write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
     $out/$::env(DESIGN).v
+
+  # Positions count from the die's north-west corner, x eastward and depth
+  # southward, so that both revisions' pins read alike on the kept edges.
+  set die    [$block getDieArea]
+  set handle [open $out/$::env(DESIGN)_pins.csv w]
+  puts $handle "name,direction,edge,layer,x_um,y_um,from_west_um,from_north_um,width_um,height_um"
+  foreach bterm [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} [$block getBTerms]] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set x  [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set distances [list \
+          west  [expr {[$box xMin] - [$die xMin]}] east  [expr {[$die xMax] - [$box xMax]}] \
+          south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+        set edge  ""
+        set least ""
+        foreach {name distance} $distances {
+          if {$least eq "" || $distance < $least} {
+            set edge  $name
+            set least $distance
+          }
+        }
+        puts $handle [format "%s,%s,%s,%s,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f" [$bterm getName] \
+          [string tolower [$bterm getIoType]] $edge [[$box getTechLayer] getName] $x $y \
+          [expr {$x - [$die xMin] / double($dbu)}] [expr {[$die yMax] / double($dbu) - $y}] \
+          [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]
+      }
+    }
+  }
+  close $handle
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Constraints, one mode per session
+# -----------------------------------------------------------------------------
+
+# The written file holds the values that the sign-off installation's helper
+# computed, so it reads without that installation.
+set ::clock_tree_built 1
+
+if {[regexp {^sdc_(\w+)$} $part -> mode]} {
+  read_liberty $::env(LIB_SLOW)
+  foreach lib $::env(SRAM_LIBS) {
+    read_liberty $lib
+  }
+  read_sdc constraints/$mode.sdc
+  write_sdc -no_timestamp $out/$::env(DESIGN)_$mode.sdc
   exit
 }
 
@@ -25,16 +76,16 @@ if {$::env(CORNER) eq "none"} {
 
 # With several corners loaded, the fast model takes the slow corner's clock to
 # output, which hides hold misses at the chip level.
-set corner $::env(CORNER)
+if {![regexp {^model_(ss|ff)$} $part -> corner]} {
+  error "unknown view part $part"
+}
 read_liberty [expr {$corner eq "ss" ? $::env(LIB_SLOW) : $::env(LIB_FAST)}]
 foreach lib $::env(SRAM_LIBS) {
   read_liberty $lib
 }
-set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(STAGE_DIR)/final_$corner.spef
 
-write_sdc $out/$::env(DESIGN)_$corner.sdc
 write_timing_model -library_name $::env(DESIGN)_$corner $out/$::env(DESIGN)_$corner.lib
 file copy -force $::env(STAGE_DIR)/final_$corner.spef $out/$::env(DESIGN)_$corner.spef

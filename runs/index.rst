@@ -52,6 +52,12 @@ R4     43%       J, 24 passes            detailed route   n/a     n/a     n/a   
 R5     43%       J, 8 passes             sign-off         -7.243  -3379   -0.175  200       6,779    0.707      signoff_base.rst
 J4     43%       J, four threads         global route     0.000   0.000   -0.022  200       n/a      n/a        place_thin.rst
 J4t    47%       J4's scan netlist       global route     -0.307  -0.307  -0.016  4,734     n/a      n/a        place_thin.rst
+O1     43%       3.0:1, J's caps         global route     -0.246  n/a     -0.038  4,350     n/a      n/a        place_outline.rst
+O2     43%       2.9:1, no caps          global route     0.000   n/a     0.000   1,036     n/a      n/a        place_outline.rst
+O5     43%       2.93:1, density 0.58    global route     -3.677  n/a     -0.048  3,592     n/a      n/a        place_outline.rst
+O10    43%       O8, wide gap west       global route     -1.554  n/a     -0.095  278       n/a      n/a        place_outline.rst
+O16    43%       strip 27 um, 0.62       global route     0.000   n/a     -0.112  68        n/a      n/a        place_outline.rst
+O17    43%       O16, named arrays       global route     -1.019  n/a     0.000   129       n/a      n/a        place_outline.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.

@@ -172,8 +172,6 @@ foreach row [$block getRows] {
   }
 }
 
-cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) \
-  -row_min_width $::env(TAP_DISTANCE)
 
 # -----------------------------------------------------------------------------
 # Blockages
@@ -200,6 +198,37 @@ foreach blockage [$base getBlockages] {
   incr copied
 }
 puts "blockages: $copied"
+
+# Rows are cut at the macro keep-outs that the base drew, which are the hard
+# blockages, and pieces shorter than the tap distance dropped.
+proc cut_row_at {row x1 x2} {
+  set box    [$row getBBox]
+  set site   [$row getSite]
+  set step   [$site getWidth]
+  set left   [$box xMin]
+  set right  [$box xMax]
+  set name   [$row getName]
+  set orient [$row getOrient]
+  set y      [$box yMin]
+  odb::dbRow_destroy $row
+  foreach {from to} [list $left $x1 $x2 $right] {
+    set from  [expr {$left + int(ceil(double($from - $left) / $step)) * $step}]
+    set sites [expr {int(floor(double(min($to, $right) - $from) / $step))}]
+    if {$sites * $step < round($::env(TAP_DISTANCE) * $::dbu)} continue
+    odb::dbRow_create $::block "${name}_$from" $site $from $y $orient HORIZONTAL $sites $step
+  }
+}
+
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+  set keepout [$blockage getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [$keepout yMin] || [$box yMin] >= [$keepout yMax]} continue
+    if {[$box xMax] <= [$keepout xMin] || [$box xMin] >= [$keepout xMax]} continue
+    cut_row_at $row [$keepout xMin] [$keepout xMax]
+  }
+}
 
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
