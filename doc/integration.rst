@@ -8,76 +8,102 @@ Gurla-RFI Integration Notes
 Gurla-RFI is one flat hard block, ``gurla_rfi``, on sky130hd with eight sky130
 SRAM macros. It sits between the down-converter on its north edge and the
 channelizer on its south edge. The late revision ``gurla_rfi_thin`` is the same
-scan-inserted netlist in an outline that is 40.8 um shorter at its south edge.
+scan-inserted netlist in an outline that is 38.08 um shorter at its south edge.
 The port behaviour is given in the Gurla-RFI Interface Specification and the
-outline in the Gurla-RFI Design Specification, section 7.
+outline in the Gurla-RFI Design Specification, section 7. The outlines are
+given in the table below.
 
-The outlines below are those of the placed trial runs recorded in runs/. They
-join the limits at RTL freeze and may still move until then.
+==============  ===============  ===============  ===========
+Revision        Die (um)         Core (um)        Utilization
+==============  ===============  ===============  ===========
+gurla_rfi       3224.1 x 1101.6  3213.1 x 1079.8  42.99%
+gurla_rfi_thin  3224.1 x 1063.5  3213.1 x 1041.8  46.87%
+==============  ===============  ===============  ===========
 
-==============  ===============  ===============
-Revision        Die (um)         Core (um)
-==============  ===============  ===============
-gurla_rfi       3034.2 x 1153.3  3023.1 x 1131.5
-gurla_rfi_thin  3034.2 x 1112.5  3023.1 x 1090.7
-==============  ===============  ===============
+The core is inset 5.52 um from the west and east die edges and 10.88 um from
+the north and south die edges.
 
 2. Pins
 =======
 
-Pins are placed by edge as listed below. Signal pins use met2 on the north and
-south edges and met3 on the west and east edges. No west or east pin lies
-within 80 um of a south corner, so the thin revision keeps every west and east
-pin at the same distance from the north-west corner. South pins move with the
-south edge and keep their order and positions along it. ``make pin-compare``
-compares the pin shapes of the two revisions and fails on any other change.
+Signal pins are 0.28 x 1.0 um on met2 on the north and south edges and
+1.0 x 0.3 um on met3 on the west and east edges. Positions are pin centres,
+along the edge from the die's west edge for the north and south edges and
+downward from the die's north edge for the west and east edges. Both
+revisions share every figure in the table below, except that the south pins
+lie 38.08 um higher in ``gurla_rfi_thin``, at the same positions along the
+edge. ``make pin-compare`` compares the two revisions' pin shapes and fails
+on any other change. The views include each revision's pin file with every
+pin.
 
-=====  =====================================================================
-Edge   Pins
-=====  =====================================================================
-North  ``dc_data``, ``dc_valid``, ``dc_sync``
-South  ``ch_data``, ``ch_valid``, ``ch_sync``, ``ch_cancelled``, ``ch_uncancelled``
-East   ``ev_data``, ``ev_valid``, ``ev_ready``
-West   ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_*``, ``test_mode``, ``scan_*``
-=====  =====================================================================
+=====  ====================================================================================  ====================  ====================================================
+Edge   Pins                                                                                  Position (um)         Pitch and order
+=====  ====================================================================================  ====================  ====================================================
+North  ``dc_data[19:0]``                                                                     74.29 to 1,612.53     over ``u_dly_h0`` and ``u_dly_h1``, bit 0 west
+North  ``dc_sync``, ``dc_valid``                                                             1,675.55, 1,717.87    between the polarizations
+North  ``dc_data[39:20]``                                                                    1,775.37 to 3,147.55  over ``u_dly_v0`` and ``u_dly_v1``, bit 20 west
+South  ``ch_cancelled[1:0]``                                                                 2,034.81, 2,046.77    11.96 um, bit 0 west
+South  ``ch_data[39:0]``                                                                     2,058.73 to 2,525.17  11.96 um, bit 0 west
+South  ``ch_sync``, ``ch_uncancelled``, ``ch_valid``                                         2,537.13 to 2,561.05  11.96 um, in that order
+East   ``ev_data[31:0]``                                                                     464.78 to 675.58      6.8 um, bit 0 north
+East   ``ev_ready``, ``ev_valid``                                                            682.38, 689.18        6.8 um
+West   ``rst_n``, ``scan_en``, ``test_mode``                                                 20.74 to 42.50        10.88 um
+West   ``clk``                                                                               464.78
+West   ``scan_in[7:0]``, ``scan_out[7:0]``                                                   475.66 to 638.86      10.88 um, chain 7 north, each input above its output
+West   ``ring_clk``                                                                          660.62
+West   ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_out_data[7:0]``, ``ring_out_valid``  671.50 to 856.46      10.88 um, in that order, bit 0 north
+West   ``ring_rst_n``                                                                        878.22
+=====  ====================================================================================  ====================  ====================================================
 
-3. Power
-========
+No west or east pin lies within 80 um of a south corner.
 
-The block draws no signal on met5. Its met5 straps are the chip grid's straps
-over the block and carry only VPWR and VGND, east to west over the full length.
-The supply pins are the strap ends on the west and east edges, where the chip
-grid continues. The grid inside the block has met1 rails and met4 straps over
-the logic. Each SRAM's vccd1 and vssd1 are reached only by via4 from the met5
-straps.
-
-======================  ===============================================
-Item                    Value
-======================  ===============================================
-met5 strap width        1.6 um
-met5 pitch              27.2 um, one VPWR and one VGND strap per pitch
-met5 offset             13.6 um from the core's south edge of gurla_rfi
-met4 straps             1.6 um on a 27.14 um pitch, cut at the macros
-Supply pins             VPWR and VGND, 4 um strap ends, west and east
-Static IR drop          3% per rail of the block's own, fed at its pins
-======================  ===============================================
-
-The thin revision keeps every met5 strap at the base's distance from the
-north edge, so its straps stay on the chip's track. Its core's south edge
-moves by 40.8 um, one and a half pitches, so its offset from that edge is
-0 um and its lowest VGND strap lies on the core's south edge.
-
-4. Clocks and resets
+3. Clocks and resets
 ====================
 
 ``clk`` (75 MHz) and ``ring_clk`` (10 MHz) enter on the west edge and are
 unrelated. Every path between them is bounded by 13.333 ns inside the block, so
 the chip needs no constraint between them beyond declaring them asynchronous.
-Port budgets are given against the mean clock arrival at the port registers.
+Each clock port drives a root buffer beside the pin, which carries the trunk to
+the tree. Port budgets are given against the mean clock arrival at the port
+registers, which the block's timing models include.
 
-Each reset must be held low for at least 32 periods of ``clk`` and 4 periods of
-``ring_clk``, alone or together. After ``test_mode`` falls both resets must be
-held for that length before functional operation starts.
+A scan capture cycle must pulse only one of ``clk`` and ``ring_clk``. The
+crossings between the two domains have no hold check, so a capture edge on
+both clocks in one cycle can take a new value across a crossing instead of the
+old one. ``make scan-sim`` captures on each clock alone.
+
+Both resets are active low and asserted asynchronously. Each must be held low
+for at least 32 periods of ``clk`` and 4 periods of ``ring_clk``, alone or
+together, which is 427 ns in operation. Both must be held that long after
+``test_mode`` falls, so that neither domain starts from a shifted state.
+
+4. Power
+========
+
+The block draws no signal on met5. Its met5 straps are the chip grid's straps
+over the block and carry only VPWR and VGND, east to west over the full length.
+The supply pins are the strap ends on the west and east edges, where the chip
+grid continues, and the block's static IR analysis feeds each rail there alone.
+The grid inside the block has met1 rails and met4 straps over the logic. Each
+SRAM's vccd1 and vssd1 are reached only by via4 from the met5 straps. The grid
+is given in the table below.
+
+======================  =========================================================
+Item                    Value
+======================  =========================================================
+met5 strap width        1.6 um
+met5 pitch              27.2 um, one VPWR and one VGND strap per pitch
+met5 track              placed from the north edge, the same in both revisions
+met4 straps             1.6 um on a 27.14 um pitch, cut at the macros
+Supply pins             VPWR and VGND, 4 um strap ends, west and east
+Static IR drop limit    3% per rail of 1.60 V
+======================  =========================================================
+
+Each SRAM counts at least 4 mW at 75 MHz. The sign-off power figure adds, for
+each macro type, the largest shortfall to 4 mW among its instances: 1.93 mW
+for ``sky130_sram_2kbyte_1rw1r_32x512_8`` and 2.56 mW for
+``sky130_sram_1kbyte_1rw1r_32x256_8``, which assumes that clk0 runs on every
+cycle. The SRAM figures rest on their typical-only Liberty and are estimates.
 
 5. Scan
 =======
@@ -88,7 +114,26 @@ chains start and end near the west edge. In shift mode both clocks run at
 50 ns with ``test_mode`` high, and ``scan_en`` and the scan ports have 45 ns of
 input and output budget.
 
-A capture cycle must pulse only one of ``clk`` and ``ring_clk``. The hold
-checks between the two clocks are false in the block's constraints, so a
-capture cycle that pulses both can take a new value across a crossing instead
-of the old one.
+6. Views
+========
+
+``make views`` and ``make views-thin`` write each revision's views into
+``build/gurla_rfi/views`` and ``build/gurla_rfi_thin/views``, named after the
+module, as listed below. Each timing model is written in a session with only
+its own corner loaded. The SDC files are written from the block's
+constraints with every value in place and read no other file.
+
+=============================  ===============================================
+File                           Contents
+=============================  ===============================================
+``gurla_rfi.gds``              Layout with the cells and SRAMs
+``gurla_rfi.lef``              Abstract, occupied layers bloated
+``gurla_rfi.v``                Netlist without fill and taps
+``gurla_rfi_pins.csv``         Every pin with edge, layer and position
+``gurla_rfi_ss.lib``           Timing model at ss_100C_1v60
+``gurla_rfi_ff.lib``           Timing model at ff_n40C_1v95
+``gurla_rfi_ss.spef``          Parasitics for ss (maximum extraction rules)
+``gurla_rfi_ff.spef``          Parasitics for ff (minimum extraction rules)
+``gurla_rfi_func.sdc``         Operating-mode constraints
+``gurla_rfi_shift.sdc``        Scan shift constraints
+=============================  ===============================================
