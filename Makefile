@@ -170,7 +170,11 @@ eco: route
 	    MODE=extract CORNER=$$corner $(call openroad,eco_extract_$$corner,flow/eco.tcl); \
 	  done)
 	$(call stage,eco,$(BUILD)/eco.odb,$(BUILD)/route.odb $(BUILD)/route_ss.spef $(BUILD)/route_ff.spef flow/eco.tcl flow/regions.tcl $(SDC_FILES) $(VIEW_LIBS),LIB_SLOW LIB_FAST DONT_USE DETAIL_PAD MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ITERATIONS ROUTE_THREADS ECO_REPAIR, \
-	  MODE=repair $(call openroad,eco,flow/eco.tcl); \
+	  MODE=repair ECO_MODE=func ECO_IN=$(BUILD)/route.odb ECO_OUT=$(BUILD)/eco_func.odb \
+	    $(call openroad,eco_func,flow/eco.tcl); \
+	  MODE=repair ECO_MODE=shift ECO_IN=$(BUILD)/eco_func.odb ECO_OUT=$(BUILD)/eco.odb \
+	    $(call openroad,eco_shift,flow/eco.tcl); \
+	  cat $(REPORTS)/eco_func.txt $(REPORTS)/eco_shift.txt > $(REPORTS)/eco_summary.txt; \
 	  cat $(REPORTS)/eco_summary.txt)
 
 final: eco

@@ -4,17 +4,18 @@
 # -----------------------------------------------------------------------------
 #
 # MODE=extract CORNER=ss|ff writes the routed database's parasitics for one
-# corner. MODE=repair times the functional mode at both corners on them, and
+# corner. MODE=repair times one mode (ECO_MODE) at both corners on them, and
 # where a setup or hold check fails, repairs it, legalizes the new and resized
-# cells, routes the nets they touched again and writes eco.odb. With nothing
-# to repair, eco.odb is the routed database unchanged.
+# cells, routes the nets they touched again and writes ECO_OUT. With nothing
+# to repair, ECO_OUT is ECO_IN unchanged.
+
+source flow/regions.tcl
 
 set report $::env(REPORT_DIR)
 set mode   $::env(MODE)
 
 if {$mode eq "extract"} {
   set_thread_count $::env(THREADS)
-source flow/regions.tcl
   read_db $::env(STAGE_DIR)/route.odb
   set corner $::env(CORNER)
   set rules [expr {$corner eq "ss" ? $::env(RCX_SLOW) : $::env(RCX_FAST)}]
@@ -25,13 +26,14 @@ source flow/regions.tcl
 }
 
 set_thread_count $::env(ROUTE_THREADS)
-read_db $::env(STAGE_DIR)/route.odb
+read_db $::env(ECO_IN)
 set block [ord::get_db_block]
+set eco_mode $::env(ECO_MODE)
 
-# The functional mode alone is repaired, at both corners. The port budgets
+# One mode is repaired at both corners in each session. The port budgets
 # measure the registers' clock arrival while the SDC is read, so the
-# parasitics are read first. Shift mode was repaired after the tree, and its
-# routed timing comes from the final reports.
+# parasitics are read first. The parasitics of the routed database serve the
+# second mode's round too, since the first round changes only a few nets.
 define_corners ss ff
 read_liberty -corner ss $::env(LIB_SLOW)
 read_liberty -corner ff $::env(LIB_FAST)
@@ -42,7 +44,7 @@ foreach lib $::env(SRAM_LIBS) {
 read_spef -corner ss $::env(STAGE_DIR)/route_ss.spef
 read_spef -corner ff $::env(STAGE_DIR)/route_ff.spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$eco_mode.sdc
 set_propagated_clock [all_clocks]
 
 set_dont_use $::env(DONT_USE)
@@ -62,7 +64,7 @@ proc report_scenes {title} {
   return $lines
 }
 
-set lines [report_scenes "routed"]
+set lines [report_scenes "$eco_mode"]
 set failing 0
 foreach scene {ss ff} {
   if {[sta::worst_slack -scene $scene -max] < 0 || [sta::worst_slack -scene $scene -min] < 0} {
@@ -84,14 +86,14 @@ proc cell_states {block} {
 # With ECO_REPAIR at 0 the stage only reports, for a route that is still too
 # dirty for its reroute to be worth a pass of the router.
 if {$failing && !$::env(ECO_REPAIR)} {
-  lappend lines "eco: repair skipped (ECO_REPAIR 0)"
+  lappend lines "eco $eco_mode: repair skipped (ECO_REPAIR 0)"
 } elseif {$failing} {
   set states [cell_states $block]
   set before [llength [$block getInsts]]
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin 0.03
   set added [expr {[llength [$block getInsts]] - $before}]
-  lappend lines "eco: $added cells added"
+  lappend lines "eco $eco_mode: $added cells added"
 
   set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
@@ -119,22 +121,22 @@ if {$failing && !$::env(ECO_REPAIR)} {
       incr cleared
     }
   }
-  lappend lines "eco: $cleared nets cleared for rerouting"
+  lappend lines "eco $eco_mode: $cleared nets cleared for rerouting"
   global_route -end_incremental -allow_congestion
   detailed_route \
     -droute_end_iter [expr {max(1, $::env(ROUTE_ITERATIONS) / 3)}] \
-    -output_drc $report/eco_drc.rpt \
+    -output_drc $report/eco_${eco_mode}_drc.rpt \
     -verbose 1
-  lappend lines "eco route violations [drt::detailed_route_num_drvs]"
-  check_antennas -report_file $report/eco_antennas.txt
-  lappend lines "eco antenna violations [ant::antenna_violation_count]"
+  lappend lines "eco $eco_mode route violations [drt::detailed_route_num_drvs]"
+  check_antennas -report_file $report/eco_${eco_mode}_antennas.txt
+  lappend lines "eco $eco_mode antenna violations [ant::antenna_violation_count]"
 } else {
-  lappend lines "eco: nothing to repair"
+  lappend lines "eco $eco_mode: nothing to repair"
 }
 
-set handle [open $report/eco_summary.txt w]
+set handle [open $report/eco_$eco_mode.txt w]
 puts $handle [join $lines "\n"]
 close $handle
 puts [join $lines "\n"]
 
-write_db $::env(STAGE_DIR)/eco.odb
+write_db $::env(ECO_OUT)
