@@ -62,6 +62,10 @@ CLOCK_GATE_MIN_BITS = 4
 UTILIZATION      = 43
 UTILIZATION_THIN = 47
 
+# The thin revision's centre channel is 38 um lower than the base's, and its
+# global placer packs tighter (runs/place_thin.rst, section 6).
+PLACE_DENSITY_THIN = 0.70
+
 # Die margin around the core, in sites and rows
 CORE_MARGIN_X = 12
 CORE_MARGIN_Y = 4

@@ -38,8 +38,8 @@ pdn-thin: floorplan-thin
 	  grep -E "^(met5|supply)" $(LOGS)/pdn.log)
 
 global-place-thin: pdn-thin
-	$(call stage,global_place,$(BUILD)/global_place.odb,$(BUILD)/pdn.odb $(BASE)/global_place.odb flow/thin/global_place.tcl $(SDC_FILES),PLACE_DENSITY PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_ROUTABILITY GLOBAL_PAD SCAN_CHAINS MIN_ROUTE_LAYER MAX_ROUTE_LAYER DONT_USE THREADS, \
-	  $(call openroad,global_place,flow/thin/global_place.tcl); \
+	$(call stage,global_place,$(BUILD)/global_place.odb,$(BUILD)/pdn.odb $(BASE)/global_place.odb flow/thin/global_place.tcl $(SDC_FILES),PLACE_DENSITY_THIN PLACE_OVERFLOW PLACE_TIMING_DRIVEN PLACE_ROUTABILITY GLOBAL_PAD SCAN_CHAINS MIN_ROUTE_LAYER MAX_ROUTE_LAYER DONT_USE THREADS, \
+	  PLACE_DENSITY=$(PLACE_DENSITY_THIN) $(call openroad,global_place,flow/thin/global_place.tcl); \
 	  grep -E "^(tie|chain)" $(LOGS)/global_place.log)
 
 # -----------------------------------------------------------------------------

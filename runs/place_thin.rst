@@ -267,3 +267,46 @@ ROUTE_MAX_OVERFLOW. The thin revision's full sign-off run and the pin
 comparison of the final databases, which ``make signoff`` holds, were
 therefore not run, and ``make signoff`` was not run. The wider base was
 taken only to the thin global placement and its pin comparison.
+
+6. Thin revision on the 2.93:1 base
+===================================
+
+The base outline became 3224.1 x 1101.6 um (runs/place_outline.rst), and its
+netlist keeps the RTL's register names (55,502 cells, 633,977 um2). The thin
+floorplan removes 14 rows (38.08 um) and cuts its rows at the base's
+pin-edge keep-outs, which it copies from the base's blockages.
+
+.. code-block:: text
+
+   base: core 3213.10 x 1079.84 um, 633977 um2 of standard cells, 1994830 um2 of macros, utilization 42.99%
+   strip: 38.08 um, 14 rows
+   outline: die 3224.14 x 1063.52 um
+   utilization: 46.88% (target 47%), 46.87% with the 633887 um2 of this netlist
+   centre channel: 173.28 um between the rows
+   met5: track 1077.12 um below the north edge, offset 2.720 um from the core's south edge (base 13.6 um)
+
+The thin global placement was run at three densities with the base's other
+settings, each on seven threads from the base of commit a30e76d. The table
+below gives the global route after its repair.
+
+=======  =========  ===============  ========  =======  ========
+Run      Density    Overflow         Setup ss  Hold ff  Shift ss
+                                     (ns)      (ns)     (ns)
+=======  =========  ===============  ========  =======  ========
+N1       0.62 (1)   7,935 (7,861)    -0.380    0.000    -0.069
+N2       0.66       3,345 (3,327)    -0.645    -0.002   -0.321
+N3       0.70       2,599 (2,412)    -1.658    -0.144   -0.175
+=======  =========  ===============  ========  =======  ========
+
+(1) The placer raised it to 0.63 (GPL-0302).
+
+As in the base's trials, the overflow gathers in the west third of the
+centre channel, above ``u_template``, where the tracker and the ring's
+sample side meet, and over ``u_dly_h0``, where the global router took
+horizontal routes across the macro once the channel beside it was full. At
+0.62, 4,778 of the overflowing gcells had no capacity at all. Packing the
+cells tighter shortens those routes, so the thin revision has a density
+setting of its own, ``PLACE_DENSITY_THIN``, at 0.70.
+
+The thin revision was not routed in detail, and its sign-off run, views and
+pin comparison on final databases were not run.

@@ -35,12 +35,13 @@ reason = "The thin revision is the late change on the frozen base: the same scan
 # Outline
 # ------------------------------------------------------------------------------
 
-# 47% of the free core with the base's 633,407 um2 of standard cells. The core
-# loses 15 rows (40.8 um) at the south edge, which leaves 3062.68 x 1117.92 um
-# of die. The bound follows the base outline and must be renewed with it.
+# 47% of the free core with the base's 633,977 um2 of standard cells. The core
+# loses 14 rows (38.08 um) at the south edge, which leaves 3224.14 x 1063.52 um
+# of die, 3,428,860 um2. The bound follows the base outline and must be
+# renewed with it.
 [[goal]]
 figure = "die_area_um2"
-max    = 3423832
+max    = 3428860
 
 # ------------------------------------------------------------------------------
 # Modes
