@@ -68,6 +68,8 @@ O13    O10, cap of 50% over the west of the channel     0.66     190.7    2,120 
 O14    O10, strip setting 28 um                         0.66     204.5    176 (167)       -0.170     0.000     -0.386
 O15    O10, strip setting 21 um, gate branch at root    0.66     211.4    231 (237)       -1.219     0.000     -0.106
 O16    O15 at 0.62                                      0.62     211.4    68 (76)         0.000      -0.112    -0.082
+O17    O16 on the netlist with named register arrays    0.62     211.4    129 (147)       -1.019     0.000     -0.159
+O18    O17 at 0.58                                      0.58     211.4    184 (174)       -0.760     -0.024    0.000
 =====  ===============================================  =======  =======  ==============  =========  ========  =========
 
 (1) The global placer took the two fences as regions of their own and set

@@ -285,7 +285,7 @@ pin-edge keep-outs, which it copies from the base's blockages.
    centre channel: 173.28 um between the rows
    met5: track 1077.12 um below the north edge, offset 2.720 um from the core's south edge (base 13.6 um)
 
-The thin global placement was run at three densities with the base's other
+The thin global placement was run at four densities with the base's other
 settings, each on seven threads from the base of commit a30e76d. The table
 below gives the global route after its repair.
 
@@ -296,6 +296,7 @@ Run      Density    Overflow         Setup ss  Hold ff  Shift ss
 N1       0.62 (1)   7,935 (7,861)    -0.380    0.000    -0.069
 N2       0.66       3,345 (3,327)    -0.645    -0.002   -0.321
 N3       0.70       2,599 (2,412)    -1.658    -0.144   -0.175
+N4       0.74       3,556 (3,436)    -0.158    -0.106   -0.019
 =======  =========  ===============  ========  =======  ========
 
 (1) The placer raised it to 0.63 (GPL-0302).
@@ -305,8 +306,9 @@ centre channel, above ``u_template``, where the tracker and the ring's
 sample side meet, and over ``u_dly_h0``, where the global router took
 horizontal routes across the macro once the channel beside it was full. At
 0.62, 4,778 of the overflowing gcells had no capacity at all. Packing the
-cells tighter shortens those routes, so the thin revision has a density
-setting of its own, ``PLACE_DENSITY_THIN``, at 0.70.
+cells tighter shortens those routes up to 0.70, and at 0.74 the overflow
+rose again, so the thin revision has a density setting of its own,
+``PLACE_DENSITY_THIN``, at 0.70.
 
 The thin revision was not routed in detail, and its sign-off run, views and
 pin comparison on final databases were not run.
