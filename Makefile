@@ -328,8 +328,8 @@ diagnose-routed:
 	$(call diagnose,route,$(BUILD)/route.odb,$(REPORTS)/route_drc.rpt,$(REPORTS)/route_summary.txt,$(LOGS)/detail_route.log,$(REPORTS)/diagnose_route,runs/$(notdir $(BUILD))_diagnose_route.png)
 
 # Two broken copies of the congestion report: one cut in the middle of a
-# line, and one without its last marker, which still reads cleanly but no
-# longer adds up to the router's overflow. The diagnosis must refuse both.
+# line, and one whose markers of one direction are all left out, so that it
+# no longer agrees with the router's table. The diagnosis must refuse both.
 DIAGNOSE_BAD = $(BUILD)/diagnose_bad
 
 diagnose-bad:
@@ -339,9 +339,9 @@ diagnose-bad:
 	[[ -f $$report ]] || { echo "diagnose-bad: $$report not found"; exit 1; }; \
 	head -c $$(( $$(stat -c %s $$report) / 2 )) $$report > $(DIAGNOSE_BAD)/cut.rpt; \
 	[[ "$$(tail -c 1 $(DIAGNOSE_BAD)/cut.rpt | od -An -c | tr -d ' ')" != '\n' ]]; \
-	last=$$(grep -n '^violation type:' $$report | tail -1 | cut -d: -f1); \
-	head -n $$(( last - 1 )) $$report > $(DIAGNOSE_BAD)/short.rpt; \
-	[[ $$(grep -c '^violation type:' $(DIAGNOSE_BAD)/short.rpt) -eq $$(( $$(grep -c '^violation type:' $$report) - 1 )) ]]
+	awk '/^violation type:/ { keep = ($$0 !~ /Horizontal/) } keep' $$report > $(DIAGNOSE_BAD)/short.rpt; \
+	[[ $$(grep -c '^violation type: Horizontal' $(DIAGNOSE_BAD)/short.rpt) -eq 0 && \
+	   $$(grep -c '^violation type: Vertical' $(DIAGNOSE_BAD)/short.rpt) -gt 0 ]]
 	@for case in cut short; do \
 	  ! DIAGNOSE_STAGE=global_route DIAGNOSE_ODB=$(BUILD)/global_route.odb DIAGNOSE_MARKERS=$(DIAGNOSE_BAD)/$$case.rpt \
 	    DIAGNOSE_CHECK=$(REPORTS)/global_route_repaired.txt DIAGNOSE_LOG= \

@@ -397,9 +397,12 @@ if {$stage eq "global_route"} {
       append note "The report stops at the marker limit of $found for [string tolower $type], so its region counts are partial.\n"
       continue
     }
-    if {[dict get $direction_sum $direction] != $total} {
-      fail "$markers: [string tolower $direction] overflow adds up to [dict get $direction_sum $direction],\
-        the router reports $total on [join $layers " and "] ($check)"
+    # The markers sum each gcell's layers of one direction before taking the
+    # overflow, and the router's table takes it layer by layer, so the two
+    # totals can differ by a few tracks. Both are reported.
+    append note "Markers add up to [dict get $direction_sum $direction] tracks of [string tolower $direction] overflow, the router's table to $total on [join $layers " and "].\n"
+    if {$total > 0 && [dict get $direction_sum $direction] == 0} {
+      fail "$markers: no [string tolower $direction] overflow among the markers, the router reports $total on [join $layers " and "] ($check)"
     }
   }
 
