@@ -314,6 +314,21 @@ stops ``make diagnose`` before the script runs.
    ERROR diagnose: build/gurla_rfi/diagnose_bad/cut.rpt ends inside a marker at line 275
    ERROR diagnose: build/gurla_rfi/diagnose_bad/short.rpt: vertical overflow adds up to 124,
      the router reports 125 on met2 and met4 (build/gurla_rfi/reports/global_route_repaired.txt)
+
+That equality did not hold on good reports either. The markers sum a gcell's
+layers of one direction before they take the overflow, and the router's table
+takes it layer by layer, so on the global routes of two later placements the
+markers' horizontal total was 660 against 659 and 75 against 76. The
+diagnosis now reports both totals, and fails only where the markers hold no
+overflow of a direction that the router reports. ``diagnose-bad`` therefore
+leaves out every horizontal marker in its second copy, and on the base of
+run R6 (commit ea9b2b1) it ended as below.
+
+.. code-block:: text
+
+   ERROR diagnose: build/gurla_rfi/diagnose_bad/cut.rpt ends inside a marker at line 186
+   ERROR diagnose: build/gurla_rfi/diagnose_bad/short.rpt: no horizontal overflow among the markers,
+     the router reports 76 on met1 and met3 (build/gurla_rfi/reports/global_route_repaired.txt)
    ERROR diagnose: build/gurla_rfi_route_iter1/diagnose_bad_routed/cut.rpt line 30150: no box in "	bbox ="
    diagnose: build/missing/global_route.odb not found
 
