@@ -310,5 +310,14 @@ cells tighter shortens those routes up to 0.70, and at 0.74 the overflow
 rose again, so the thin revision has a density setting of its own,
 ``PLACE_DENSITY_THIN``, at 0.70.
 
+``make check-floorplan`` on the thin global placement at 0.70 (``BUILD``
+set to the thin folder and ``UTILIZATION=47``) fails five items: the centre
+region at 65.0% against 60%, and the four north macros' top edges at
+1025.32 um, off the 6.9 um grid, since they keep the base's distance from the
+north edge. ``make pin-compare PIN_STAGE=global_route`` passed on the two
+revisions' global routes (161 pins, 154 met5 strap ends kept) and
+``make pin-compare-bad`` refused the copy with ``clk`` moved by one met3
+track.
+
 The thin revision was not routed in detail, and its sign-off run, views and
 pin comparison on final databases were not run.

@@ -10,105 +10,117 @@ the block is configured over a byte-wide register ring on its own clock. The
 block is one flat level, `gurla_rfi`, on sky130hd with eight SRAM macros. Its
 late revision `gurla_rfi_thin` loses a strip at the south edge.
 
-![Base outline routed to pass 8, run R5 (runs/route_base.rst), met5 straps hidden](runs/gurla_rfi_routed.png)
+![Base outline at 2.93:1 on its global routes, run R6, overflowing gcells by layer (runs/place_outline.rst)](runs/gurla_rfi_diagnose_global_route.png)
 
-**Status: not signed off.** The base outline has been taken through
-placement, scan, the clock trees, routing, fill and GDS, and a full
-`signoff` run has judged it in both modes at every corner: SIGNOFF OPEN,
-with 22 checks passed and 8 open (runs/signoff_base.rst). Detailed routing
-is not finished: the routed database (run R5) ends after pass 8 of the
-router with 6,779 violations, so routing, antennas, DRC, LVS, timing, slew
-and clock checks fail on its detours,
-and each miss stands in signoff/pending. The logic, gate-level, coverage,
-mutant, constraint, placement, grid, power and IR checks pass. Figures come
-from the runs at commits daafa59 to 0739994, recorded in runs/ (RTL at
-52f4aa3, frozen).
+**Status: not signed off.** The base outline was brought to 2.93:1
+(die 3224.1 x 1101.6 um, 3,551,633 um2) at 43%, and its placement now
+leaves 129 overflowing global-route cells (run R6, from run J's 200 on the
+old outline). Detailed routing of R6 was still running when this README was
+written: 870 router violations after pass 12 of 24, against 6,779 after
+pass 8 for run R5 (runs/route_base.rst). So no database of the new outline
+has been through the ECO, fill, GDS or a full `signoff` run yet, and the
+last full run judged run R5 of the old outline (SIGNOFF OPEN, 22 passed,
+8 open, runs/signoff_base.rst). The RTL comparison now passes on the
+netlist whose register arrays keep their names (runs/rtl_check.rst). The
+thin revision is built as a late change from the base's scan-inserted
+netlist, but its global route still overflows in 2,599 cells
+(runs/place_thin.rst). Release 1.0 is not declared. Figures come from the
+commits named in each record; the flow settings are those of commit
+3cbcf8f, the RTL is frozen at 52f4aa3.
 
 ## RTL freeze
 
 The RTL is frozen at commit 52f4aa3, the last commit that changed rtl/. The
-runs of the base outline (placement, clock trees, global and detailed
-routing, the scan shift simulation, and the logic and gate-level checks of
-`signoff` on the netlist of the global-route stage) called for no RTL
-change. The registers that the RTL comparison could not pair were packed or
-merged by synthesis, which now maps register arrays so that every register
-pairs (run record of the RTL comparison), and the gate-level simulation
-passed every testbench run on both netlists. From here on an RTL change needs
-a reason from a report, a review or a failing test. The outline figures at
-freeze, by the utilization definition of doc/plan.rst section 7.1, are:
+runs of both outlines called for no RTL change. Synthesis now maps register
+arrays element by element, so every register of the RTL pairs with one of
+the netlist (run record of the RTL comparison), and the gate-level
+simulation passed every testbench run on the netlist of the floorplan. From
+here on an RTL change needs a reason from a report, a review or a failing
+test. The outline figures, by the utilization definition of doc/plan.rst
+section 7.1, are:
 
 | Figure | Base revision (43%) | Thin revision (47%) |
 |---|---|---|
-| Standard-cell area entering the floorplan | 633,407 um2 | 633,407 um2 |
-| Utilization | 42.95% | 46.91% |
-| Core | 3051.6 x 1137.0 um | 3051.6 x 1096.2 um |
-| Die | 3062.7 x 1158.7 um | 3062.7 x 1117.9 um |
-| die_area_um2 | 3,548,789 | 3,423,831 |
+| Standard-cell area entering the floorplan | 633,977 um2 | 633,977 um2 |
+| Utilization | 42.99% | 46.87% |
+| Core | 3213.1 x 1079.8 um | 3213.1 x 1041.8 um |
+| Die | 3224.1 x 1101.6 um (2.93:1) | 3224.1 x 1063.5 um (3.03:1) |
+| die_area_um2 | 3,551,633 (limit 3,580,000) | 3,428,860 (goal of the thin configuration) |
 
 ## Targets and results
+
+The base's figures below come from run R6 where it has them (global route
+after repair, commit 3cbcf8f) and otherwise from the last full sign-off run
+on run R5 of the old outline, as the last column says.
 
 | Target (the specification's) | Result | Run |
 |---|---|---|
 | Latency exactly 1,040 clocks for every sample | 1,040, asserted for every sample of every run | testbench, all runs |
 | Both polarizations on every clock | 1.000 samples per clock per polarization | testbench, workload |
 | Next pulse accepted 1,300 clocks after the last | 1,300 (1,299 is refused) | testbench, workload and spacing |
-| About 40,000 cells | 55,357 cells at `FIT_WIDTH` 12 with unit names kept (planned size corrected) | runs/synthesis_width.rst, runs/place_congestion.rst |
-| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -7.243 ns on the unfinished route (met on the global routes after their repair) | runs/signoff_base.rst (R5), runs/route_density.rst (J) |
-| Hold at ss and ff with 50 ps uncertainty | -0.602 ns at ss, -0.175 ns at ff on the unfinished route | runs/signoff_base.rst (R5) |
-| Scan shift at 20 MHz | -4.486 ns at ss on the unfinished route; the scan shift simulation passes on its netlist | runs/signoff_base.rst (R5) |
-| Starting utilization 43%, about 3:1 | 42.95%, die 3062.7 x 1158.7 um (2.6:1) | doc/plan.rst, section 7.1 |
-| Thin revision at 47% | 46.91%, die 3062.7 x 1117.9 um; 4,734 overflowing global-route cells against the base's 200 at four threads | runs/place_thin.rst |
-| Signals on met1 to met4, met5 for supply only | held by the router's layer setting and the CI check | make ci-flow, runs/signoff_base.rst |
-| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes); timed with the slack above | runs/signoff_base.rst (R5) |
+| About 40,000 cells | 55,502 cells at `FIT_WIDTH` 12 (planned size corrected) | runs/synthesis_width.rst, runs/rtl_check.rst |
+| Starting utilization 43%, about 3:1 | 42.99%, die 3224.1 x 1101.6 um (2.93:1) | doc/plan.rst 7.1, runs/place_outline.rst |
+| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -1.019 ns on the global routes after repair (R6); the routed figure waits for the route | runs/place_outline.rst (O17 = R6) |
+| Hold at ss and ff with 50 ps uncertainty | met at ff on the global routes after repair (R6) | runs/place_outline.rst |
+| Scan shift at 20 MHz | -0.159 ns at ss after the shift repair (R6); `scan_en` to the clock gates is the path | runs/place_outline.rst |
+| Thin revision at 47% | 46.87%, die 3224.1 x 1063.5 um; 2,599 overflowing global-route cells | runs/place_thin.rst |
+| Signals on met1 to met4, met5 for supply only | held by the router's layer setting and the CI check | make ci-flow |
+| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes) | runs/signoff_base.rst (R5) |
 | Power from the workload | 81.5 mW at tt_025C_1v80, each macro counted at 4 mW or more | runs/signoff_base.rst (R5) |
 | Static IR drop at most 3% per rail | VPWR 0.38%, VGND 0.32%, fed at the met5 strap ends alone | runs/signoff_base.rst (R5) |
-| Routing, DRC, LVS, antennas | 6,779 router violations after pass 8, 1,629 DRC markers in 10 rules, 147 LVS shorts, 994 antenna nets | runs/route_base.rst, runs/signoff_base.rst (R5) |
+| Routing, DRC, LVS, antennas | R6 at 870 router violations after pass 12 of 24; R5 left 6,779, 1,629 DRC markers, 147 LVS shorts and 994 antenna nets | runs/route_base.rst, runs/signoff_base.rst |
 
 ## Closed and open
 
 Closed:
 
 - Specification (doc/plan.rst, doc/interface.rst, the unit chapters), review
-  table (doc/design_review.rst) and integration notes (doc/integration.rst).
+  table (doc/design_review.rst), in which every finding names the run that
+  covers it or says that none does, and integration notes
+  (doc/integration.rst) with the pin table, clocks, resets, supply and views.
 - Bit-exact reference model (model/) that generates the testbench cases.
 - Complete RTL at full size, eight macros included.
 - Self-checking testbench of twelve runs, passing in about 2 s, with coverage
-  over 90% and the mutant bars met. Coverage runs in CI. The newest run,
-  template_reset, has not yet been through the gate-level simulation.
-- Flow from synthesis to GDS driven by make: clock trees, shift-mode
-  repair, repair on the global routes, detailed routing, a timing ECO
-  stage, fill, extraction, final timing per mode and corner, GDS, block
-  views (`make views`, run on R5) and `make signoff`. Synthesis keeps each
-  unit's name on its cells.
-- Scan shift simulation of the routed netlist through all eight chains
-  (`make scan-sim`), the four-state reset check in Icarus (`make xcheck`)
-  and the clock report (`make clock-report`), each refusing its bad input.
-- The first full sign-off run of the routed base, recorded in
-  runs/signoff_base.rst, with power from the workload and static IR per
-  rail within the limit.
-- RTL freeze, above.
+  over 90% and the mutant bars met. Coverage runs in CI. The run
+  template_reset asserts `rst_n` in every clock of a template write.
+- Flow from synthesis to GDS driven by make, with the base outline at
+  2.93:1, keep-outs at the SRAM pin edges sized by their pin counts, scan
+  chains through lanes, the clock gates' scan enable on a branch of its own,
+  repair on the global routes, detailed routing, a timing ECO in two rounds
+  (operating mode, then shift), fill, extraction, final timing per mode and
+  corner, GDS, block views (`make views`: GDS, LEF, netlist, pin file, SPEF
+  and timing model per corner, SDC per mode) and `make signoff`.
+- The routing diagnosis (`make diagnose`, runs/diagnosis_base.rst): overflow
+  per layer and router violations by region, wire by net class, pictures.
+- The thin revision as a late change (flow/thin.mk, flow/thin/): the base's
+  scan-inserted netlist and chain order, an outline 14 rows shorter at the
+  south edge, pins and met5 straps kept from the north-west corner.
+  `make pin-compare` passes on the globally routed databases of both and
+  refuses a moved pin (`make pin-compare-bad`).
+- Scan shift simulation through all eight chains (`make scan-sim`), the
+  four-state reset check in Icarus (`make xcheck`), the clock report
+  (`make clock-report`) and the pin comparison, each refusing its bad input.
+- The RTL comparison (`rtl`) passes on the new netlist, on the floorplan
+  database.
 
 Open (each is a row in signoff/pending):
 
-- Detailed routing is not finished. Global routing after the tree and its
-  repair leaves 200 overflowing cells, so detailed routing starts under a
-  limit of 250 rather than at zero, and the router's count falls to about
-  6,000 in nine passes and slowly after that (runs/route_base.rst). The
-  signed-off database of run R5 stops after pass 8, so routing, antennas,
-  LVS, DRC, setup, hold, slew, capacitance, clock slew and port skew fail on
-  its detours, and `make clock-report` fails on clock-pin slew. No ECO was
-  run on it. The next pass needs a placement with more room where the
-  cells crowd, so that global routing can hold back more of met1.
-- The comparison with the RTL passes on the netlist of the changed
-  synthesis (55,502 cells, 633,977 um2 of standard cells, the same outline).
-  The back end has not been run on that netlist, and the routed database of
-  run R5 still holds the earlier one, on which the comparison fails (run
-  record of the RTL comparison, section 1).
-- The thin revision starts from the base's scan-inserted netlist and chain
-  order, and keeps its pins and met5 straps where the base has them from the
-  north-west corner (`make pin-compare` passes on the placed and globally
-  routed databases). Its global route overflows in 4,734 cells against the
-  base's 200 at the same settings, so it has not been routed.
+- Detailed routing of R6 has not ended. It started with 129 overflowing
+  global-route cells under `ROUTE_MAX_OVERFLOW` of 250, not at zero, and
+  its passes reached 870 violations after pass 12, with passes of about 13
+  minutes once the count fell below 2,000, so the 24 passes, two antenna
+  rounds, the ECO, fill and a full sign-off run could not end within the
+  session. Every routed figure of this README comes from R5 on the old
+  outline until then.
+- `make signoff` has not run as one command from a clean checkout. Its
+  parts ran one by one on R5 in an earlier session.
+- The thin revision's global route overflows in 2,599 cells at its own
+  density of 0.70, so it has not been routed, and its views, its sign-off
+  run and the pin comparison of final databases have not run.
+- The scan-enable and reset distribution is a clustered tree with the clock
+  gates on a branch of their own, not the spine along the centre channel
+  that the closure plan asks for. They take 264 mm and 115 mm of the global
+  route's 4,654 mm (diagnosis of R6).
 - Two mutant survivors are left without a test, because no test at the ports
   can reach them (the bars are met):
   - `u_ring.u_sample.u_sync_stream.stage2` without its reset
@@ -127,11 +139,13 @@ Open (each is a row in signoff/pending):
 - No test sees a template word that `rst_n` sends to a wrong address (review
   finding S2). After `rst_n` every slot needs a full in-order reload before
   its template is used, so the store's content from before the reset never
-  reaches a port. The run template_reset asserts `rst_n` in every clock of a
-  template write and checks the outcome at the ports. A copy of the RTL whose
-  template address register is cleared by `rst_n` also passes it.
-- The global router stopped with GRT-0229 (an edge usage of 65,535) in four
-  routability-driven experiments. Routability-driven placement is now off.
+  reaches a port. The run template_reset checks the outcome at the ports. A
+  copy of the RTL whose template address register is cleared by `rst_n` also
+  passes it.
+- Unit fences (exclusive regions for the input-side units and the tracker)
+  stopped the global placer's top level from converging, which set the
+  regions' target densities to -0.02 and -0.03 (GPL-0302). They stay an
+  option, off (runs/place_outline.rst).
 
 ## Tools
 
@@ -156,7 +170,8 @@ early sign-off check on the placed database, and the floorplan check with its
 bad-input case.
 
 Other targets: `make synth`, `make place`, `make reports`, the thin revision's
-`-thin` stages up to `make gds-thin`, `make pin-compare`, `make pin-compare-bad`,
+`-thin` stages up to `make views-thin`, `make pin-compare`, `make pin-compare-bad`,
+`make diagnose` and `make diagnose-bad` (routing diagnosis of `BUILD`),
 `make picture`, `make cts`, `make scan-repair`, `make global-route` (repair
 on the global routes; it stops above `ROUTE_MAX_OVERFLOW`), `make route`
 (detailed routing, at most `ROUTE_ITERATIONS` passes), `make eco` (timing
