@@ -181,9 +181,19 @@ failed on 11,626 open scan inputs, eight unread ``scan_in`` and eight
 constant ``scan_out`` ports, because the scan chains are stitched only in
 global placement.
 
-The placement, clock tree and routing runs of the base outline use the
-earlier netlist and were not repeated with this one, so no run in the run
-table reflects it. The routed database of run R5 holds the earlier netlist,
-and the check was not repeated on it. Without the pending row, its failure
-there is no longer covered. The 378 points that rest on random runs (the
+The outline trials O17 and O18 and run R6 (runs/place_outline.rst,
+runs/route_base.rst) use this netlist. On R6's global-route database
+(``signoff run signoff/gurla_rfi.toml --only rtl,structure,crossings,equiv
+-D stage=global_route``, commit 3cbcf8f) the four checks passed:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 11 s
+   PASS  equiv        6 of 6 items passed, 15 s
+   PASS  crossings    8 of 8 items passed, 31 s
+   PASS  rtl          7 of 7 items passed, 540 s
+
+The routed database of run R5 holds the earlier netlist, and the check was
+not repeated on it. Without the pending row, its failure there is no longer
+covered. The 378 points that rest on random runs (the
 Booth multipliers and ``u_event.records``) were not examined.
