@@ -166,8 +166,9 @@ bash .ci/run
 
 It runs `signoff run signoff/gurla_rfi.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its own checks (`make ci-flow`), the
-early sign-off check on the placed database, and the floorplan check with its
-bad-input case.
+early sign-off check on the placed database, the floorplan check with its
+bad-input case, and the thin revision's global placement with its early
+sign-off check.
 
 Other targets: `make synth`, `make place`, `make reports`, the thin revision's
 `-thin` stages up to `make views-thin`, `make pin-compare`, `make pin-compare-bad`,
