@@ -105,7 +105,8 @@ chain runs through eastward and back westward in turn.
 4. Not checked
 ==============
 
-No trial was routed in detail. Run J's record is the last one on the old
+O17 is routed in detail as runs R6 and R7 (runs/route_base.rst); no other
+trial was. Run J's record is the last one on the old
 outline; the density of each region after repair (review R6 asks for at most
 60%) was read at global placement only, where ``make check-floorplan`` gave
 the centre channel 60.1% in O14.

@@ -89,30 +89,47 @@ build/gurla_rfi, with the committed settings of commit 433907e and
 fourteen router threads (``make route``). The global route after repair had
 129 overflowing cells, under ``ROUTE_MAX_OVERFLOW`` of 250. The table below
 gives the router's count after each pass and the pass's time, from its log.
-The run had not ended when this record was written.
+The run had not ended when this record was written, after pass 21 of 24.
 
 ====  ==========  =======  ====  ==========  =======
 Pass  Violations  Time     Pass  Violations  Time
 ====  ==========  =======  ====  ==========  =======
-0     81,985      5:11     7     5,005       3:05
-1     59,633      5:07     8     4,029       4:52
-2     56,597      5:10     9     3,160       9:11
-3     24,493      7:16     10    1,832       9:56
-4     12,923      4:30     11    1,094       13:24
-5     8,435       3:49     12    870         12:54
-6     6,465       3:20
+0     81,985      5:11     11    1,094       13:24
+1     59,633      5:07     12    870         12:54
+2     56,597      5:10     13    658         13:15
+3     24,493      7:16     14    562         10:12
+4     12,923      4:30     15    500         18:55
+5     8,435       3:49     16    422         11:27
+6     6,465       3:20     17    582         5:28
+7     5,005       3:05     18    398         16:39
+8     4,029       4:52     19    295         10:35
+9     3,160       9:11     20    231         9:24
+10    1,832       9:56     21    202         5:23
 ====  ==========  =======  ====  ==========  =======
 
 R6 fell below R5 from pass 3 on (24,493 against 26,841) and reached R5's
 final count of 6,779 after pass 6 rather than pass 8. After pass 3 met1
 still held 19,714 of the 24,493 violations (13,641 shorts and 6,073 spacing
 violations), against 4,187 on met2, and the layer carried 1.28 m of the
-3.53 m of wire. From pass 9 on the passes took 9 to 13 minutes each,
+3.53 m of wire. From pass 9 on the passes took 5 to 19 minutes each,
 because the router works the last crowded windows with few threads (pass 11
-used 27 minutes of processor time in 13 minutes).
+used 27 minutes of processor time in 13 minutes, and the process used about
+two cores in pass 15).
 
 Global routes that hold back more of met1 were tried on the same placement
 after R6 had started (runs g1 and g2, not routed in detail). With 45% of
 met1 and 30% of met2 held back the global route overflowed in 4,352 cells,
 2,097 of them on met1, so the adjustments stay at 0.15, 0.15, 0.1 and 0.1;
 the second setting (0.6, 0.45, 0.2 and 0.15) was stopped.
+
+5. Run R7, R6's placement in eleven passes
+==========================================
+
+Since R6's remaining passes, antenna rounds, ECO, fill and sign-off could not
+end within the session, R7 routes the same placement in a build folder of
+its own with ``ROUTE_ITERATIONS=11`` on the command line (build/r7, the
+stages before the route copied from build/gurla_rfi), and then runs the ECO,
+fill, GDS, the ``signoff`` command, the clock report and the scan shift
+simulation on it. Its passes repeat R6's exactly (81,985 and 59,633 after
+passes 0 and 1), so it ends after pass 10 with 1,832 violations and no
+antenna round. R7 was still routing when this record was written.

@@ -16,8 +16,10 @@ late revision `gurla_rfi_thin` loses a strip at the south edge.
 (die 3224.1 x 1101.6 um, 3,551,633 um2) at 43%, and its placement now
 leaves 129 overflowing global-route cells (run R6, from run J's 200 on the
 old outline). Detailed routing of R6 was still running when this README was
-written: 870 router violations after pass 12 of 24, against 6,779 after
-pass 8 for run R5 (runs/route_base.rst). So no database of the new outline
+written: 202 router violations after pass 21 of 24, against 6,779 after
+pass 8 for run R5 (runs/route_base.rst). Run R7 routes the same placement
+in eleven passes so that the ECO, fill, GDS and a full `signoff` run can
+follow within a session; it was still routing too. So no database of the new outline
 has been through the ECO, fill, GDS or a full `signoff` run yet, and the
 last full run judged run R5 of the old outline (SIGNOFF OPEN, 22 passed,
 8 open, runs/signoff_base.rst). The RTL comparison now passes on the
@@ -68,7 +70,7 @@ on run R5 of the old outline, as the last column says.
 | Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes) | runs/signoff_base.rst (R5) |
 | Power from the workload | 81.5 mW at tt_025C_1v80, each macro counted at 4 mW or more | runs/signoff_base.rst (R5) |
 | Static IR drop at most 3% per rail | VPWR 0.38%, VGND 0.32%, fed at the met5 strap ends alone | runs/signoff_base.rst (R5) |
-| Routing, DRC, LVS, antennas | R6 at 870 router violations after pass 12 of 24; R5 left 6,779, 1,629 DRC markers, 147 LVS shorts and 994 antenna nets | runs/route_base.rst, runs/signoff_base.rst |
+| Routing, DRC, LVS, antennas | R6 at 202 router violations after pass 21 of 24; R5 left 6,779, 1,629 DRC markers, 147 LVS shorts and 994 antenna nets | runs/route_base.rst, runs/signoff_base.rst |
 
 ## Closed and open
 
@@ -107,10 +109,11 @@ Open (each is a row in signoff/pending):
 
 - Detailed routing of R6 has not ended. It started with 129 overflowing
   global-route cells under `ROUTE_MAX_OVERFLOW` of 250, not at zero, and
-  its passes reached 870 violations after pass 12, with passes of about 13
+  its passes reached 202 violations after pass 21, with passes of 5 to 19
   minutes once the count fell below 2,000, so the 24 passes, two antenna
   rounds, the ECO, fill and a full sign-off run could not end within the
-  session. Every routed figure of this README comes from R5 on the old
+  session. R7, the same placement in eleven passes, was started to reach
+  the ECO and a full sign-off run sooner. Every routed figure of this README comes from R5 on the old
   outline until then.
 - `make signoff` has not run as one command from a clean checkout. Its
   parts ran one by one on R5 in an earlier session.
