@@ -56,7 +56,7 @@ if {$part eq "abstract"} {
 # Constraints, one mode per session
 # -----------------------------------------------------------------------------
 
-# The written file holds the values that the sign-off installation's helper
+# The written file holds the values that the sign-off installation's script
 # computed, so it reads without that installation.
 set ::clock_tree_built 1
 
