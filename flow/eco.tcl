@@ -88,6 +88,10 @@ proc cell_states {block} {
 if {$failing && !$::env(ECO_REPAIR)} {
   lappend lines "eco $eco_mode: repair skipped (ECO_REPAIR 0)"
 } elseif {$failing} {
+  # The resizer tells the global router of every net it touches, so the
+  # incremental global route opens first; with it closed, repair_timing
+  # crashed in GlobalRouter::addDirtyNet on the routed database.
+  global_route -start_incremental -allow_congestion
   set states [cell_states $block]
   set before [llength [$block getInsts]]
   repair_timing -setup -setup_margin 0.0
@@ -98,7 +102,6 @@ if {$failing && !$::env(ECO_REPAIR)} {
   set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
     -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
-  global_route -start_incremental -allow_congestion
   puts "fence members added: [join_unit_fences [ord::get_db_block]]"
   detailed_placement
   check_placement -verbose
