@@ -128,8 +128,32 @@ the second setting (0.6, 0.45, 0.2 and 0.15) was stopped.
 Since R6's remaining passes, antenna rounds, ECO, fill and sign-off could not
 end within the session, R7 routes the same placement in a build folder of
 its own with ``ROUTE_ITERATIONS=11`` on the command line (build/r7, the
-stages before the route copied from build/gurla_rfi), and then runs the ECO,
-fill, GDS, the ``signoff`` command, the clock report and the scan shift
-simulation on it. Its passes repeat R6's exactly (81,985 and 59,633 after
-passes 0 and 1), so it ends after pass 10 with 1,832 violations and no
-antenna round. R7 was still routing when this record was written.
+stages before the route copied from build/gurla_rfi). Its passes repeat
+R6's exactly (81,985 and 59,633 after passes 0 and 1), and the router's
+last pass is pass 11:
+
+.. code-block:: text
+
+   route violations 1094
+   route antenna violations 752 after 0 repair rounds
+
+No antenna round ran, since more than 200 violations were left. The ECO's
+first round then timed the operating mode on R7's extracted parasitics at
+-9.232 ns of setup at ss over 1,035 endpoints (worst
+``u_tracker.trk_slot_ok_reg/D``), and the timing repair crashed with signal
+11 in ``grt::GlobalRouter::addDirtyNet``, called from ``swapMaster``,
+because the script opened the incremental global route only after the
+repair. Commit d35e8ed opens it first. On a copy of R7 (build/r7e) the
+repair then stopped at once on the incremental global route:
+
+.. code-block:: text
+
+   func    ss       worst slack setup   -9.232 ns, hold   -0.722 ns
+   func    ff       worst slack setup    4.762 ns, hold   -0.203 ns
+   [WARNING RSZ-0075] makeBufferedNet failed for driver u_tracker._963_/Y
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_fit.u_project._8951_/X'
+     and net '_23663_' at grid (2756550, 562350): found route to 2 pins, expected 10
+
+So the scripted ECO has not yet repaired a routed database of this block,
+and stays open. R7 itself went on to fill, GDS and sign-off with
+``ECO_REPAIR=0``, which leaves the routed database unchanged.
