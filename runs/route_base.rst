@@ -89,22 +89,31 @@ build/gurla_rfi, with the committed settings of commit 433907e and
 fourteen router threads (``make route``). The global route after repair had
 129 overflowing cells, under ``ROUTE_MAX_OVERFLOW`` of 250. The table below
 gives the router's count after each pass and the pass's time, from its log.
-The run had not ended when this record was written, after pass 21 of 24.
+The router's passes are numbered 0 to 24, and R6 ended them with 134
+violations (85 met1 spacing, 43 met1 shorts, 6 on met2), after a pass 23 of
+50 minutes. 753 nets broke the antenna rule. Since at most 200 violations
+were left, the first antenna round ran: repair_antennas inserted 3,307
+diodes (GRT-0015), and the router's first pass after them stood at 57,824
+violations at 90%. The round was stopped at 23:36, since it could not end
+within the session, so R6 has no route.odb. Its database after the main
+passes (route_main.odb) went on as run R6a (section 6).
 
 ====  ==========  =======  ====  ==========  =======
 Pass  Violations  Time     Pass  Violations  Time
 ====  ==========  =======  ====  ==========  =======
-0     81,985      5:11     11    1,094       13:24
-1     59,633      5:07     12    870         12:54
-2     56,597      5:10     13    658         13:15
-3     24,493      7:16     14    562         10:12
-4     12,923      4:30     15    500         18:55
-5     8,435       3:49     16    422         11:27
-6     6,465       3:20     17    582         5:28
-7     5,005       3:05     18    398         16:39
-8     4,029       4:52     19    295         10:35
-9     3,160       9:11     20    231         9:24
-10    1,832       9:56     21    202         5:23
+0     81,985      5:11     13    658         13:15
+1     59,633      5:07     14    562         10:12
+2     56,597      5:10     15    500         18:55
+3     24,493      7:16     16    422         11:27
+4     12,923      4:30     17    582         5:28
+5     8,435       3:49     18    398         16:39
+6     6,465       3:20     19    295         10:35
+7     5,005       3:05     20    231         9:24
+8     4,029       4:52     21    202         5:23
+9     3,160       9:11     22    197         5:02
+10    1,832       9:56     23    197         50:19
+11    1,094       13:24    24    134         5:00
+12    870         12:54
 ====  ==========  =======  ====  ==========  =======
 
 R6 fell below R5 from pass 3 on (24,493 against 26,841) and reached R5's
@@ -157,3 +166,12 @@ repair then stopped at once on the incremental global route:
 So the scripted ECO has not yet repaired a routed database of this block,
 and stays open. R7 itself went on to fill, GDS and sign-off with
 ``ECO_REPAIR=0``, which leaves the routed database unchanged.
+
+6. Run R6a, R6 before its antenna rounds
+========================================
+
+R6a takes R6's database after its main passes (134 router violations, 753
+antenna nets) into a build folder of its own (build/r6x, with
+``make -o route``), and runs the ECO stage, fill, GDS, the ``signoff``
+command, the clock report and the scan shift simulation on it. The ECO's
+repair stopped on RSZ-0074 as on R7, so R6a runs with ``ECO_REPAIR=0``.
