@@ -58,14 +58,17 @@ O5     43%       2.93:1, density 0.58    global route     -3.677  n/a     -0.048
 O10    43%       O8, wide gap west       global route     -1.554  n/a     -0.095  278       n/a      n/a        place_outline.rst
 O16    43%       strip 27 um, 0.62       global route     0.000   n/a     -0.112  68        n/a      n/a        place_outline.rst
 O17    43%       O16, named arrays       global route     -1.019  n/a     0.000   129       n/a      n/a        place_outline.rst
-R6     43%       O17                     detailed route   -1.019  n/a     0.000   129       202 (2)  n/a        route_base.rst
+R6     43%       O17                     detailed route   -1.019  n/a     0.000   129       134 (2)  n/a        route_base.rst
+R6a    43%       R6, no antenna round    sign-off                 -9.354  -2748   -0.211  129       134      n/a        signoff_r6.rst
+R7     43%       R6, 11 passes           sign-off         -9.265  -2739   -0.210  129       1,094    n/a        signoff_r6.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
 
-(2) In row R6, the router's count after pass 21 of 24; the run had not ended
-when the table was written, and its WNS and hold are those of O17 on the
-global routes.
+(2) In row R6, the router's count after its last pass (24); its first
+antenna round was stopped, and its WNS and hold are those of O17 on the
+global routes. R6a and R7 report the sign-off command's extracted timing
+without ECO.
 
 C1 reports setup and hold after the clock tree and its repair; after global
 routing its functional setup at ss was -1.435 ns with routing estimates. T2

@@ -10,25 +10,27 @@ the block is configured over a byte-wide register ring on its own clock. The
 block is one flat level, `gurla_rfi`, on sky130hd with eight SRAM macros. Its
 late revision `gurla_rfi_thin` loses a strip at the south edge.
 
-![Base outline at 2.93:1 on its global routes, run R6, overflowing gcells by layer (runs/place_outline.rst)](runs/gurla_rfi_diagnose_global_route.png)
+![Base outline at 2.93:1, run R6a routed (134 router violations, no ECO), met5 straps hidden (runs/signoff_r6.rst)](runs/gurla_rfi_r6a_routed.png)
 
 **Status: not signed off.** The base outline was brought to 2.93:1
-(die 3224.1 x 1101.6 um, 3,551,633 um2) at 43%, and its placement now
-leaves 129 overflowing global-route cells (run R6, from run J's 200 on the
-old outline). Detailed routing of R6 was still running when this README was
-written: 202 router violations after pass 21 of 24, against 6,779 after
-pass 8 for run R5 (runs/route_base.rst). Run R7 routes the same placement
-in eleven passes so that the ECO, fill, GDS and a full `signoff` run can
-follow within a session; it was still routing too. So no database of the new outline
-has been through the ECO, fill, GDS or a full `signoff` run yet, and the
-last full run judged run R5 of the old outline (SIGNOFF OPEN, 22 passed,
-8 open, runs/signoff_base.rst). The RTL comparison now passes on the
-netlist whose register arrays keep their names (runs/rtl_check.rst). The
-thin revision is built as a late change from the base's scan-inserted
-netlist, but its global route still overflows in 2,599 cells
-(runs/place_thin.rst). Release 1.0 is not declared. Figures come from the
-commits named in each record; the flow settings are those of commit
-3cbcf8f, the RTL is frozen at 52f4aa3.
+(die 3224.1 x 1101.6 um, 3,551,633 um2) at 43%, and its placement leaves
+129 overflowing global-route cells (run R6, from run J's 200 on the old
+outline). R6's 25 router passes ended with 134 violations (R5 of the old
+outline: 6,779 after pass 8), and its first antenna round, which inserted
+3,307 diodes, was stopped unfinished. Its database before that round (R6a)
+and the same placement routed in eleven passes (R7) went through fill, GDS
+and a full `signoff` run, without the timing ECO, whose repair stopped on
+RSZ-0074 (runs/route_base.rst). R6a: SIGNOFF FAIL on `record` alone (the
+recorded figures are R5's), 22 passed, open routing (15 shorts between
+nets), antenna (753 nets), DRC (82 markers in 4 rules), LVS (14 shorts),
+slack (func setup -9.354 ns at ss), clocks and electrical (11,916 slew
+misses from a repair that estimated wires on met2), runs/signoff_r6.rst.
+The RTL comparison passes on the routed netlist, and `make clock-report`
+and `make scan-sim` run on it. The thin revision's global route still
+overflows in 2,599 cells (runs/place_thin.rst). `make signoff` has not run
+as one command from a clean checkout. Release 1.0 is not declared. Figures
+come from commit d35e8ed and the records it names; the RTL is frozen at
+52f4aa3.
 
 ## RTL freeze
 
@@ -51,9 +53,8 @@ section 7.1, are:
 
 ## Targets and results
 
-The base's figures below come from run R6 where it has them (global route
-after repair, commit 3cbcf8f) and otherwise from the last full sign-off run
-on run R5 of the old outline, as the last column says.
+The base's figures below come from run R6a (commit d35e8ed) where it has
+them, as the last column says.
 
 | Target (the specification's) | Result | Run |
 |---|---|---|
@@ -62,15 +63,15 @@ on run R5 of the old outline, as the last column says.
 | Next pulse accepted 1,300 clocks after the last | 1,300 (1,299 is refused) | testbench, workload and spacing |
 | About 40,000 cells | 55,502 cells at `FIT_WIDTH` 12 (planned size corrected) | runs/synthesis_width.rst, runs/rtl_check.rst |
 | Starting utilization 43%, about 3:1 | 42.99%, die 3224.1 x 1101.6 um (2.93:1) | doc/plan.rst 7.1, runs/place_outline.rst |
-| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -1.019 ns on the global routes after repair (R6); the routed figure waits for the route | runs/place_outline.rst (O17 = R6) |
-| Hold at ss and ff with 50 ps uncertainty | met at ff on the global routes after repair (R6) | runs/place_outline.rst |
-| Scan shift at 20 MHz | -0.159 ns at ss after the shift repair (R6); `scan_en` to the clock gates is the path | runs/place_outline.rst |
+| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -9.354 ns at ss routed without ECO (R6a); -1.019 ns on the global routes after repair | runs/signoff_r6.rst, runs/place_outline.rst |
+| Hold at ss and ff with 50 ps uncertainty | -0.719 ns at ss, -0.211 ns at ff routed without ECO (R6a) | runs/signoff_r6.rst |
+| Scan shift at 20 MHz | -3.648 ns at ss routed without ECO (R6a), `scan_en` to clock gates; the scan shift simulation passes on R7 | runs/signoff_r6.rst |
 | Thin revision at 47% | 46.87%, die 3224.1 x 1063.5 um; 2,599 overflowing global-route cells | runs/place_thin.rst |
 | Signals on met1 to met4, met5 for supply only | held by the router's layer setting and the CI check | make ci-flow |
 | Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes) | runs/signoff_base.rst (R5) |
-| Power from the workload | 81.5 mW at tt_025C_1v80, each macro counted at 4 mW or more | runs/signoff_base.rst (R5) |
-| Static IR drop at most 3% per rail | VPWR 0.38%, VGND 0.32%, fed at the met5 strap ends alone | runs/signoff_base.rst (R5) |
-| Routing, DRC, LVS, antennas | R6 at 202 router violations after pass 21 of 24; R5 left 6,779, 1,629 DRC markers, 147 LVS shorts and 994 antenna nets | runs/route_base.rst, runs/signoff_base.rst |
+| Power from the workload | 79.96 mW at tt_025C_1v80, each macro counted at 4 mW or more | runs/signoff_r6.rst (R6a) |
+| Static IR drop at most 3% per rail | passes, fed at the met5 strap ends alone | runs/signoff_r6.rst (R6a) |
+| Routing, DRC, LVS, antennas | R6a: 134 router violations, 15 shorts between nets, 82 DRC markers in 4 rules, 14 LVS shorts, 753 antenna nets | runs/route_base.rst, runs/signoff_r6.rst |
 
 ## Closed and open
 
@@ -107,14 +108,17 @@ Closed:
 
 Open (each is a row in signoff/pending):
 
-- Detailed routing of R6 has not ended. It started with 129 overflowing
-  global-route cells under `ROUTE_MAX_OVERFLOW` of 250, not at zero, and
-  its passes reached 202 violations after pass 21, with passes of 5 to 19
-  minutes once the count fell below 2,000, so the 24 passes, two antenna
-  rounds, the ECO, fill and a full sign-off run could not end within the
-  session. R7, the same placement in eleven passes, was started to reach
-  the ECO and a full sign-off run sooner. Every routed figure of this README comes from R5 on the old
-  outline until then.
+- Routing is not clean. R6 started with 129 overflowing global-route cells
+  under `ROUTE_MAX_OVERFLOW` of 250, not at zero, ended its passes with 134
+  violations, and its first antenna round was stopped after it inserted
+  3,307 diodes and the router stood at 57,824 violations. Passes took 5 to
+  50 minutes once below 2,000 violations, so the 90-minute budget for
+  detailed routing is not met.
+- The timing ECO has not repaired a routed database: its repair crashed in
+  the global router, and with the incremental global route opened first it
+  stopped on RSZ-0074. R6a's setup (-9.354 ns), hold, slew and capacitance
+  misses come from a repair before routing that estimated wires on met2
+  (runs/signoff_r6.rst, section 4).
 - `make signoff` has not run as one command from a clean checkout. Its
   parts ran one by one on R5 in an earlier session.
 - The thin revision's global route overflows in 2,599 cells at its own
