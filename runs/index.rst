@@ -59,7 +59,7 @@ O10    43%       O8, wide gap west       global route     -1.554  n/a     -0.095
 O16    43%       strip 27 um, 0.62       global route     0.000   n/a     -0.112  68        n/a      n/a        place_outline.rst
 O17    43%       O16, named arrays       global route     -1.019  n/a     0.000   129       n/a      n/a        place_outline.rst
 R6     43%       O17                     detailed route   -1.019  n/a     0.000   129       134 (2)  n/a        route_base.rst
-R6a    43%       R6, no antenna round    sign-off                 -9.354  -2748   -0.211  129       134      n/a        signoff_r6.rst
+R6a    43%       R6, no antenna round    sign-off         -9.354  -2748   -0.211  129       134      n/a        signoff_r6.rst
 R7     43%       R6, 11 passes           sign-off         -9.265  -2739   -0.210  129       1,094    n/a        signoff_r6.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 

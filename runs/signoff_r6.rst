@@ -88,7 +88,8 @@ electrical  11,916 pins over the 1.5 ns slew limit at ss (worst 8.033 ns at
 
 Power from the workload is 79.96 mW at tt, and the static drop passes.
 ``make clock-report`` passed here too (worst clock-pin slew 1.216 ns at ss,
-clk skew 2.303 ns at ss). The routed picture is
+clk skew 2.303 ns at ss), and ``make scan-sim`` passed through all eight
+chains. The routed picture is
 runs/gurla_rfi_r6a_routed.png, and R7's runs/gurla_rfi_r7_routed.png.
 
 4. Diagnosis
