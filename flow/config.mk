@@ -160,11 +160,14 @@ MAX_ROUTE_LAYER     = met4
 
 # Share of each layer's tracks held back from global routing, met1 to met4.
 # The horizontal layers bind in the centre channel (met4 is 13 to 20% used).
-# At 0.05 0.05 0.0 0.0 the global route overflowed nowhere (G8 to G11), but
-# the detailed router met 72,000 met1 shorts in its first pass against R6's
-# 44,000 and slowed to 13 minutes a pass (R8, stopped). These leave 99
-# overflowing gcells (G13), R6's 0.15 0.15 0.1 0.1 left 359 (G12).
-ROUTE_ADJUSTMENT = 0.10 0.10 0.05 0.0
+# Less held back gives less overflow but more detailed-router shorts on the
+# pin-access layers: in the first pass, met1 shorts were 71,619 at 0.05 0.05
+# 0.0 0.0 (R8, zero overflow) and 61,383 at 0.10 0.10 0.05 0.0 (R9, 99
+# overflowing gcells), and neither route converged. These are R6's values,
+# the only ones under which a detailed route of this outline converged
+# (R6a, 134 violations); they left 359 overflowing gcells on G13's placement
+# (G12).
+ROUTE_ADJUSTMENT = 0.15 0.15 0.10 0.10
 
 # Congestion iterations of each global route. On the placement of T23 ten
 # left 54 overflowing gcells, thirty none before the repair and 6 after its
@@ -174,21 +177,26 @@ ROUTE_CRITICAL_NETS = 0
 
 # Global-route overflow, after the repairs on the global routes, up to which
 # detailed routing still starts. It is not zero: with enough of met1 held
-# back for the router's pin access the placement leaves 99 overflowing
-# gcells after its first route, and the incremental reroutes of the repairs
-# and the antenna repair raise that to 544 (R9's database; row
-# route_overflow of signoff/pending).
-ROUTE_MAX_OVERFLOW = 600
+# back for the router's pin access the placement overflows after its first
+# route (99 gcells at 0.10 0.10 0.05 0.0, 359 at the values above), and the
+# incremental reroutes of the repairs and the antenna repair raise that (R9's
+# database: 544). Row route_overflow of signoff/pending.
+ROUTE_MAX_OVERFLOW = 1500
+
+# The antenna repair on the global routes treats a net as breaking the rule
+# once its estimated ratio comes within this many percent of the limit.
+ANTENNA_RATIO_MARGIN = 10
 
 # The detailed router stops after ROUTE_ITERATIONS passes, whatever is left,
 # so that routing, fill, GDS and sign-off end within about three hours on
-# this machine (R6's first twelve passes took 1 h 45 min). What is left
+# this machine (R6's first twelve passes took 1 h 45 min, R9's first ten
+# 2 h 32 min). What is left
 # stands in the route summary and in sign-off. Antennas are repaired on the
 # global routes; the rounds after detailed routing run only with at most
 # ANTENNA_MAX_VIOLATIONS router violations left, each on a third of the
 # passes. The timing ECO's router runs passes 0 to ECO_ROUTE_ITERATIONS, and
 # can reroute nets next to the ones that the ECO touched.
-ROUTE_ITERATIONS       = 12
+ROUTE_ITERATIONS       = 10
 ECO_REPAIR             = 1
 ECO_ROUTE_ITERATIONS   = 8
 ANTENNA_ROUNDS         = 1

@@ -122,8 +122,11 @@ puts "global route overflow after repair $overflow (before $overflow_before)"
 
 # Antennas are repaired on the global routes, so that the detailed router
 # places the diodes' wires with the rest. Diodes put in after detailed
-# routing (run R6) took the router from 134 violations to 57,824.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+# routing (run R6) took the router from 134 violations to 57,824. A net is
+# repaired once its estimated ratio comes within ANTENNA_RATIO_MARGIN percent
+# of the limit: at 30 the repair put 5,039 diodes into G13's channel (R9),
+# where R6a's detailed routes broke the rule on 753 nets.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -allow_congestion
 check_placement -verbose
 
 # The antenna repair reroutes the nets that it touches, and some came back
