@@ -175,13 +175,15 @@ ROUTE_ADJUSTMENT = 0.15 0.15 0.10 0.10
 ROUTE_CONGESTION_ITERATIONS = 80
 ROUTE_CRITICAL_NETS = 0
 
-# Global-route overflow, after the repairs on the global routes, up to which
-# detailed routing still starts. It is not zero: with enough of met1 held
+# Global-route overflow up to which detailed routing still starts, counted
+# on the guides that it follows. It is not zero: with enough of met1 held
 # back for the router's pin access the placement overflows after its first
-# route (99 gcells at 0.10 0.10 0.05 0.0, 359 at the values above), and the
-# incremental reroutes of the repairs and the antenna repair raise that (R9's
-# database: 544). Row route_overflow of signoff/pending.
-ROUTE_MAX_OVERFLOW = 1500
+# route (99 gcells at 0.10 0.10 0.05 0.0, 359 at the values above). The
+# repairs' incremental reroutes raised that to 544 (R9) and 1,780 (R10), so
+# the route stage first routes the whole design again when
+# ROUTE_FINAL_REROUTE is set. Row route_overflow of signoff/pending.
+ROUTE_MAX_OVERFLOW  = 1500
+ROUTE_FINAL_REROUTE = 1
 
 # The antenna repair on the global routes treats a net as breaking the rule
 # once its estimated ratio comes within this many percent of the limit.

@@ -10,19 +10,68 @@ read_db $::env(STAGE_DIR)/global_route.odb
 set block  [ord::get_db_block]
 set report $::env(REPORT_DIR)
 
+set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) \
+  -clock $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER)
+
+# -----------------------------------------------------------------------------
+# Global routes for the detailed router
+# -----------------------------------------------------------------------------
+
+# The repairs on the global routes reroute only the nets they touch, without
+# the congestion iterations, and in R10 that took the overflow from 359 to
+# 1,780 gcells. The whole design is routed again here, so that the detailed
+# router follows guides from a full congestion-driven route.
+if {$::env(ROUTE_FINAL_REROUTE)} {
+  define_corners ss ff
+  read_liberty -corner ss $::env(LIB_SLOW)
+  read_liberty -corner ff $::env(LIB_FAST)
+  foreach lib $::env(SRAM_LIBS) {
+    read_liberty -corner ss $lib
+    read_liberty -corner ff $lib
+  }
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  source flow/rc.tcl
+  apply_rc {ss ss ff ff}
+
+  foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  tee -quiet -file $report/route_guides.txt "global_route -allow_congestion \
+    -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+    -congestion_report_file $report/route_guides_congestion.rpt -verbose"
+  set overflow ""
+  foreach line [split [exec cat $report/route_guides.txt] "\n"] {
+    regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow
+  }
+
+  estimate_parasitics -global_routing
+  set lines [list "route guides overflow [expr {$overflow eq "" ? "unknown" : $overflow}]"]
+  foreach corner {ss ff} {
+    lappend lines [format "route guides %s setup WNS %8.3f ns, TNS %10.3f ns, hold WNS %8.3f ns, TNS %10.3f ns" \
+      $corner [expr {min(0, [sta::worst_slack -scene $corner -max])}] [sta::total_negative_slack -scene $corner -max] \
+      [expr {min(0, [sta::worst_slack -scene $corner -min])}] [sta::total_negative_slack -scene $corner -min]]
+  }
+  check_antennas -report_file $report/route_guides_antennas.txt
+  lappend lines "route guides antenna nets [ant::antenna_violation_count]"
+  set handle [open $report/route_guides_timing.txt w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts [join $lines "\n"]
+} else {
+  set summary [exec cat $report/global_route_timing.txt]
+  regexp {global route overflow (\d+)} $summary -> overflow
+}
+
 # A crowded global route leaves the detailed router thousands of shorts to
 # chase for hours, so the stage stops above ROUTE_MAX_OVERFLOW.
-set summary [exec cat $report/global_route_timing.txt]
-if {![regexp {global route overflow (\d+)} $summary -> overflow] || $overflow > $::env(ROUTE_MAX_OVERFLOW)} {
-  error "global route overflow [expr {[info exists overflow] ? $overflow : "unknown"}], detailed routing not started"
+if {![info exists overflow] || $overflow eq "" || $overflow > $::env(ROUTE_MAX_OVERFLOW)} {
+  error "global route overflow [expr {[info exists overflow] && $overflow ne "" ? $overflow : "unknown"}], detailed routing not started"
 }
 
 # -----------------------------------------------------------------------------
 # Detailed routing
 # -----------------------------------------------------------------------------
-
-set_routing_layers -signal $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER) \
-  -clock $::env(MIN_ROUTE_LAYER)-$::env(MAX_ROUTE_LAYER)
 
 detailed_route \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
