@@ -29,6 +29,7 @@ if {$::env(ROUTE_FINAL_REROUTE)} {
     read_liberty -corner ss $lib
     read_liberty -corner ff $lib
   }
+  set ::clock_tree_built 1
   read_sdc constraints/func.sdc
   set_propagated_clock [all_clocks]
   source flow/rc.tcl
