@@ -202,8 +202,9 @@ Other targets: `make synth`, `make place`, `make reports`, the thin revision's
 `-thin` stages up to `make views-thin`, `make pin-compare`, `make pin-compare-bad`,
 `make diagnose` and `make diagnose-bad` (routing diagnosis of `BUILD`),
 `make picture`, `make cts`, `make scan-repair`, `make global-route` (repair
-on the global routes; it stops above `ROUTE_MAX_OVERFLOW`), `make route`
-(detailed routing, at most `ROUTE_ITERATIONS` passes), `make eco` (timing
+on the global routes), `make route` (a full global route again, then
+detailed routing of at most `ROUTE_ITERATIONS` passes; it refuses to start
+above `ROUTE_MAX_OVERFLOW`), `make eco` (timing
 ECO on the routed database), `make final` (fill, extraction, final timing),
 `make gds`, `make views`, `make picture-routed`, `make clock-report`,
 `make signoff` (the full `signoff` run and the project's own scripts;
