@@ -199,7 +199,12 @@ ANTENNA_RATIO_MARGIN = 10
 # passes. The timing ECO's router runs passes 0 to ECO_ROUTE_ITERATIONS, and
 # can reroute nets next to the ones that the ECO touched.
 ROUTE_ITERATIONS       = 10
-ECO_REPAIR             = 1
+
+# The ECO's router passes cover the whole block, and on R10's route, which
+# ends its passes with over 10,000 violations, its two rounds would take
+# about three hours at fourteen threads. It reports only (ECO_REPAIR 0) until
+# a route ends clean (row eco of signoff/pending).
+ECO_REPAIR             = 0
 ECO_ROUTE_ITERATIONS   = 8
 ANTENNA_ROUNDS         = 1
 ANTENNA_MAX_VIOLATIONS = 200
