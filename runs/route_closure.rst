@@ -273,7 +273,79 @@ and left no routed database. The added cells (5,496 diodes and the repairs
 at the fitted RC) and the 544 overflowing gcells, against R6's 129, are the
 likely causes of the slow convergence; neither was measured apart.
 
-10. Open and not checked
+10. Route R10
+=============
+
+R10 is ``make gds`` at commits c872e55 (global route), 187d162 (route) and
+c3824d6 (ECO and after) on T23's placement and
+clock tree (build/gurla_rfi up to the shift repair, unchanged), with three
+changes that R8 and R9 had pointed to. The layer adjustments went back to
+R6's 0.15 0.15 0.10 0.10, since the first-pass met1 shorts had fallen from
+71,619 (R8, 0.05) to 61,383 (R9, 0.10) and R6 was the only route of this
+outline that converged. The antenna repair on the global routes took a
+ratio margin of 10% instead of 30% (``ANTENNA_RATIO_MARGIN``). The route
+stage now routes the whole design globally again before the detailed
+router (``ROUTE_FINAL_REROUTE``), since the repairs' incremental reroutes
+had taken the overflow from 359 to 1,780 gcells. The router was held to
+passes 0 to 10 (``ROUTE_ITERATIONS`` 10).
+
+The global-route stage reported:
+
+.. code-block:: text
+
+   global route overflow 359                       (first route; G13: 99)
+   before repair ss  setup WNS  -10.675 ns, TNS  -1542.068 ns, hold WNS -1.060 ns
+   global route ss  setup WNS   -1.790 ns, TNS    -58.914 ns, hold WNS  0.000 ns
+   global route ff  setup WNS    0.000 ns, TNS      0.000 ns, hold WNS -0.060 ns
+   global route overflow 1780                      (after the incremental reroutes)
+   [INFO GRT-0015] Inserted 1796 diodes.           (then 695, 298, 159, 109: 3,057 in all)
+   [INFO ANT-0002] Found 40 net violations.
+
+The full reroute in the route stage gave 1,443 overflowing gcells (met1
+568, met2 537, met3 264, met4 74) against the first route's 359 (128, 96,
+114, 21), so most of the rise comes from the repairs' cells and diodes, not
+from the incremental reroutes. On the new guides the estimate read setup
+-2.410 ns and hold -2.131 ns at ss, -0.959 ns at ff, and 428 antenna nets.
+A first start of the stage read the SDC before the flag that makes the port
+budgets count from the built tree, and reported a 5.4 ns hold miss at the
+ports; it was stopped before the detailed router's first pass and started
+again with the flag set.
+
+The detailed router's passes at fourteen threads:
+
+.. code-block:: text
+
+   pass       0        1        2        3        4        5        6        7        8        9       10
+   R10    102,792   77,084   74,136   37,881   25,664   20,527   17,205   14,746   12,593   10,068    6,377
+   R9     115,808   89,017   84,642   48,095   34,512   29,438   25,818   23,341   21,553   19,591
+   R6      81,985   59,633   56,597   24,493   12,923    8,435    6,465    5,005    4,029    3,160
+   time      9:06     9:59     8:43    14:31    10:20     8:37     7:48     8:43    12:02    22:14    31:43
+
+R10 ended after 2 h 24 min with 6,377 violations (met1 1,534 spacing and
+2,671 shorts, met2 574 and 1,089, met3 109 and 253, met4 82 and 54) and 445
+antenna nets; the antenna round after the router was left out, since it
+runs only below 200 violations. It routed 3,838 mm of wire (met1 1,396,
+met2 1,190, met3 956, met4 296). R10 is faster than R9 at every pass and
+slower than R6, and its count fell by a fifth a pass from pass 4 on against
+R6's quarter. Which of the three changes gave the gain over R9 was not
+measured apart. The gap to R6 is likely the added cells: 772,540
+um2 of logic after the repairs against 633,977 um2 entering the floorplan,
+a placed density of about 65% of the free area on average.
+
+The router was stopped by its pass limit, not by convergence, and its
+database went on to report-only ECO, fill, GDS and sign-off (runs/signoff_r10.rst).
+The build's make was stopped while the router ran, so that the ECO setting
+could change without a new route; the router ran to its end, and the stage's
+stamp was written from the same recipe's hash.
+
+The thin revision's global route ran beside R10's at the same settings
+(``make global-route-thin``). It overflowed in 8,482 gcells after its first
+route (1,779 at R8's settings), read setup -21.68 ns at ss before the
+repair and -3.67 ns after its setup repair, and its repair's incremental
+reroute left 13,678. It was stopped before the antenna repair to give the
+cores to R10's router.
+
+11. Open and not checked
 ========================
 
 * Shift-mode setup at the scan enable and the clock gates' test enables
