@@ -25,7 +25,12 @@ if {$part eq "abstract"} {
   set die    [$block getDieArea]
   set handle [open $out/$::env(DESIGN)_pins.csv w]
   puts $handle "name,direction,edge,layer,x_um,y_um,from_west_um,from_north_um,width_um,height_um"
-  foreach bterm [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} [$block getBTerms]] {
+  set bterms {}
+  foreach bterm [$block getBTerms] {
+    lappend bterms [list [$bterm getName] $bterm]
+  }
+  foreach entry [lsort -dictionary -index 0 $bterms] {
+    set bterm [lindex $entry 1]
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
         set x  [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -57,7 +62,9 @@ if {$part eq "abstract"} {
 # -----------------------------------------------------------------------------
 
 # The written file holds the values that the sign-off installation's script
-# computed, so it reads without that installation.
+# computed, so it reads without that installation. Each budget refers to the
+# register clock pin nearest the mean arrival when the SDC is read, so the
+# extracted parasitics go in first.
 set ::clock_tree_built 1
 
 if {[regexp {^sdc_(\w+)$} $part -> mode]} {
@@ -65,6 +72,7 @@ if {[regexp {^sdc_(\w+)$} $part -> mode]} {
   foreach lib $::env(SRAM_LIBS) {
     read_liberty $lib
   }
+  read_spef $::env(STAGE_DIR)/final_ss.spef
   read_sdc constraints/$mode.sdc
   write_sdc -no_timestamp $out/$::env(DESIGN)_$mode.sdc
   exit
@@ -83,9 +91,9 @@ read_liberty [expr {$corner eq "ss" ? $::env(LIB_SLOW) : $::env(LIB_FAST)}]
 foreach lib $::env(SRAM_LIBS) {
   read_liberty $lib
 }
+read_spef $::env(STAGE_DIR)/final_$corner.spef
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(STAGE_DIR)/final_$corner.spef
 
 write_timing_model -library_name $::env(DESIGN)_$corner $out/$::env(DESIGN)_$corner.lib
 file copy -force $::env(STAGE_DIR)/final_$corner.spef $out/$::env(DESIGN)_$corner.spef
