@@ -10,30 +10,29 @@ the block is configured over a byte-wide register ring on its own clock. The
 block is one flat level, `gurla_rfi`, on sky130hd with eight SRAM macros. Its
 late revision `gurla_rfi_thin` loses a strip at the south edge.
 
-![Base outline at 2.93:1, run R6a routed (134 router violations, no ECO), met5 straps hidden (runs/signoff_r6.rst)](runs/gurla_rfi_r6a_routed.png)
+![Base outline at 2.93:1, run R10 routed (6,377 router violations, no ECO), met5 straps hidden (runs/signoff_r10.rst)](runs/gurla_rfi_routed.png)
 
 **Status: not signed off.** The base outline is 2.93:1 (die 3224.1 x
-1101.6 um, 3,551,633 um2) at 43%. The last routed database that went
-through a full `signoff` run is still R6a (runs/signoff_r6.rst): SIGNOFF
-FAIL, 22 checks passed, open routing (134 router violations), antenna (753
-nets), DRC, LVS, slack (func setup -9.354 ns at ss), clocks and electrical.
-Its timing misses came from estimates that saw under half of the extracted
-wire capacitance. The flow now estimates wires with values fitted to that
-extraction (flow/rc.tcl), moves each SRAM's clock gate beside it, balances
-the clock tree across its gates, and repairs antennas and timing on the
-global routes; on the global routes setup reads -1.6 to -1.9 ns at ss with
-hold met (runs/route_closure.rst). Global routing reached zero overflow only
-with 5% of met1 held back, which slowed detailed routing 2.5 times (R8,
-stopped); the database with 10% held back has 544 overflowing gcells after
-its repairs, and its detailed route converged slower than R6's at every
-pass and was stopped in its tenth pass with 19,591 violations (R9).
-Shift-mode setup misses by about 2.5 ns at ss at the scan enable. The timing
-ECO repaired R7's route from -9.23 to -3.08 ns with hold met, but has not
-run on a database of the current flow. The thin revision's global route
-overflows in 1,779 gcells. `make signoff` has not
-run as one command from a clean checkout, and release 1.0 is not declared.
-Figures come from commit fa396e7 and the records it names; the RTL is
-frozen at 52f4aa3.
+1101.6 um, 3,551,700 um2) at 43%. Run R10 is the first routed database of
+the current flow to go through the full `signoff` run, with `--record`
+(runs/signoff_r10.rst): SIGNOFF FAIL with 22 checks passed. Its one failed
+check asked for the pending row of the old recorded figures to be removed,
+which is done, and routing, antenna, DRC, LVS, slack, clocks and electrical
+are open. Its
+detailed router stopped at its pass limit with 6,377 violations after 2 h
+24 min (runs/route_closure.rst, section 10). Functional setup at ss is
+-1.937 ns, where R6a had -9.354 ns, so the wire estimate fitted to the
+extraction holds (-1.790 ns on the global routes). Hold misses by 2.10 ns
+at ss and 0.77 ns at ff, because the routed gated branches of clk run up to
+2 ns slower than estimated (clk insertion 5.2 to 8.6 ns at ss). Shift-mode
+setup misses by 4.24 ns at ss at the scan enable. The timing ECO only
+reported on R10; its repair on a copy of R10's route is recorded in
+runs/eco_trial.rst. A skew trim of the clock tree balanced clk to 0.25 ns
+at the tree stage but not on the global routes, so it is a setting, off
+(runs/clock_tree.rst). The thin revision's global route overflows in 8,482
+gcells and is not routed. `make signoff` has not run as one command from a
+clean checkout, and release 1.0 is not declared. Figures come from commit
+73668f8 and the records it names; the RTL is frozen at 52f4aa3.
 
 ## RTL freeze
 
@@ -56,26 +55,25 @@ section 7.1, are:
 
 ## Targets and results
 
-The base's figures below come from run R6a (commit d35e8ed), the last
-routed database to reach sign-off, and from the later runs that the last
-column names.
+The base's figures below come from the sign-off run of R10 (commit 73668f8)
+and from the runs that the last column names.
 
 | Target (the specification's) | Result | Run |
 |---|---|---|
 | Latency exactly 1,040 clocks for every sample | 1,040, asserted for every sample of every run | testbench, all runs |
 | Both polarizations on every clock | 1.000 samples per clock per polarization | testbench, workload |
 | Next pulse accepted 1,300 clocks after the last | 1,300 (1,299 is refused) | testbench, workload and spacing |
-| About 40,000 cells | 55,502 cells at `FIT_WIDTH` 12 (planned size corrected) | runs/synthesis_width.rst, runs/rtl_check.rst |
+| About 40,000 cells | 55,494 cells at `FIT_WIDTH` 12 (planned size corrected) | runs/synthesis_width.rst, runs/signoff_r10.rst |
 | Starting utilization 43%, about 3:1 | 42.99%, die 3224.1 x 1101.6 um (2.93:1) | doc/plan.rst 7.1, runs/place_outline.rst |
-| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -9.354 ns at ss routed without ECO (R6a, old estimate); -1.912 ns on R9's global routes; -3.075 ns after the ECO on R7's route | runs/signoff_r6.rst, runs/route_closure.rst, runs/eco_trial.rst |
-| Hold at ss and ff with 50 ps uncertainty | -0.719 ns at ss, -0.211 ns at ff routed without ECO (R6a); met on R9's global routes and after the ECO on R7's route | runs/signoff_r6.rst, runs/route_closure.rst, runs/eco_trial.rst |
-| Scan shift at 20 MHz | -3.648 ns at ss routed without ECO (R6a); -2.573 ns at ss after the shift repair of R9's placement, at the scan enable; the scan shift simulation passes on R7 | runs/signoff_r6.rst, runs/route_closure.rst |
-| Thin revision at 47% | 46.87%, die 3224.1 x 1063.5 um; 1,779 overflowing gcells before repair | runs/place_thin.rst, runs/route_closure.rst |
+| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -1.937 ns at ss routed without ECO (370 endpoints) | runs/signoff_r10.rst |
+| Hold at ss and ff with 50 ps uncertainty | -2.100 ns at ss, -0.765 ns at ff routed without ECO, from the routed clock branches | runs/signoff_r10.rst |
+| Scan shift at 20 MHz | -4.241 ns at ss routed without ECO, at the scan enable; the scan shift simulation passes through all eight chains on R10 | runs/signoff_r10.rst |
+| Thin revision at 47% | 46.87%, die 3224.1 x 1063.5 um; 8,482 overflowing gcells at the base's settings, not routed | runs/place_thin.rst, runs/route_closure.rst |
 | Signals on met1 to met4, met5 for supply only | held by the router's layer setting and the CI check | make ci-flow |
-| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes) | runs/signoff_base.rst (R5) |
-| Power from the workload | 79.96 mW at tt_025C_1v80, each macro counted at 4 mW or more | runs/signoff_r6.rst (R6a) |
-| Static IR drop at most 3% per rail | passes, fed at the met5 strap ends alone | runs/signoff_r6.rst (R6a) |
-| Routing, DRC, LVS, antennas | R6a: 134 router violations, 15 shorts between nets, 82 DRC markers in 4 rules, 14 LVS shorts, 753 antenna nets; R9 stopped at 19,591 router violations after pass 9, 54 antenna nets on its global routes | runs/route_base.rst, runs/signoff_r6.rst, runs/route_closure.rst |
+| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes) | runs/signoff_r10.rst |
+| Power from the workload | 86.07 mW at tt_025C_1v80, each macro counted at 4 mW or more | runs/signoff_r10.rst |
+| Static IR drop at most 3% per rail | passes, fed at the met5 strap ends alone | runs/signoff_r10.rst |
+| Routing, DRC, LVS, antennas | R10: 6,377 router violations; 12 DRC rules broken (m1.2 1,088, m2.2 407 and others), 173 LVS shorts, 445 antenna nets | runs/route_closure.rst, runs/signoff_r10.rst |
 
 ## Closed and open
 
@@ -116,35 +114,45 @@ Closed:
 
 Open (each is a row in signoff/pending):
 
-- Routing is not clean. R6 (129 overflowing gcells) ended its 25 passes
-  with 134 violations, and its first antenna round after detailed routing
-  went to 57,824 violations. Antennas are now repaired on the global routes
-  (5,496 diodes in R8, 54 nets left). Zero overflow came only with 5% of
-  met1 and met2 held back (G8), and R8's detailed router then met 72,000
-  met1 shorts in its first pass and took 13 minutes a pass, so it was
-  stopped. R9 started from 544 overflowing gcells with 10% held back and
-  stood at 19,591 violations after pass 9, which took 41 minutes, so it was
-  stopped too (runs/route_closure.rst). No routed database of the current
-  flow exists. The 90-minute budget for detailed routing is not met.
-- The timing ECO now plans its repair on a copy of the routed database
-  without detailed wires, where OpenROAD's repair runs, and replays the
-  changes on the routed database with odb calls. On R7's route it took
-  functional setup at ss from -9.232 to -3.075 ns and met hold at both
-  corners in both modes, while the router's count rose from 1,094 to 5,535
-  after three passes (runs/eco_trial.rst). It has not run on a database
-  that `make signoff` builds; R9 ran with the earlier, report-only stage.
-- Shift-mode setup misses by about 2.5 ns at ss at the scan enable pins of
-  about 10,500 scan flops and at the clock gates' test enables. The scan
-  enable's tree from the west edge takes about 5 ns at the fitted wire RC,
-  where the 45 ns input delay leaves about 4, and the registers behind
-  clock gates take their clock up to 1.8 ns before the mean arrival that
-  the budget counts from. A repeater trunk to the tree's root made it worse
-  in both forms tried (runs/route_closure.rst, section 8).
-- `make signoff` has not run as one command from a clean checkout. Its
-  parts ran one by one on R5 in an earlier session.
-- The thin revision's global route overflows in 1,779 gcells before its
-  repair, so it has not been routed, and its views, its sign-off run and
-  the pin comparison of final databases have not run.
+- Routing is not clean. R10, with R6's layer adjustments, a 10% antenna
+  margin and a full global route before the detailed router, ended its 11
+  passes with 6,377 violations in 2 h 24 min, against R9's 19,591 after 10
+  passes and R6's 134 after 25 (runs/route_closure.rst, section 10). Its
+  route stage found 1,443 overflowing gcells on the repaired design, 359
+  before the repairs' cells and diodes, so detailed routing starts above
+  zero under a gate of 1,500. The logic grew from 634,000 to 773,000 um2 in
+  scan insertion, trees and repair, about 65% of the area left to it by the
+  macros. The 90-minute budget for detailed routing is not met, and the
+  antenna round after the router did not run (445 nets break the rule).
+- The clock trees. On R10's route clk arrives at its registers between 5.2
+  and 8.6 ns at ss, and routed gated branches took up to 2 ns more than
+  estimated, which gives the hold misses (-2.10 ns at ss, -0.77 ns at ff)
+  and the port skew of 0.79 ns in func against 0.5. The skew trim of
+  runs/clock_tree.rst balanced clk to 0.25 ns at the tree stage, but the
+  global routes undid it (hold -0.53 ns at ss after the repair there), so
+  it is a setting, off. Routing the clock nets on met3 and met4 or with a
+  non-default rule was not tried.
+- The timing ECO plans its repair on a copy of the routed database without
+  detailed wires and replays the changes on the routed database with odb
+  calls. R10 ran it report-only (`ECO_REPAIR` 0), since its router passes
+  on a route with over 6,000 violations would not have ended in time; its
+  repair on a copy of R10's route is recorded in runs/eco_trial.rst
+  (trial E10).
+- Shift-mode setup misses by 4.24 ns at ss at the scan enable pins of
+  about 10,800 endpoints. The scan enable's tree from the west edge takes
+  about 5 ns at the fitted wire RC, where the 45 ns input delay leaves about
+  4, registers behind clock gates take their clock early, and the ring
+  clock's gates are timed against clk's mean arrival. A repeater trunk to
+  the tree's root made it worse in both forms tried (runs/route_closure.rst,
+  section 8).
+- `make signoff` has not run as one command from a clean checkout. On R10
+  its base parts ran one by one from the build folder: the `signoff` run,
+  `make clock-report` (fails: 11 clock pins over 1.5 ns of slew at ss) and
+  its bad input, `make scan-sim` (passes) and `make views` (written).
+- The thin revision's global route overflows in 8,482 gcells at the base's
+  current settings (1,779 at R8's), so it has not been routed, and its
+  views, its sign-off run and the pin comparison of final databases have
+  not run.
 - The scan-enable and reset distribution is a clustered tree with the clock
   gates on a branch of their own, not the spine along the centre channel
   that the closure plan asks for. They take 264 mm and 115 mm of the global
