@@ -155,6 +155,20 @@ MIN_ROUTE_LAYER     = met1
 MAX_ROUTE_LAYER     = met4
 
 # -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+# The skew trim (flow/cts.tcl) takes the tree builder's delay chains out, puts
+# repeaters on the trunks only, splits wide leaf nets and balances the built
+# tree with delay cells. On the clock-tree database it brought the spread of
+# clk's register arrivals at ss from 1.82 to 0.26 ns, but on the global routes
+# single branches of its tree took up to 2 ns longer than the estimate, hold
+# still missed by 0.53 ns at ss after the repair there, and the overflow rose
+# from 544 to 2,169 (Run record: clock tree skew of clk, section 4). It is
+# off until the global routes keep the tree's balance.
+CLOCK_TRIM = 0
+
+# -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 

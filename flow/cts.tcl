@@ -40,6 +40,18 @@ proc report_corners {title} {
   return $lines
 }
 
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc legalize {} {
+  set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
+    -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
+  puts "fence members added: [join_unit_fences [ord::get_db_block]]"
+  detailed_placement
+}
+
 # -----------------------------------------------------------------------------
 # SRAM clock pins
 # -----------------------------------------------------------------------------
@@ -67,7 +79,9 @@ puts "sram clock pins moved off the port nets: [llength $sram_clock_pins]"
 # the SRAM's clock came 0.7 ns after its write-data registers' (hold miss at
 # ss). Each gate that clocks nothing but one SRAM moves beside that SRAM's
 # clock pin, outside the pin edge's keep-out, and the tree then reaches the
-# gate's own clock pin there.
+# gate's own clock pin there. With the skew trim the gate is taken at drive 4,
+# because at drive 2 the SRAM clock pin saw 0.163 ns of slew at tt against
+# 0.15 ns.
 set gates_moved 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -95,6 +109,9 @@ foreach inst [$block getInsts] {
     }
     $driver setLocation $x $gy
     $driver setPlacementStatus PLACED
+    if {$::env(CLOCK_TRIM)} {
+      $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+    }
     incr gates_moved
     puts [format "sram clock gate %s beside %s/%s at (%.1f, %.1f)" [$driver getName] \
       [$inst getName] [[$iterm getMTerm] getName] [expr {$x / 1000.0}] [expr {$gy / 1000.0}]]
@@ -106,11 +123,14 @@ puts "sram clock gates moved: $gates_moved"
 # Clock trees
 # -----------------------------------------------------------------------------
 
-# 186 clock gates put two to three more buffer levels on their registers'
-# branches than on the free ones. Without level balancing the tree of run
-# T19 spread the register clock arrivals by 2.3 to 2.9 ns at ss, and the
-# registers on port paths came up to 1.26 ns from the mean in R6a, against
-# 0.5 ns.
+# The tree builder gives the 186 clock gates a tree of their own beside the
+# register tree, and then chains buffers (delaybuf_*) in front of the
+# branches that its own estimate finds early. The estimate comes before the
+# trunk and the legalizer, and in trial Q1 the chained gate branches ended up
+# to 1 ns later than the register tree, which set the trim's target. With the
+# skew trim the chains are taken out again, and the trim balances the
+# finished tree. -balance_levels is obsolete in this release (CTS-0132) and
+# does nothing.
 
 estimate_parasitics -placement
 repair_clock_inverters
@@ -119,10 +139,25 @@ clock_tree_synthesis \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -sink_clustering_enable \
-  -balance_levels \
   -repair_clock_nets \
   -apply_ndr none \
   -dont_use_dummy_load
+
+if {$::env(CLOCK_TRIM)} {
+  set chained [lmap inst [$block getInsts] {expr {[string match delaybuf_* [$inst getName]] ? $inst : [continue]}}]
+  foreach inst $chained {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+  puts "delay buffers removed: [llength $chained]"
+}
 
 foreach entry $sram_clock_pins {
   lassign $entry iterm root
@@ -157,14 +192,256 @@ foreach name {clk ring_clk} {
 }
 
 # The trunk from each port to its tree runs over a millimetre, so it gets
-# repeaters of its own.
-repair_clock_nets -max_wire_length 500
+# repeaters of its own. repair_clock_nets puts repeaters on every long net of
+# the tree as well, and in trial Q0 those put up to two extra stages (0.9 ns
+# at ss) on some branches and none on others. With the skew trim, a load of
+# the root buffer that lies over 1 mm away gets a repeater every 800 um, and
+# no other net does. The repeaters serve the slew: on met4 they would shorten
+# the delay only beyond about 3 mm (RSZ-0065).
+proc repeat_trunk {net prefix} {
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found load_x load_y
+    set length [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    if {$length <= 1000000} continue
+    set share [expr {800000.0 / $length}]
+    set x [expr {($driver_x + ($load_x - $driver_x) * $share) / 1000.0}]
+    set y [expr {($driver_y + ($load_y - $driver_y) * $share) / 1000.0}]
+    set name ${prefix}_[incr ::trunk_repeaters]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] \
+      -load_pins [sta_pin $iterm] -location [list $x $y] \
+      -buffer_name ${name}_buffer -net_name ${name}_net
+    [$iterm getNet] setSigType CLOCK
+    repeat_trunk [$iterm getNet] $prefix
+  }
+}
 
-set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
-  -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
-puts "fence members added: [join_unit_fences [ord::get_db_block]]"
-detailed_placement
+if {$::env(CLOCK_TRIM)} {
+  set trunk_repeaters 0
+  foreach name {clk ring_clk} {
+    set root_buffer [[[[$block findBTerm $name] getNet] get1stSignalInput false] getInst]
+    repeat_trunk [[$root_buffer getFirstOutput] getNet] ${name}_trunk
+  }
+  puts "trunk repeaters: $trunk_repeaters"
+} else {
+  repair_clock_nets -max_wire_length 500
+  legalize
+}
+
+# -----------------------------------------------------------------------------
+# Wide leaf nets
+# -----------------------------------------------------------------------------
+
+# The tree builder stops dividing a branch at fifteen sinks however far apart
+# they lie, so the small trees under the clock gates end in buffers that drive
+# registers over 300 to 480 um, with up to 0.21 ns of slew at tt. The sinks of
+# such a net are halved along the longer side of their box until each group
+# spans at most 250 um, and each group gets a buffer of its own. A net whose
+# sinks lie together but far from their driver gets one buffer beside them.
+proc tree_node {inst} {
+  return [expr {[$inst getFirstOutput] ne "NULL"
+                && [regexp {__(clkbuf_|clkdlybuf4s|buf_|clkinv_|inv_|s?dlclkp_)} [[$inst getMaster] getName]]}]
+}
+
+proc pin_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $dx $dy]
+}
+
+proc split_sinks {iterms} {
+  if {[llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  lassign [pin_span $iterms] dx dy
+  if {$dx + $dy <= 250000} {
+    return [list $iterms]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set keyed [lmap iterm $iterms {list [lindex [$iterm getAvgXY] $axis] $iterm}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]]
+}
+
+proc split_leaves {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[tree_node [$iterm getInst]]} {
+      set output [[[$iterm getInst] getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        split_leaves $output
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} return
+  set groups [split_sinks $sinks]
+  lassign [pin_span [concat $sinks [list [$net getFirstOutput]]]] dx dy
+  if {[llength $groups] == 1 && $dx + $dy <= 250000} return
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / 1000.0 / [llength $group]}]
+      set y [expr {$y + $pin_y / 1000.0 / [llength $group]}]
+    }
+    set name clkleaf_[incr ::leaf_buffers]
+    set cell [expr {[llength $group] > 8 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+      -load_pins [lmap iterm $group {sta_pin $iterm}] -location [list $x $y] \
+      -buffer_name ${name}_buffer -net_name ${name}_net
+    [[lindex $group 0] getNet] setSigType CLOCK
+  }
+}
+
+if {$::env(CLOCK_TRIM)} {
+  set leaf_buffers 0
+  foreach name {clk ring_clk} {
+    split_leaves [[$block findBTerm $name] getNet]
+  }
+  puts "leaf buffers: $leaf_buffers"
+  legalize
+}
+
+# -----------------------------------------------------------------------------
+# Skew trim
+# -----------------------------------------------------------------------------
+
+# The gate tree reaches its registers 0.5 to 1.5 ns before the register tree
+# does. The trim times the finished tree and puts delay cells in front of
+# every branch, gate or leaf group that reaches its registers early, top down,
+# so that each lands just below the latest register of its clock. The delays
+# are the mean of each cell at ss in trial Q1, driving a clock buffer input.
+# The trim and the changes above that name it run only with CLOCK_TRIM set,
+# which is off for the reason given in flow/config.mk.
+set trim_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.95
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.56
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.44
+  sky130_fd_sc_hd__clkbuf_2        0.21
+}
+set trim_count 0
+
+proc trim_cell {need} {
+  foreach {cell delay} $::trim_cells {
+    if {$delay <= $need} { return $cell }
+  }
+  return ""
+}
+
+# Latest register arrival below each load of a clock net
+proc trim_scan {net} {
+  set loads {}
+  set worst ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output ""
+    if {[tree_node $inst]} {
+      set output [[$inst getFirstOutput] getNet]
+    }
+    if {$output eq "NULL"} {
+      set output ""
+    }
+    if {$output ne ""} {
+      set arrival [trim_scan $output]
+    } else {
+      set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    }
+    if {![string is double -strict $arrival] || $arrival < -1e9} continue
+    lappend loads [list $iterm $output $arrival]
+    if {$worst eq "" || $arrival > $worst} {
+      set worst $arrival
+    }
+  }
+  set ::trim_loads($net) $loads
+  return $worst
+}
+
+proc trim_insert {net iterms cell} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / 1000.0 / [llength $iterms]}]
+    set y [expr {$y + $pin_y / 1000.0 / [llength $iterms]}]
+  }
+  set name clktrim_[incr ::trim_count]
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+    -load_pins [lmap iterm $iterms {sta_pin $iterm}] -location [list $x $y] \
+    -buffer_name ${name}_buffer -net_name ${name}_net
+  [[lindex $iterms 0] getNet] setSigType CLOCK
+}
+
+# A branch that can take a delay cell gets one, and its own branches wait
+# for the next round. Early sinks of one net share a cell sized for the
+# least early of them, which is a strong buffer, because a delay cell would
+# drive them with a slow edge.
+proc trim_apply {net target} {
+  set early {}
+  set least ""
+  foreach load $::trim_loads($net) {
+    lassign $load iterm output arrival
+    set cell [trim_cell [expr {$target - $arrival}]]
+    if {$output ne ""} {
+      if {$cell ne ""} {
+        trim_insert $net [list $iterm] $cell
+      } else {
+        trim_apply $output $target
+      }
+    } elseif {$cell ne ""} {
+      lappend early $iterm
+      if {$least eq "" || $target - $arrival < $least} {
+        set least [expr {$target - $arrival}]
+      }
+    }
+  }
+  if {[llength $early] && $least >= 0.21} {
+    trim_insert $net $early sky130_fd_sc_hd__clkbuf_8
+  }
+}
+
+# The target stays at the latest arrival of the first round, so that a cell
+# that overshoots does not drag the others after it.
+proc trim_clock {name rounds} {
+  set root [[[ord::get_db_block] findBTerm $name] getNet]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set latest [trim_scan $root]
+    if {![info exists ::trim_target($name)]} {
+      set ::trim_target($name) $latest
+    }
+    set target $::trim_target($name)
+    set before $::trim_count
+    trim_apply $root $target
+    puts [format "trim %-8s round %d: target %.3f ns, latest %.3f ns, %d delay cells" $name $round \
+      $target $latest [expr {$::trim_count - $before}]]
+    if {$::trim_count == $before} break
+  }
+}
+
+if {$::env(CLOCK_TRIM)} {
+  foreach name {clk ring_clk} {
+    trim_clock $name 8
+  }
+  legalize
+  foreach name {clk ring_clk} {
+    trim_clock $name 2
+  }
+  legalize
+}
 
 # -----------------------------------------------------------------------------
 # Port budgets on the built tree
@@ -186,11 +463,7 @@ set before [report_corners "clock tree"]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
-set_placement_padding -global -left $::env(DETAIL_PAD) -right $::env(DETAIL_PAD)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
-  -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
-puts "fence members added: [join_unit_fences [ord::get_db_block]]"
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 
@@ -206,6 +479,21 @@ foreach clock {clk ring_clk} {
     lappend after [format "%-10s %-3s mean clock arrival %-8s %6.3f ns" "repaired" $corner $clock \
       [mean_clock_arrival $clock $corner]]
   }
+}
+
+# Register clock arrivals at ss
+foreach clock {clk ring_clk} {
+  set arrivals {}
+  foreach pin [sta::all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > -1e9} {
+      lappend arrivals $arrival
+    }
+  }
+  set low  [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  lappend after [format "%-10s ss  clock arrival %-8s %6.3f to %6.3f ns, spread %5.3f ns, %d pins" \
+    "repaired" $clock $low $high [expr {$high - $low}] [llength $arrivals]]
 }
 set handle [open $report/cts_timing.txt w]
 puts $handle [join [concat $before $after] "\n"]
