@@ -68,6 +68,8 @@ G11    43%       G8, incremental         global route     -5.999  -196.6  -0.094
 R8     43%       G11, second repair      detailed route   -1.625  -44.78  0.000   21 (3)    99,895   n/a        route_closure.rst
 G13    43%       T23, 10% on met1        global route     -1.912  -305.5  0.000   544 (3)   n/a      n/a        route_closure.rst
 R9     43%       G13, 12 passes          detailed route   -1.912  -305.5  0.000   544 (3)   19,591   n/a        route_closure.rst
+Q1     43%       G13, trim with chains   clock tree       -0.240  -0.240  0.041   n/a       n/a      n/a        clock_tree.rst
+Q2     43%       G13, skew trim          global route     -2.216  -144.3  -0.447  2169 (3)  n/a      n/a        clock_tree.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -86,3 +88,7 @@ C1 reports setup and hold after the clock tree and its repair; after global
 routing its functional setup at ss was -1.435 ns with routing estimates. T2
 reports setup and hold on the global routes after the tree, its repair and
 the shift-mode repair; its hold at ff is -0.181 ns with routing estimates.
+
+Q1 reports setup and hold after the clock tree and its repair. Q2 reports
+them on the global routes after their repairs, where its hold at ss was
+-0.530 ns. Q2's tree is behind the setting CLOCK_TRIM, which is off.
