@@ -68,6 +68,9 @@ G11    43%       G8, incremental         global route     -5.999  -196.6  -0.094
 R8     43%       G11, second repair      detailed route   -1.625  -44.78  0.000   21 (3)    99,895   n/a        route_closure.rst
 G13    43%       T23, 10% on met1        global route     -1.912  -305.5  0.000   544 (3)   n/a      n/a        route_closure.rst
 R9     43%       G13, 12 passes          detailed route   -1.912  -305.5  0.000   544 (3)   19,591   n/a        route_closure.rst
+R10    43%       T23, R6's adjustments   sign-off         -1.937  -248.1  -0.765  1,443 (4) 6,377    0.773      signoff_r10.rst
+Q1     43%       G13, trim with chains   clock tree       -0.240  -0.240  0.041   n/a       n/a      n/a        clock_tree.rst
+Q2     43%       G13, skew trim          global route     -2.216  -144.3  -0.447  2169 (3)  n/a      n/a        clock_tree.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -86,3 +89,12 @@ C1 reports setup and hold after the clock tree and its repair; after global
 routing its functional setup at ss was -1.435 ns with routing estimates. T2
 reports setup and hold on the global routes after the tree, its repair and
 the shift-mode repair; its hold at ff is -0.181 ns with routing estimates.
+
+(4) From the route stage's full global route of the repaired design, which
+the detailed router followed. R10 reports the sign-off command's extracted
+timing without ECO, its DRC column is the router's count after its last
+pass (10), and its area is the command's cell area.
+
+Q1 reports setup and hold after the clock tree and its repair. Q2 reports
+them on the global routes after their repairs, where its hold at ss was
+-0.530 ns. Q2's tree is behind the setting CLOCK_TRIM, which is off.
