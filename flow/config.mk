@@ -215,11 +215,11 @@ ANTENNA_RATIO_MARGIN = 10
 # can reroute nets next to the ones that the ECO touched.
 ROUTE_ITERATIONS       = 10
 
-# The ECO's router passes cover the whole block, and on R10's route, which
-# ends its passes with over 10,000 violations, its two rounds would take
-# about three hours at fourteen threads. It reports only (ECO_REPAIR 0) until
-# a route ends clean (row eco of signoff/pending).
-ECO_REPAIR             = 0
-ECO_ROUTE_ITERATIONS   = 8
+# The ECO's router passes cover the whole block. R10 ran it report-only, but
+# on a copy of R10's route both rounds at passes 0 to 3 took 53 minutes on
+# six router threads, met hold and took setup from -1.805 to -1.198 ns at ss
+# (trial E10), so the repair is on again at four passes a round.
+ECO_REPAIR             = 1
+ECO_ROUTE_ITERATIONS   = 3
 ANTENNA_ROUNDS         = 1
 ANTENNA_MAX_VIOLATIONS = 200

@@ -1,6 +1,6 @@
-==========================================
-Run record: timing ECO on the route of R7
-==========================================
+=================================================
+Run record: timing ECO on the routes of R7 and R10
+=================================================
 
 1. Result
 =========
@@ -118,7 +118,42 @@ changed. The router took 1 h 55 min of processor time in the functional
 round, so at fourteen threads its part should take 10 to 15 minutes, which
 was not measured.
 
-4. Not checked
+4. Trial E10 on R10's route
+===========================
+
+The same stage ran on a copy of R10's routed database and its extraction
+(runs/route_closure.rst, section 10), from a snapshot of commit c3824d6, on
+four threads with the router on six and held to passes 0 to 3, beside R10's
+fill, GDS and sign-off::
+
+   make eco BUILD=<copy> -o route ECO_REPAIR=1 ECO_ROUTE_ITERATIONS=3 THREADS=4 ROUTE_THREADS=6
+
+Both rounds ended in 53 minutes. The functional round added 389 cells,
+resized 98 and removed 3, and its router changed 1,416 nets; the shift
+round added 24 and resized 6. Hold was met at both corners in both modes,
+and functional setup at ss improved from -1.805 to -1.198 ns:
+
+.. code-block:: text
+
+   func   before    ss  setup WNS   -1.805 ns, TNS   -172.228 ns, hold WNS   -1.971 ns
+   func   before    ff  setup WNS    0.000 ns, TNS      0.000 ns, hold WNS   -0.686 ns
+   eco func route violations 7983
+   shift  before    ss  setup WNS   -4.125 ns, TNS -19866.077 ns, hold WNS   -1.702 ns
+   eco shift route violations 7707
+   func   extracted ss  setup WNS   -1.198 ns, TNS   -139.733 ns, hold WNS    0.000 ns
+   func   extracted ff  setup WNS    0.000 ns, TNS      0.000 ns, hold WNS    0.000 ns
+   shift  extracted ss  setup WNS   -3.312 ns, TNS -11846.549 ns, hold WNS    0.000 ns
+   shift  extracted ff  setup WNS    0.000 ns, TNS      0.000 ns, hold WNS    0.000 ns
+
+The plan estimated -0.087 ns for functional setup, and the extraction found
+-1.198 ns, so the replay's new routes again came out longer than the plan's
+estimate. The router's count rose from 6,377 to 7,707, and the antenna nets
+from 445 to 452. The result had no fill, GDS or sign-off run. The run time
+at six router threads, against R10's own estimate of about three hours at
+eight passes a round, led to ``ECO_REPAIR`` 1 with ``ECO_ROUTE_ITERATIONS``
+3 in the flow settings after R10.
+
+5. Not checked
 ==============
 
 The router was held to passes 0 to 3, where the stage's default is 8, and

@@ -69,6 +69,7 @@ R8     43%       G11, second repair      detailed route   -1.625  -44.78  0.000 
 G13    43%       T23, 10% on met1        global route     -1.912  -305.5  0.000   544 (3)   n/a      n/a        route_closure.rst
 R9     43%       G13, 12 passes          detailed route   -1.912  -305.5  0.000   544 (3)   19,591   n/a        route_closure.rst
 R10    43%       T23, R6's adjustments   sign-off         -1.937  -248.1  -0.765  1,443 (4) 6,377    0.773      signoff_r10.rst
+E10    43%       R10, ECO repair         ECO              -1.198  -139.7  0.000   n/a       7,707    n/a        eco_trial.rst
 Q1     43%       G13, trim with chains   clock tree       -0.240  -0.240  0.041   n/a       n/a      n/a        clock_tree.rst
 Q2     43%       G13, skew trim          global route     -2.216  -144.3  -0.447  2169 (3)  n/a      n/a        clock_tree.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
@@ -93,7 +94,8 @@ the shift-mode repair; its hold at ff is -0.181 ns with routing estimates.
 (4) From the route stage's full global route of the repaired design, which
 the detailed router followed. R10 reports the sign-off command's extracted
 timing without ECO, its DRC column is the router's count after its last
-pass (10), and its area is the command's cell area.
+pass (10), and its area is the command's cell area. E10 reports the ECO
+stage's own extraction and timing on a copy of R10's route.
 
 Q1 reports setup and hold after the clock tree and its repair. Q2 reports
 them on the global routes after their repairs, where its hold at ss was

@@ -26,8 +26,8 @@ extraction holds (-1.790 ns on the global routes). Hold misses by 2.10 ns
 at ss and 0.77 ns at ff, because the routed gated branches of clk run up to
 2 ns slower than estimated (clk insertion 5.2 to 8.6 ns at ss). Shift-mode
 setup misses by 4.24 ns at ss at the scan enable. The timing ECO only
-reported on R10; its repair on a copy of R10's route is recorded in
-runs/eco_trial.rst. A skew trim of the clock tree balanced clk to 0.25 ns
+reported on R10; on a copy of R10's route it met hold and took setup to
+-1.198 ns (runs/eco_trial.rst). A skew trim of the clock tree balanced clk to 0.25 ns
 at the tree stage but not on the global routes, so it is a setting, off
 (runs/clock_tree.rst). The thin revision's global route overflows in 8,482
 gcells and is not routed. `make signoff` has not run as one command from a
@@ -134,10 +134,12 @@ Open (each is a row in signoff/pending):
   non-default rule was not tried.
 - The timing ECO plans its repair on a copy of the routed database without
   detailed wires and replays the changes on the routed database with odb
-  calls. R10 ran it report-only (`ECO_REPAIR` 0), since its router passes
-  on a route with over 6,000 violations would not have ended in time; its
-  repair on a copy of R10's route is recorded in runs/eco_trial.rst
-  (trial E10).
+  calls. R10 ran it report-only (`ECO_REPAIR` 0). On a copy of R10's route
+  (trial E10, runs/eco_trial.rst) it met hold at ss and ff in both modes and
+  took functional setup at ss from -1.805 to -1.198 ns and shift setup from
+  -4.125 to -3.312 ns in 53 minutes, while the router's count rose from
+  6,377 to 7,707. The result had no fill, GDS or sign-off run. The flow now
+  repairs again, at four router passes a round.
 - Shift-mode setup misses by 4.24 ns at ss at the scan enable pins of
   about 10,800 endpoints. The scan enable's tree from the west edge takes
   about 5 ns at the fitted wire RC, where the 45 ns input delay leaves about
