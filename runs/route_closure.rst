@@ -349,11 +349,15 @@ cores to R10's router.
 ========================
 
 * Shift-mode setup at the scan enable and the clock gates' test enables
-  (section 5).
-* The ECO (section 6).
-* The global-route timing is the estimate with the fitted RC. No routed
-  database of the new flow reached sign-off, so the fit has not been
-  checked against a fresh extraction.
+  (section 5; -4.241 ns at ss in R10's sign-off).
+* The clock trees on the route: R10's routed gated branches ran up to 2 ns
+  slower than estimated (runs/signoff_r10.rst, section 3).
+* The ECO ran report-only on R10 and with its repair on a copy of R10's
+  route (runs/eco_trial.rst, section 4).
+* The fitted wire estimate was checked against R10's extraction for the
+  worst functional setup only (-1.790 ns estimated, -1.937 ns in sign-off),
+  not net by net.
 * ``make diagnose`` refuses the trials' databases: on T19 the gcell
   overflow on met3 added up to 200 against the router's 201, and after an
   incremental reroute the router writes no overflow table for it to check.
+  It was not run on R10.

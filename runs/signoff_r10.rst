@@ -96,14 +96,16 @@ balanced. This is open together with the clock tree's own spread
 ======================================
 
 ``make clock-report`` failed as above, in both modes at ss, and
-``make clock-report-bad`` refused its tightened copy. The results of
-``make scan-sim`` and ``make views`` on R10 are given in the README's
-tables once they have run; neither had ended when this record was written.
+``make clock-report-bad`` refused its tightened copy. ``make scan-sim``
+shifted through all eight chains of the routed netlist (11,626 scan flops)
+and passed. ``make views`` stopped at first on a Tcl error in the pin file's
+sort and then, after its fix, wrote the GDS, the LEF abstract, the netlist,
+the pin file, the SDC of each mode and the Liberty model and SPEF of each
+corner. The views are of a database that is not signed off.
 
 5. Not checked
 ==============
 
-No ECO ran on this database before sign-off. A trial of the ECO's repair on
-a copy of R10's route (four threads, router passes 0 to 3) is recorded in
-runs/eco_trial.rst. The density check of the DRC deck did not run, as the
+No ECO ran on this database before sign-off. The ECO's repair on a copy of
+R10's route (trial E10) is recorded in runs/eco_trial.rst, section 4. The density check of the DRC deck did not run, as the
 command notes. The SRAMs are black boxes in DRC and LVS.
