@@ -21,8 +21,17 @@ the build folder that ``make gds`` wrote:
 
 The one failed check, ``record``, asked for the pending row of the old
 figures to be removed, since the run wrote its 16 figures to
-runs/signoff.csv. The row is gone with this record, and every other miss
-stands in signoff/pending. The checks lock, design, bench, size, structure,
+runs/signoff.csv. With the row removed and every other miss in
+signoff/pending, a second run on the same database at commit 5523324, into
+a folder of its own, ended as follows:
+
+.. code-block:: text
+
+   signoff run signoff/gurla_rfi.toml -D build=build/gurla_rfi --out build/so_r10b
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN gurla_rfi (not signed off): 23 passed; open: routing, antenna, drc, lvs,
+   slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+ The checks lock, design, bench, size, structure,
 grid, placement, parasitics, corners, macros, crossings, equiv, coverage,
 sdc, constrained, exceptions, mutants, gatesim, power, ir, rtl and goals
 passed.

@@ -15,12 +15,12 @@ late revision `gurla_rfi_thin` loses a strip at the south edge.
 **Status: not signed off.** The base outline is 2.93:1 (die 3224.1 x
 1101.6 um, 3,551,700 um2) at 43%. Run R10 is the first routed database of
 the current flow to go through the full `signoff` run, with `--record`
-(runs/signoff_r10.rst): SIGNOFF FAIL with 22 checks passed. Its one failed
-check asked for the pending row of the old recorded figures to be removed,
-which is done, and routing, antenna, DRC, LVS, slack, clocks and electrical
-are open. Its
-detailed router stopped at its pass limit with 6,377 violations after 2 h
-24 min (runs/route_closure.rst, section 10). Functional setup at ss is
+(runs/signoff_r10.rst). With the recorded figures renewed and their stale
+pending row removed, a second run on the same database ends in SIGNOFF
+OPEN: 23 checks passed, and routing, antenna, DRC, LVS, slack, clocks and
+electrical are open, each a row in signoff/pending. Its detailed router
+stopped at its pass limit with 6,377 violations after 2 h 24 min
+(runs/route_closure.rst, section 10). Functional setup at ss is
 -1.937 ns, where R6a had -9.354 ns, so the wire estimate fitted to the
 extraction holds (-1.790 ns on the global routes). Hold misses by 2.10 ns
 at ss and 0.77 ns at ff, because the routed gated branches of clk run up to
@@ -32,7 +32,10 @@ at the tree stage but not on the global routes, so it is a setting, off
 (runs/clock_tree.rst). The thin revision's global route overflows in 8,482
 gcells and is not routed. `make signoff` has not run as one command from a
 clean checkout, and release 1.0 is not declared. Figures come from commit
-73668f8 and the records it names; the RTL is frozen at 52f4aa3.
+73668f8 and the records it names. The flow settings changed after R10 (the
+ECO repairs again, and the clock trim came in as a setting, off), so the
+present commit does not rebuild R10 as it was. The RTL is frozen at
+52f4aa3.
 
 ## RTL freeze
 
