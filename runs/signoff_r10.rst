@@ -22,7 +22,8 @@ the build folder that ``make gds`` wrote:
 The one failed check, ``record``, asked for the pending row of the old
 figures to be removed, since the run wrote its 16 figures to
 runs/signoff.csv. With the row removed and every other miss in
-signoff/pending, a second run on the same database at commit 5523324, into
+signoff/pending, a second run on the same database, started at commit ba40146
+(the pending row eco changed while it ran), into
 a folder of its own, ended as follows:
 
 .. code-block:: text
