@@ -209,6 +209,13 @@ ROUTE_ADJUSTMENT = 0.15 0.15 0.10 0.10
 ROUTE_CONGESTION_ITERATIONS = 80
 ROUTE_CRITICAL_NETS = 0
 
+# Slew, capacitance and timing repair on the global routes, with an
+# incremental reroute of the nets that it touched (1), or none (0). The thin
+# revision's repair on its first route's detoured clock estimate left its
+# placement unroutable (trial thgr3), so it leaves this repair to the ECO.
+GLOBAL_ROUTE_REPAIR      = 1
+GLOBAL_ROUTE_REPAIR_THIN = 0
+
 # Global-route overflow up to which detailed routing still starts, counted
 # on the guides that it follows. With the south row 350 um from the west
 # end the first route has none and the repaired design 1 gcell (trial W1).

@@ -99,6 +99,19 @@ if {$::env(ROUTE_FINAL_REROUTE)} {
     check_antennas -report_file $report/route_guides_antennas_repaired.txt
     set overflow_repair [gcell_overflow]
     lappend lines "route guides antenna repair: $diodes diodes, [ant::antenna_violation_count] nets left, overflow $overflow_repair (before $overflow)"
+    # The repair routes again only the nets that it touched, without the
+    # congestion iterations. On the thin revision's guides its 1,695 diodes
+    # took the overflow from 14 to 167 gcells (trial t13); on the base's
+    # none (R12). Where it added overflow, the design is routed again in
+    # full with the diodes in place, and the antennas are counted again.
+    if {$overflow ne "" && $overflow_repair > $overflow} {
+      tee -quiet -file $report/route_guides_diodes.txt "global_route -allow_congestion \
+        -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+        -congestion_report_file $report/route_guides_diodes_congestion.rpt -verbose"
+      set overflow_repair [gcell_overflow]
+      check_antennas -report_file $report/route_guides_antennas_rerouted.txt
+      lappend lines "route guides routed again with the diodes: overflow $overflow_repair, antenna nets [ant::antenna_violation_count]"
+    }
     if {$overflow ne ""} {
       set overflow [expr {max($overflow, $overflow_repair)}]
     }

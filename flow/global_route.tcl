@@ -82,36 +82,48 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
 
 estimate_parasitics -global_routing
 set before_repair [report_corners "before repair"]
-global_route -start_incremental -allow_congestion
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
 set overflow_before $overflow
-puts "fence members added: [join_unit_fences [ord::get_db_block]]"
-detailed_placement
-check_placement -verbose
-# The thin revision's incremental reroute after its hold repair stopped on
-# GRT-0228 in every run (R11, twice); the nets are then routed again in full,
-# as the route stage does anyway before detailed routing. The stop is logged.
-# It does not carry the thin revision through: in trial thgr2 the full
-# reroute overflowed in 4,905 gcells, and the repair after the antenna
-# repair stopped on GRT-0228 at an edge over u_dly_h0 whose usage read
-# 65,528 (run R12).
 set reroute_failed ""
-if {[catch {tee -quiet -file $report/global_route_repaired.txt "global_route -end_incremental -allow_congestion -verbose"} reroute_failed]} {
-  puts "incremental reroute after repair stopped: $reroute_failed; full reroute"
-  # The congestion report is named: without it the router wrote one under
-  # a name of stray bytes into the checkout (R12).
-  tee -quiet -file $report/global_route_repaired.txt "global_route -allow_congestion \
-    -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-    -critical_nets_percentage $::env(ROUTE_CRITICAL_NETS) \
-    -congestion_report_file $report/global_route_repaired_congestion.rpt -verbose"
-  set reroute_failed "incremental reroute after repair stopped ($reroute_failed), routed again in full"
-} else {
-  set reroute_failed ""
+# The thin revision is not repaired here (GLOBAL_ROUTE_REPAIR 0). Its first
+# route detours clock nets round the overflowing gcells at the top edge of
+# u_template (71 nets, 92 mm beyond their pin boxes), so the estimate reads
+# hold -2.3 to -4.7 ns at ss that the route stage's clock reroute takes
+# back. Repaired on that estimate, the design no longer routed: the
+# incremental reroute of the 8,482 nets that the repair and its
+# legalization touched left 4,459 overflowing gcells where the first route
+# had 13 (trial thgr3), or stopped on GRT-0228 (R11, R12). The slew,
+# capacitance and timing repair of the thin revision on routed wires is the
+# ECO's, on extracted parasitics.
+if {$::env(GLOBAL_ROUTE_REPAIR)} {
+  global_route -start_incremental -allow_congestion
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  puts "fence members added: [join_unit_fences [ord::get_db_block]]"
+  detailed_placement
+  check_placement -verbose
+  # The thin revision's incremental reroute after its hold repair stopped on
+  # GRT-0228 in every run (R11, twice); the nets are then routed again in full,
+  # as the route stage does anyway before detailed routing. The stop is logged.
+  # It does not carry the thin revision through: in trial thgr2 the full
+  # reroute overflowed in 4,905 gcells, and the repair after the antenna
+  # repair stopped on GRT-0228 at an edge over u_dly_h0 whose usage read
+  # 65,528 (run R12).
+  if {[catch {tee -quiet -file $report/global_route_repaired.txt "global_route -end_incremental -allow_congestion -verbose"} reroute_failed]} {
+    puts "incremental reroute after repair stopped: $reroute_failed; full reroute"
+    # The congestion report is named: without it the router wrote one under
+    # a name of stray bytes into the checkout (R12).
+    tee -quiet -file $report/global_route_repaired.txt "global_route -allow_congestion \
+      -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+      -critical_nets_percentage $::env(ROUTE_CRITICAL_NETS) \
+      -congestion_report_file $report/global_route_repaired_congestion.rpt -verbose"
+    set reroute_failed "incremental reroute after repair stopped ($reroute_failed), routed again in full"
+  } else {
+    set reroute_failed ""
+  }
+  set overflow [gcell_overflow]
+  puts "global route overflow after repair $overflow (before $overflow_before)"
 }
-set overflow [gcell_overflow]
-puts "global route overflow after repair $overflow (before $overflow_before)"
 
 # Antennas are repaired on the global routes, so that the detailed router
 # places the diodes' wires with the rest. Diodes put in after detailed
@@ -125,14 +137,16 @@ check_placement -verbose
 # The antenna repair reroutes the nets that it touches, and some came back
 # far longer (a 0.6 pF net with a 6 ns slew in run G11), so slew,
 # capacitance and setup are repaired once more on the new routes.
-estimate_parasitics -global_routing
-global_route -start_incremental -allow_congestion
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion
+if {$::env(GLOBAL_ROUTE_REPAIR)} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental -allow_congestion
+  repair_design
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion
+}
 set overflow_antennas [gcell_overflow]
 puts "global route overflow after the antenna repair $overflow_antennas"
 set overflow [expr {max($overflow, $overflow_antennas)}]
@@ -146,6 +160,9 @@ estimate_parasitics -global_routing
 set lines $before_repair
 lappend lines {*}[report_corners "global route"]
 lappend lines "global route overflow before repair $overflow_before"
+if {!$::env(GLOBAL_ROUTE_REPAIR)} {
+  lappend lines "global route note: not repaired on the global routes (GLOBAL_ROUTE_REPAIR 0)"
+}
 lappend lines "global route overflow $overflow"
 if {$reroute_failed ne ""} {
   lappend lines "global route note: $reroute_failed"

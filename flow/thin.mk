@@ -61,7 +61,7 @@ scan-repair-thin: cts-thin
 	@$(MAKE) --no-print-directory scan-repair BUILD=$(THIN) -o cts
 
 global-route-thin: scan-repair-thin
-	@$(MAKE) --no-print-directory global-route BUILD=$(THIN) -o scan-repair
+	@$(MAKE) --no-print-directory global-route BUILD=$(THIN) GLOBAL_ROUTE_REPAIR=$(GLOBAL_ROUTE_REPAIR_THIN) -o scan-repair
 
 route-thin: global-route-thin
 	@$(MAKE) --no-print-directory route BUILD=$(THIN) -o global-route
