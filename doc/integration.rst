@@ -99,6 +99,13 @@ Supply pins             VPWR and VGND, 4 um strap ends, west and east
 Static IR drop limit    3% per rail of 1.60 V
 ======================  =========================================================
 
+The block's own share of that limit, from the sign-off command's static
+analysis of run R12 with ideal supplies at the met5 strap ends and the
+workload's activity at tt: 6.57 mV on VPWR (0.37%) and 6.68 mV on VGND
+(0.37%), both at clock buffers in the centre channel near x = 1,765 um, so
+the block takes about an eighth of the 3% and leaves the rest to the chip's
+grid up to the strap ends. The thin revision has no such figure yet.
+
 Each SRAM counts at least 4 mW at 75 MHz. The sign-off power figure adds, for
 each macro type, the largest shortfall to 4 mW among its instances: 1.93 mW
 for ``sky130_sram_2kbyte_1rw1r_32x512_8`` and 2.56 mW for
