@@ -84,6 +84,8 @@ nr     47%       thgr, clocks alone      global route     n/a     n/a     n/a   
 thgr2  47%       thgr, full reroute      global route     n/a     n/a     n/a     4898 (6)  n/a      n/a        signoff_r12.rst
 thgr3  47%       thgr, 30% critical      global route     n/a     n/a     n/a     4450 (6)  n/a      n/a        signoff_r12.rst
 R12    43%       W1, clean checkout      sign-off         -1.377  -42.02  0.026   0 (4)     1,326    0.771      signoff_r12.rst
+T13    47%       R12 thin, no GR repair  detailed route   -8.324  -1812   -0.684  13 (7)    9,702    n/a        thin_route.rst
+B13    43%       R12, 25 router passes   detailed route   n/a     n/a     n/a     0 (4)     97 (7)   n/a        thin_route.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -132,3 +134,10 @@ stage then stopped on GRT-0228. Trial thgr3's overflow is that of the
 incremental reroute after its first repair. R12 reports the sign-off command's
 extracted timing after the ECO; its DRC column is the router's count after
 the ECO's last pass, and its area is the command's cell area.
+
+(7) T13 reports setup at ss and hold at ff on the route stage's guides of
+the thin revision, after its antenna repair and before the clock nets were
+routed again; the global-route stage did not repair. Its overflow is that
+of the route stage's full reroute with the diodes in place, and its DRC
+column the router's count after pass 10. B13 is R12's route stage with 25
+router passes; its DRC column is the router's count after pass 24.

@@ -28,6 +28,20 @@ into the checkout under a name of stray bytes), and add records, so the
 present commit builds R12's results again, though make reruns the stages
 whose script text changed.
 
+After R12, two trials ran on R12's databases in copies (runs/thin_route.rst).
+The thin revision now reaches the detailed router: its global-route stage
+leaves the timing repair to the ECO (its first route's detoured clock
+estimate had made the repaired placement unroutable), and the route stage
+routes the design again in full when its antenna repair adds overflow
+(trial T13: 13 overflowing gcells at the router's start). Its eleven
+router passes took 232 minutes and left 9,702 violations, 84% of them at
+the west end of the centre channel. The base's route stage run to 25
+passes (trial B13) left 97 violations after 183 minutes, 59 of them in
+one 100 um square at that same west end, where the clock tree packs
+`u_tracker`'s gates and their leaf buffers; its antenna round then
+stopped on an OpenROAD crash (signal 11 in `repair_antennas`), which a
+session of its own avoids, so the flow now runs that round in one.
+
 R12 brought three changes, each found on R11's databases: the ECO gives a
 touched net the global router's new guides beside its old ones where its
 pins lie outside the old ones (R11b's 1,183 wires at the SRAMs' inner met1,
@@ -90,7 +104,7 @@ runs/signoff_r12.rst) and from the runs that the last column names.
 | 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -1.377 ns at ss after the ECO (193 endpoints) | runs/signoff_r12.rst |
 | Hold at ss and ff with 50 ps uncertainty | met at ss, tt and ff in both modes after the ECO | runs/signoff_r12.rst |
 | Scan shift at 20 MHz | -3.666 ns at ss and -0.216 ns at tt after the ECO, at the scan enable (8,327 endpoints at ss) | runs/signoff_r12.rst |
-| Thin revision at 47% | 46.87%, die 3224.1 x 1063.5 um; 28 overflowing gcells after the first global route, stage stopped on GRT-0228, not routed | runs/place_thin.rst, runs/signoff_r12.rst |
+| Thin revision at 47% | 46.87%, die 3224.1 x 1063.5 um; R12: global-route stage stopped on GRT-0228. Trial T13 (R12's thin placement, no repair on the global routes): 13 overflowing gcells at the router's start, 9,702 router violations after 11 passes (232 min), not signed off | runs/place_thin.rst, runs/signoff_r12.rst, runs/thin_route.rst |
 | Signals on met1 to met4, met5 for supply only | held by the router's layer setting and the CI check | make ci-flow |
 | Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes) | runs/signoff_r12.rst |
 | Power from the workload | 85.28 mW at tt_025C_1v80, each macro counted at 4 mW or more | runs/signoff_r12.rst |
@@ -159,6 +173,13 @@ Open (each is a row in signoff/pending):
   (`ROUTE_MAX_OVERFLOW`). The route stage repairs antennas on its guides,
   but 141 nets break the rule on the router's wires, and the antenna round
   after the router runs only at 200 violations or fewer, so it did not run.
+  Run to 25 passes (trial B13, 183 minutes) the router left 97 violations,
+  59 of them in one 100 um square at the channel's west end, where the
+  cells stand at 80% after the clock tree packed `u_tracker`'s gates and
+  their clkbuf_16 leaf buffers there (56% after global placement); 146
+  nets still broke the antenna rule, and the antenna round then crashed
+  inside OpenROAD's `repair_antennas` in the route session. That round now
+  runs in a session of its own (flow/route_antennas.tcl).
 - The timing ECO (runs/signoff_r12.rst, section 3) met hold and took
   functional setup at ss from -2.267 to -1.332 ns and shift setup from
   -4.056 to -3.620 ns on its extraction, but its router passes leave more
@@ -183,15 +204,16 @@ Open (each is a row in signoff/pending):
   2.02 ns at ss. The global-route stage still repairs on clock nets that its
   congestion iterations detoured; only the route stage routes them again.
   The skew trim of runs/clock_tree.rst is a setting, off.
-- The thin revision: its first global route overflows in 28 gcells, the
-  incremental reroute after its repair stops on GRT-0228, the full reroute
-  that follows overflows in 4,898 gcells, and the next repair stops on
-  GRT-0228 at an edge over `u_dly_h0` whose usage reads 65,528 (R12 and
-  trial thgr2). With 30% critical nets (trial thgr3) the incremental
-  reroute ran but left 4,450 overflowing gcells: the repairs on the
-  detoured clock estimate crowd the channel. It has not been routed, and its sign-off, its views and the
-  pin comparison of final databases have not run. `make check-floorplan`
-  fails its centre region at 64.6% and its north macros' grid.
+- The thin revision: in R12 its global-route stage stopped on GRT-0228
+  after repairing on its first route's detoured clock estimate (trials
+  thgr2 and thgr3: the repaired placement overflowed in about 4,500
+  gcells). It now leaves that repair to the ECO (`GLOBAL_ROUTE_REPAIR_THIN`
+  0), and in trial T13 it reached detailed routing at 13 overflowing
+  gcells, but the router left 9,702 violations after eleven passes in
+  232 minutes, 84% of them west of x = 500 um in the centre channel
+  (runs/thin_route.rst). It has no clean route, no sign-off from a clean
+  checkout and no release. `make check-floorplan` fails its centre region
+  at 64.6% and its north macros' grid.
 - Release 1.0 is not declared: neither revision is signed off.
 - Two mutant survivors are left without a test, because no test at the ports
   can reach them (the bars are met):
