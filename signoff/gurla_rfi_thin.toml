@@ -37,11 +37,11 @@ reason = "The thin revision is the late change on the frozen base: the same scan
 
 # 47% of the free core with the base's 633,977 um2 of standard cells. The core
 # loses 14 rows (38.08 um) at the south edge, which leaves 3224.14 x 1063.52 um
-# of die, 3,428,860 um2. The bound follows the base outline and must be
+# of die, 3,428,937.4 um2. The bound follows the base outline and must be
 # renewed with it.
 [[goal]]
 figure = "die_area_um2"
-max    = 3428860
+max    = 3428938
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -142,24 +142,5 @@ reason = "test_mode routes the raw reset ports to the reset nets so that the tes
 # ------------------------------------------------------------------------------
 
 [[retimed]]
-registers = ["u_fit.u_generator.u_rotate.x*", "u_fit.u_generator.u_rotate.y*",
-             "u_fit.u_generator.u_rotate.z*", "u_fit.model_re*", "u_fit.model_im*",
-             "u_fit.u_project.history_re*", "u_fit.u_project.history_im*"]
-reason = "Yosys packs several elements of these register arrays into one memory word before mapping them to flip-flops, so the netlist's indices count packed words rather than the RTL's elements."
-
-[[retimed]]
-registers = ["u_fit.u_vector.step_a", "u_fit.u_vector.count[0]"]
-reason = "Yosys moves step_a behind the arctangent table, which becomes a registered table read, and gives the x and y context reads their own copy of count[0]."
-
-[[retimed]]
-registers = ["ch_cancelled[1]", "cap_t0",
-             "trk_det_time[0]", "trk_det_time[1]", "trk_det_time[2]", "trk_det_time[3]", "trk_det_time[4]",
-             "u_fit.chirp[28]", "u_fit.chirp[29]", "u_fit.chirp[30]", "u_fit.chirp[31]",
-             "u_fit.u_vector.chirp_angle[28]", "u_fit.u_vector.chirp_angle[29]",
-             "u_fit.u_vector.chirp_angle[30]", "u_fit.u_vector.chirp_angle[31]",
-             "u_fit.offset_re[32]", "u_fit.offset_im[32]",
-             "u_fit.mdl_wdata[11]", "u_fit.mdl_wdata[12]", "u_fit.mdl_wdata[13]", "u_fit.mdl_wdata[14]",
-             "u_fit.mdl_wdata[28]", "u_fit.mdl_wdata[29]", "u_fit.mdl_wdata[30]", "u_fit.mdl_wdata[31]",
-             "u_delay.u_dly_v0.wdata0[20]", "u_delay.u_dly_v0.wdata0[21]",
-             "u_delay.write_enable", "u_delay.read_enable"]
-reason = "Yosys merges each of these registers into one with the same next state: a second copy of the same value, the bit whose sign it repeats, or position[0], which the delay line's bank enables follow from reset on."
+registers = ["u_delay.write_enable", "u_delay.read_enable"]
+reason = "Yosys merges the delay line's bank enables by their next state. write_enable[0] and read_enable[1] take ~position[0] and reset to 0 like position[0], and write_enable[1] takes position[0] like read_enable[0]."
