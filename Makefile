@@ -147,8 +147,9 @@ global-route: scan-repair
 	  cat $(REPORTS)/global_route_timing.txt)
 
 route: global-route
-	$(call stage,detail_route,$(BUILD)/route.odb,$(BUILD)/global_route.odb flow/detail_route.tcl flow/gcell_overflow.tcl flow/rc.tcl $(SDC_FILES) $(VIEW_LIBS),ROUTE_MAX_OVERFLOW ROUTE_FINAL_REROUTE ROUTE_ANTENNA_MARGIN ROUTE_CLOCK_DETOUR DETAIL_PAD ROUTE_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MAX_VIOLATIONS ROUTE_THREADS, \
+	$(call stage,detail_route,$(BUILD)/route.odb,$(BUILD)/global_route.odb flow/detail_route.tcl flow/route_antennas.tcl flow/gcell_overflow.tcl flow/rc.tcl $(SDC_FILES) $(VIEW_LIBS),ROUTE_MAX_OVERFLOW ROUTE_FINAL_REROUTE ROUTE_ANTENNA_MARGIN ROUTE_CLOCK_DETOUR DETAIL_PAD ROUTE_ADJUSTMENT ROUTE_CONGESTION_ITERATIONS LIB_SLOW LIB_FAST MIN_ROUTE_LAYER MAX_ROUTE_LAYER ROUTE_ITERATIONS ANTENNA_ROUNDS ANTENNA_MAX_VIOLATIONS ROUTE_THREADS, \
 	  $(call openroad,detail_route,flow/detail_route.tcl); \
+	  $(call openroad,route_antennas,flow/route_antennas.tcl); \
 	  cat $(REPORTS)/route_summary.txt)
 
 # -----------------------------------------------------------------------------

@@ -163,35 +163,13 @@ detailed_route \
   -output_drc $report/route_drc.rpt \
   -verbose 1
 
-# -----------------------------------------------------------------------------
-# Antennas
-# -----------------------------------------------------------------------------
-
-# Each round puts diodes on the nets that still break the ratio, and the
-# router then reroutes what changed. A round reruns the router's passes, so
-# the rounds are left out while more than ANTENNA_MAX_VIOLATIONS router
-# violations remain, and each round stops after a third of the passes.
+# The antenna rounds run in a session of their own (flow/route_antennas.tcl):
+# in this one, after the clock nets were routed alone, the global router's
+# memory holds only those nets, and repair_antennas stopped on signal 11 in
+# RepairAntennas::insertDiode (trial B13). In a new session on the same
+# database it put in 423 diodes.
 write_db $::env(STAGE_DIR)/route_main.odb
-set round 0
-check_antennas -report_file $report/route_antennas_0.txt
-while {[ant::antenna_violation_count] > 0 && $round < $::env(ANTENNA_ROUNDS)
-       && [drt::detailed_route_num_drvs] <= $::env(ANTENNA_MAX_VIOLATIONS)} {
-  incr round
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
-  global_connect
-  detailed_route \
-    -droute_end_iter [expr {max(1, $::env(ROUTE_ITERATIONS) / 3)}] \
-    -output_drc $report/route_drc.rpt \
-    -verbose 1
-  check_antennas -report_file $report/route_antennas_$round.txt
-}
-
-set violations [drt::detailed_route_num_drvs]
-set antennas   [ant::antenna_violation_count]
-set handle [open $report/route_summary.txt w]
-puts $handle "route violations $violations"
-puts $handle "route antenna violations $antennas after $round repair rounds"
+set handle [open $report/route_main.txt w]
+puts $handle "route violations [drt::detailed_route_num_drvs]"
 close $handle
-puts [exec cat $report/route_summary.txt]
-
-write_db $::env(STAGE_DIR)/route.odb
+puts [exec cat $report/route_main.txt]
