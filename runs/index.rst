@@ -86,6 +86,7 @@ thgr3  47%       thgr, 30% critical      global route     n/a     n/a     n/a   
 R12    43%       W1, clean checkout      sign-off         -1.377  -42.02  0.026   0 (4)     1,326    0.771      signoff_r12.rst
 T13    47%       R12 thin, no GR repair  detailed route   -8.324  -1812   -0.684  13 (7)    9,702    n/a        thin_route.rst
 B13    43%       R12, 25 router passes   detailed route   n/a     n/a     n/a     0 (4)     97 (7)   n/a        thin_route.rst
+T13r   47%       T13, no ECO repair      sign-off         -13.99  -1776   -0.071  13 (7)    9,702    0.756      thin_route.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -140,4 +141,6 @@ the thin revision, after its antenna repair and before the clock nets were
 routed again; the global-route stage did not repair. Its overflow is that
 of the route stage's full reroute with the diodes in place, and its DRC
 column the router's count after pass 10. B13 is R12's route stage with 25
-router passes; its DRC column is the router's count after pass 24.
+router passes; its DRC column is the router's count after pass 24. T13r
+reports the sign-off command's extracted timing on T13's route with the
+ECO reporting only, and its area is the command's cell area.

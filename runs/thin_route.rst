@@ -163,3 +163,158 @@ violations (section 4), here in a channel 38 um lower. The next cluster,
 So the thin revision routes, but not near clean: the cause is the cell
 density at the channel's west end, which the thin outline raises, not the
 global route (13 overflowing gcells at the router's start).
+
+6. Thin revision: fill, GDS, sign-off, views and pins (T13r)
+=============================================================
+
+The timing ECO of the committed flow would have started on 9,702
+violations with two rounds of eight router passes; at T13's late passes
+(22 to 48 minutes each) that would have run past the session, so T13's
+make was stopped after its route and not taken up again. A copy of the
+routed database ran ``make gds`` with ``ECO_REPAIR=0`` (extraction and the
+ECO's reports, no change), fill, extraction and GDS in eight minutes. The
+ECO's report on the extracted route:
+
+.. code-block:: text
+
+   func   extracted ss  setup WNS  -13.931 ns, TNS  -1753.519 ns, hold WNS   -0.058 ns
+   func   extracted ff  setup WNS    0.000 ns, TNS      0.000 ns, hold WNS   -0.057 ns
+   shift  extracted ss  setup WNS   -8.513 ns, TNS -21424.356 ns, hold WNS   -0.058 ns
+
+Hold is close to met without any repair after the clock tree: the route
+stage's clock reroute took back what the first global route's detours had
+cost (-4.7 ns before). The worst setup path ends at the gate of the clock
+gate ``u_tracker._3790_``, through a nor2_1 that drives 0.58 pF of routed
+wire with a 16.5 ns slew, a net of the kind that the ECO's slew repair
+buffers; it was not run.
+
+The sign-off command on that database (``signoff run
+signoff/gurla_rfi_thin.toml``, base from R12) ended in SIGNOFF FAIL with 20
+checks passed: design, bench, size, grid, structure, placement, macros,
+parasitics, corners, crossings, equiv (final netlist against the start
+netlist), coverage, mutants, constrained, exceptions, sdc, gatesim,
+frozen (logic and pin order: 0 changes), power (84.69 mW) and IR. It
+failed:
+
+==========  =====================================================================
+Check       Figure
+==========  =====================================================================
+routing     2,383 shorts among the router's faults, 0 opens
+antenna     312 nets
+drc         2,177 markers in 12 rules, m1.2 1,407 and m2.2 560 among them
+lvs         228 shorts, VPWR with VGND among them
+slack       func setup -13.994 ns at ss (623 endpoints), -0.873 at tt; hold
+            -0.066 ss, -0.079 tt, -0.071 ff; shift setup -8.777 ns at ss
+clocks      port skew 0.670 ns in func at ss (35 of 122 port registers over),
+            clock-pin slew 300.9 ps at tt (108 pins)
+electrical  4,647 pins over the slew limit and 489 over their capacitance at ss
+rtl         ch_cancelled[1] and 360 registers differ, 156 RTL registers
+            without a partner (section 7)
+goals       die_area_um2 3,428,937 against at most 3,428,860 (section 7)
+record      runs/signoff.csv has no row for gurla_rfi_thin
+==========  =====================================================================
+
+The routed thin layout is in runs/gurla_rfi_thin_t13r_routed.png
+(``make picture-routed`` on T13r's database, met5 straps hidden).
+
+``make views`` wrote every view of the thin revision from this database
+(GDS, LEF, netlist, pin file, SPEF and timing model for ss and ff, SDC for
+each mode); they are views of an unrepaired, unclean route and are not
+for hand-off.
+
+The pin comparison of the two revisions' final databases (R12's base,
+T13r's thin) passes, and refuses the copy with ``clk`` moved:
+
+.. code-block:: text
+
+   die: base 3224.140 x 1101.600 um, thin 3224.140 x 1063.520 um
+   pins: 161 compared, north 42, south 45, west 40, east 34
+   supply: 154 strap ends kept from the north-west corner, 4 of the base's outside the thin core
+   pin_compare: all passed
+   FAIL pin clk west: base met3 1.000 x 0.300 at (0.000, 464.630) from the north-west corner, thin met3 1.000 x 0.300 at (0.000, 463.950) from the north-west corner
+   pin-compare refused build/gurla_rfi_thin/pins/moved.odb with clk moved
+
+7. Two errors in the thin revision's sign-off configuration
+===========================================================
+
+Both came to light in T13r, the first sign-off of a routed thin database.
+
+* rtl. The thin configuration still listed the ``[[retimed]]`` registers
+  of the base's older synthesis (register arrays packed into memory
+  words, and 27 merged registers). The base's synthesis has since kept
+  register arrays as flip-flops with their names, and the base's
+  configuration lists only the delay line's bank enables. The thin
+  revision starts from the base's scan-inserted netlist, so its list must
+  be the base's; with the old one the comparison left 156 RTL registers
+  without a partner and found ``ch_cancelled[1]`` and 360 registers
+  different. The thin configuration now takes the base's list.
+* goals. The die-area goal read 3,428,860 um2, but its own derivation,
+  3224.14 x 1063.52 um, gives 3,428,937.4 um2, which is the die that the
+  thin flow draws (the sign-off command measures 3,428,937.4). The bound
+  is now 3,428,938, the product rounded up; the outline itself is
+  unchanged. With it the goal check passes on T13r's database
+  (``--only design,bench,size,structure,placement,goals``).
+
+With the base's list, ``--only rtl`` on T13r's database passes (7 of 7
+items; 371 of 35,793 compare points rest on 20,000 random cycles, as on
+the base).
+
+8. Base: the antenna round after the router (B13)
+=================================================
+
+After B13's 25 passes (97 violations, 200 or fewer), the route stage's
+antenna round started for the first time in any run, and OpenROAD stopped
+in it:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 183 antenna violations.
+   Signal 11 received
+    4# grt::RepairAntennas::insertDiode(...)
+    6# grt::GlobalRouter::repairAntennas(odb::dbMTerm*, int, float, bool, bool, int)
+
+In that session the clock nets had been routed alone after the full
+reroute, so the global router's memory held only those nets (section 2 of
+runs/signoff_r12.rst). In a new session on the same database
+(``route_main.odb``) the repair put in 423 diodes without a fault, but the
+router then stopped at once on DRT-1231 (``Pin
+u_detector.product[18]_reg/RESET_B does not have access point``), the fault
+that a router restarted on a routed database meets at reset pins, and that
+the ECO's replay avoids by clearing the reset leaves' wires.
+
+The route stage now writes ``route_main.odb`` and the router's count, and
+runs the antenna rounds in a session of their own
+(flow/route_antennas.tcl), which clears the wires of the 322 nets with a
+RESET_B or SET_B pin before each round's router passes, as the ECO does.
+Run on B13's database at four threads with B13's settings (a round of
+eight passes):
+
+.. code-block:: text
+
+   antenna round 1: 322 reset nets cleared for rerouting on their guides
+   route violations 695
+   route antenna violations 15 after 1 repair rounds
+
+Antenna nets fell from 146 to 15, but router violations rose from 97 to
+695: the first pass after the clearing found 8,254, and the passes that
+followed brought them down to 695 in 34 minutes. The round's gate stays
+at 200 violations. The committed flow's ten passes leave more than that on
+the base, so the round does not run there as the flow stands.
+
+9. Not run or not checked
+=========================
+
+* The thin revision's timing ECO (T13 was stopped after its route), and
+  so its repaired timing; T13r's timing figures are those of a route
+  that was never repaired after the clock tree's stages.
+* A clean ``make signoff`` of both revisions at this flow; runs/signoff.csv
+  holds no row for the thin revision (its sign-off ended with ``record``
+  failed for that reason) and keeps R12's base row.
+* The thin revision's views are written but not judged by anything but
+  the sign-off command's checks of the same database.
+* The cause of the west-end density: the clock tree's cluster of
+  ``u_tracker``'s gates and leaf buffers, and the growth from 56% after
+  global placement to 80% after the repairs, were measured but not
+  changed.
+* The antenna-round session ran at four threads, not the flow's seven, so
+  its figures are not what the flow would give to the violation.

@@ -35,12 +35,21 @@ estimate had made the repaired placement unroutable), and the route stage
 routes the design again in full when its antenna repair adds overflow
 (trial T13: 13 overflowing gcells at the router's start). Its eleven
 router passes took 232 minutes and left 9,702 violations, 84% of them at
-the west end of the centre channel. The base's route stage run to 25
+the west end of the centre channel. A copy without the ECO's repair
+(T13r) went through fill, GDS, the sign-off command, `make views` and the
+pin comparison: SIGNOFF FAIL with 20 checks passed (equiv, frozen, gatesim,
+power 84.69 mW and IR among them), and routing, antenna, DRC, LVS, slack
+(func setup -13.994 ns at ss from unrepaired slews, hold within 0.08 ns),
+clocks and electrical open; rtl and goals failed on two errors in the thin
+sign-off configuration, both corrected since (runs/thin_route.rst,
+section 7); the pin comparison of the two revisions' final databases
+passes. Its views exist but are not for hand-off. The base's route stage run to 25
 passes (trial B13) left 97 violations after 183 minutes, 59 of them in
 one 100 um square at that same west end, where the clock tree packs
 `u_tracker`'s gates and their leaf buffers; its antenna round then
-stopped on an OpenROAD crash (signal 11 in `repair_antennas`), which a
-session of its own avoids, so the flow now runs that round in one.
+stopped on an OpenROAD crash (signal 11 in `repair_antennas`); the flow
+now runs that round in a session of its own, where it left 15 antenna
+nets and 695 router violations.
 
 R12 brought three changes, each found on R11's databases: the ECO gives a
 touched net the global router's new guides beside its old ones where its
@@ -87,7 +96,7 @@ section 7.1, are:
 | Utilization | 42.99% | 46.87% |
 | Core | 3213.1 x 1079.8 um | 3213.1 x 1041.8 um |
 | Die | 3224.1 x 1101.6 um (2.93:1) | 3224.1 x 1063.5 um (3.03:1) |
-| die_area_um2 | 3,551,633 (limit 3,580,000) | 3,428,860 (goal of the thin configuration) |
+| die_area_um2 | 3,551,713 (limit 3,580,000) | 3,428,937 (goal of the thin configuration: at most 3,428,938) |
 
 ## Targets and results
 
@@ -150,8 +159,10 @@ Closed:
 - The thin revision as a late change (flow/thin.mk, flow/thin/): the base's
   scan-inserted netlist and chain order, an outline 14 rows shorter at the
   south edge, pins and met5 straps kept from the north-west corner.
-  `make pin-compare` passes on the globally routed databases of both and
-  refuses a moved pin (`make pin-compare-bad`).
+  `make pin-compare` passes on the final databases of R12's base and trial
+  T13r's thin revision and refuses a moved pin (`make pin-compare-bad`);
+  `make views-thin` wrote the thin revision's views from T13r (not for
+  hand-off: unrepaired and not cleanly routed).
 - Scan shift simulation through all eight chains (`make scan-sim`), the
   four-state reset check in Icarus (`make xcheck`), the clock report
   (`make clock-report`) and the pin comparison, each refusing its bad input.
@@ -179,7 +190,10 @@ Open (each is a row in signoff/pending):
   their clkbuf_16 leaf buffers there (56% after global placement); 146
   nets still broke the antenna rule, and the antenna round then crashed
   inside OpenROAD's `repair_antennas` in the route session. That round now
-  runs in a session of its own (flow/route_antennas.tcl).
+  runs in a session of its own (flow/route_antennas.tcl) that clears the
+  reset leaves' wires first; on B13's database it took the antenna nets
+  from 146 to 15 but the router's violations from 97 to 695 (section 8 of
+  runs/thin_route.rst).
 - The timing ECO (runs/signoff_r12.rst, section 3) met hold and took
   functional setup at ss from -2.267 to -1.332 ns and shift setup from
   -4.056 to -3.620 ns on its extraction, but its router passes leave more
@@ -273,8 +287,9 @@ by bin),
 `make picture`, `make cts`, `make scan-repair`, `make global-route` (repair
 on the global routes), `make route` (a full global route again, antenna repair
 on its guides, the detoured clock nets routed again alone, then detailed
-routing of at most `ROUTE_ITERATIONS` passes; it refuses to start above
-`ROUTE_MAX_OVERFLOW`), `make eco` (timing
+routing of at most `ROUTE_ITERATIONS` passes, and the antenna rounds in a
+session of their own at `ANTENNA_MAX_VIOLATIONS` or fewer; it refuses to
+start above `ROUTE_MAX_OVERFLOW`), `make eco` (timing
 ECO on the routed database), `make final` (fill, extraction, final timing),
 `make gds`, `make views`, `make picture-routed`, `make clock-report`,
 `make signoff` (both revisions built side by side once the base has its
