@@ -22,11 +22,18 @@ passed (23 with lock and record, judged again from this checkout at
 48005d9), and routing, antenna, DRC, LVS, slack, clocks and electrical are
 open, each a row in signoff/pending. The thin revision stopped in its
 global-route stage, so the command ended in `make signoff: FAILED` for
-that reason. Later commits change comments in the flow scripts, give
-two global routes a named congestion report (one had written its report
-into the checkout under a name of stray bytes), and add records, so the
-present commit builds R12's results again, though make reruns the stages
-whose script text changed.
+that reason. Later commits give two global routes a named congestion
+report (one had written its report into the checkout under a name of
+stray bytes), change the thin revision's global-route stage, let the
+route stage route again in full when its antenna repair adds overflow,
+move the antenna rounds after the router into a session of their own,
+correct the thin sign-off configuration and add records. None of these
+changes what the base's flow does on R12's data (trial B13 repeated R12's
+route stage to the figure, and the antenna round does not start above 200
+violations), so the present commit builds R12's base results again,
+though make reruns the stages whose script text changed. The thin
+revision's figures come from trials T13 and T13r on R12's thin placement
+with the flow of 425df51 (runs/thin_route.rst).
 
 After R12, two trials ran on R12's databases in copies (runs/thin_route.rst).
 The thin revision now reaches the detailed router: its global-route stage
