@@ -249,6 +249,16 @@ ROUTE_CLOCK_DETOUR = 1.5
 # can reroute nets next to the ones that the ECO touched.
 ROUTE_ITERATIONS       = 10
 
+# The thin revision's passes take longer: in trial T13 its eleven passes took
+# 232 minutes (passes 0 to 5 took 109 and left 23,880 violations, pass 10
+# alone 47), and its ECO at the base's passes could not end within the
+# session. So that make signoff builds both revisions side by side within
+# about four hours, the thin revision's router stops after passes 0 to 5 and
+# the ECO's router after passes 0 and 1 of each round. What is left stands in
+# its route summary and sign-off.
+ROUTE_ITERATIONS_THIN     = 5
+ECO_ROUTE_ITERATIONS_THIN = 1
+
 # The ECO's router passes cover the whole block. R10 ran it report-only, but
 # on a copy of R10's route both rounds at passes 0 to 3 took 53 minutes on
 # six router threads, met hold and took setup from -1.805 to -1.198 ns at ss
