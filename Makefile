@@ -69,7 +69,7 @@ endef
 
 PYTHON_EXE ?= python3
 
-.PHONY: overflow-sites overflow-sites-bad macro-views views synth floorplan pdn global-place place cts scan-repair global-route route eco eco-bad final gds clock-report clock-report-bad views reports paths picture picture-routed \
+.PHONY: density-map overflow-sites overflow-sites-bad macro-views views synth floorplan pdn global-place place cts scan-repair global-route route eco eco-bad final gds clock-report clock-report-bad views reports paths picture picture-routed \
         ci-flow check-floorplan check-floorplan-bad bench scan-netlist scan-sim scan-sim-bad xcheck xcheck-bad \
         signoff signoff-ci signoff-early clean
 
@@ -372,6 +372,19 @@ OVERFLOW_TOP    ?= 12
 OVERFLOW_BIN    ?= 250 110
 OVERFLOW_OUT    ?= $(REPORTS)/overflow_sites_$(OVERFLOW_KIND).txt
 OVERFLOW_BAD     = $(BUILD)/overflow_bad
+
+# Cell density by 100 um bin and cell area by class on one database, with the
+# density and classes inside DENSITY_BOX ('x1 y1 x2 y2' in um) when it is set
+# (flow/density_map.tcl).
+DENSITY_ODB  ?= $(BUILD)/global_route.odb
+DENSITY_STEP ?= 100
+DENSITY_BOX  ?=
+
+density-map:
+	@mkdir -p $(LOGS)
+	@DENSITY_ODB=$(DENSITY_ODB) DENSITY_STEP=$(DENSITY_STEP) DENSITY_BOX="$(DENSITY_BOX)" \
+	  $(call openroad,density_map,flow/density_map.tcl)
+	@grep -E "^(density|map|area|box)" $(LOGS)/density_map.log
 
 overflow-sites:
 	@mkdir -p $(REPORTS)

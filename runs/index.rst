@@ -87,6 +87,11 @@ R12    43%       W1, clean checkout      sign-off         -1.377  -42.02  0.026 
 T13    47%       R12 thin, no GR repair  detailed route   -8.324  -1812   -0.684  13 (7)    9,702    n/a        thin_route.rst
 B13    43%       R12, 25 router passes   detailed route   n/a     n/a     n/a     0 (4)     97 (7)   n/a        thin_route.rst
 T13r   47%       T13, no ECO repair      sign-off         -13.99  -1776   -0.071  13 (7)    9,702    0.756      thin_route.rst
+CB1    43%       R12, clkbuf_8 sinks     clock tree       0.000   0.000   0.041   n/a (8)   n/a      n/a        cell_growth.rst
+CB2    43%       R12, clkbuf_8 tree      clock tree       -0.046  -0.046  0.042   n/a (8)   n/a      n/a        cell_growth.rst
+CB3    43%       R12, clkbuf_4 sinks     clock tree       -0.005  -0.005  0.032   n/a (8)   n/a      n/a        cell_growth.rst
+GD1    43%       R12, gaps at 50%        global route     -4.026  -751.4  -0.427  0 (8)     n/a      n/a        cell_growth.rst
+GD1t   47%       GD1's scan netlist      global route     -9.053  -1695   -2.409  2271 (8)  n/a      n/a        cell_growth.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -144,3 +149,10 @@ column the router's count after pass 10. B13 is R12's route stage with 25
 router passes; its DRC column is the router's count after pass 24. T13r
 reports the sign-off command's extracted timing on T13's route with the
 ECO reporting only, and its area is the command's cell area.
+
+(8) CB1 to CB3 report setup at ss and hold at ff after the clock-tree
+stage's repair, with placement parasitics, on copies of R12's detail
+placement. GD1 and GD1t report setup at ss and hold at ff before the repair
+on their first global route, and its overflow; both were stopped before
+their stage ended (Run record: cell growth after placement and density,
+section 5).

@@ -290,13 +290,16 @@ Other targets: `make synth`, `make place`, `make reports`, the thin revision's
 `make diagnose` and `make diagnose-bad` (routing diagnosis of `BUILD`),
 `make overflow-sites` and `make overflow-sites-bad` (global-route overflow
 or, with `OVERFLOW_KIND=route`, the router's violations over each macro and
-by bin),
+by bin), `make density-map` (cell density by 100 um bin and cell area by
+class on `DENSITY_ODB`, inside `DENSITY_BOX` too when it is set),
 `make picture`, `make cts`, `make scan-repair`, `make global-route` (repair
 on the global routes), `make route` (a full global route again, antenna repair
 on its guides, the detoured clock nets routed again alone, then detailed
 routing of at most `ROUTE_ITERATIONS` passes, and the antenna rounds in a
 session of their own at `ANTENNA_MAX_VIOLATIONS` or fewer; it refuses to
-start above `ROUTE_MAX_OVERFLOW`), `make eco` (timing
+start above `ROUTE_MAX_OVERFLOW`; the thin revision's stops after
+`ROUTE_ITERATIONS_THIN` passes and its ECO's after `ECO_ROUTE_ITERATIONS_THIN`),
+`make eco` (timing
 ECO on the routed database), `make final` (fill, extraction, final timing),
 `make gds`, `make views`, `make picture-routed`, `make clock-report`,
 `make signoff` (both revisions built side by side once the base has its
