@@ -100,11 +100,13 @@ Static IR drop limit    3% per rail of 1.60 V
 ======================  =========================================================
 
 The block's own share of that limit, from the sign-off command's static
-analysis of run R12 with ideal supplies at the met5 strap ends and the
-workload's activity at tt: 6.57 mV on VPWR (0.37%) and 6.68 mV on VGND
-(0.37%), both at clock buffers in the centre channel near x = 1,765 um, so
-the block takes about an eighth of the 3% and leaves the rest to the chip's
-grid up to the strap ends. The thin revision has no such figure yet.
+analysis of runs R12 and R13 (the same figures) with ideal supplies at the
+met5 strap ends and the workload's activity at tt: 6.57 mV on VPWR (0.37%)
+and 6.68 mV on VGND (0.37%), both at clock buffers in the centre channel
+near x = 1,765 um, so the block takes about an eighth of the 3% and leaves
+the rest to the chip's grid up to the strap ends. The thin revision's share
+in R13, on its unfinished route, is 6.98 mV on VPWR (0.39%) and 7.00 mV on
+VGND (0.39%), both at buffers in the input strip near x = 1,250 um.
 
 Each SRAM counts at least 4 mW at 75 MHz. The sign-off power figure adds, for
 each macro type, the largest shortfall to 4 mW among its instances: 1.93 mW

@@ -92,6 +92,8 @@ CB2    43%       R12, clkbuf_8 tree      clock tree       -0.046  -0.046  0.042 
 CB3    43%       R12, clkbuf_4 sinks     clock tree       -0.005  -0.005  0.032   n/a (8)   n/a      n/a        cell_growth.rst
 GD1    43%       R12, gaps at 50%        global route     -4.026  -751.4  -0.427  0 (8)     n/a      n/a        cell_growth.rst
 GD1t   47%       GD1's scan netlist      global route     -9.053  -1695   -2.409  2271 (8)  n/a      n/a        cell_growth.rst
+R13    43%       R12, clean checkout     sign-off         -1.377  -42.02  0.026   0 (9)     1,326    0.771      signoff_r13.rst
+R13t   47%       R13's scan netlist      sign-off         -28.64  -1893   0.021   13 (9)    46,921   0.762      signoff_r13.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -156,3 +158,11 @@ placement. GD1 and GD1t report setup at ss and hold at ff before the repair
 on their first global route, and its overflow; both were stopped before
 their stage ended (Run record: cell growth after placement and density,
 section 5).
+
+(9) R13 is make signoff of both revisions in one clean checkout of e754675;
+both rows report the sign-off command's extracted timing after the ECO,
+their DRC column is the router's count after the ECO's last pass, and their
+area is the command's cell area. R13's overflow is that of the route
+stage's full global route of the repaired design, R13t's that of the route
+stage's reroute with the diodes in place (Run record: make signoff of both
+revisions from a clean checkout (R13)).

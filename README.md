@@ -10,81 +10,43 @@ the block is configured over a byte-wide register ring on its own clock. The
 block is one flat level, `gurla_rfi`, on sky130hd with eight SRAM macros. Its
 late revision `gurla_rfi_thin` loses a strip at the south edge.
 
-![Base outline at 2.93:1 with the south row 350 um from the west end, run R12 routed and after its ECO (1,326 router violations), met5 straps hidden (runs/signoff_r12.rst)](runs/gurla_rfi_routed.png)
+<img src="runs/gurla_rfi_routed.png" width="720" alt="Base outline at 2.93:1 routed, run R13 after its ECO, met5 straps hidden">
 
-**Status: not signed off.** The base outline is 2.93:1 (die 3224.1 x
-1101.6 um, 3,551,700 um2) at 43%. Its figures come from run R12
-(runs/signoff_r12.rst): `make signoff SIGNOFF_ARGS=--record` in a clean
-clone of commit dfe7b80, run once as one command and not touched. The base
-went from synthesis through routing, the timing ECO, fill, GDS and the full
-sign-off without a stop; its sign-off ends in SIGNOFF OPEN with 21 checks
-passed (23 with lock and record, judged again from this checkout at
-48005d9), and routing, antenna, DRC, LVS, slack, clocks and electrical are
-open, each a row in signoff/pending. The thin revision stopped in its
-global-route stage, so the command ended in `make signoff: FAILED` for
-that reason. Later commits give two global routes a named congestion
-report (one had written its report into the checkout under a name of
-stray bytes), change the thin revision's global-route stage, let the
-route stage route again in full when its antenna repair adds overflow,
-move the antenna rounds after the router into a session of their own,
-correct the thin sign-off configuration and add records. None of these
-changes what the base's flow does on R12's data (trial B13 repeated R12's
-route stage to the figure, and the antenna round does not start above 200
-violations), so the present commit builds R12's base results again,
-though make reruns the stages whose script text changed. The thin
-revision's figures come from trials T13 and T13r on R12's thin placement
-with the flow of 425df51 (runs/thin_route.rst).
+Base outline at 2.93:1, routed in run R13 after its ECO (1,326 router
+violations left), met5 straps hidden (runs/signoff_r13.rst). The thin
+revision's picture is runs/gurla_rfi_thin_routed.png.
 
-After R12, two trials ran on R12's databases in copies (runs/thin_route.rst).
-The thin revision now reaches the detailed router: its global-route stage
-leaves the timing repair to the ECO (its first route's detoured clock
-estimate had made the repaired placement unroutable), and the route stage
-routes the design again in full when its antenna repair adds overflow
-(trial T13: 13 overflowing gcells at the router's start). Its eleven
-router passes took 232 minutes and left 9,702 violations, 84% of them at
-the west end of the centre channel. A copy without the ECO's repair
-(T13r) went through fill, GDS, the sign-off command, `make views` and the
-pin comparison: SIGNOFF FAIL with 20 checks passed (equiv, frozen, gatesim,
-power 84.69 mW and IR among them), and routing, antenna, DRC, LVS, slack
-(func setup -13.994 ns at ss from unrepaired slews, hold within 0.08 ns),
-clocks and electrical open; rtl and goals failed on two errors in the thin
-sign-off configuration, both corrected since (runs/thin_route.rst,
-section 7); the pin comparison of the two revisions' final databases
-passes. Its views exist but are not for hand-off. The base's route stage run to 25
-passes (trial B13) left 97 violations after 183 minutes, 59 of them in
-one 100 um square at that same west end, where the clock tree packs
-`u_tracker`'s gates and their leaf buffers; its antenna round then
-stopped on an OpenROAD crash (signal 11 in `repair_antennas`); the flow
-now runs that round in a session of its own, where it left 15 antenna
-nets and 695 router violations.
+**Release 1.0, not signed off.** Release 1.0 rests on commit e754675 and its
+run R13: `make signoff SIGNOFF_ARGS=--record` in a clean clone of that
+commit, with build/ linked to an empty folder, run once as one command and
+not touched. It built both revisions side by side from synthesis through
+routing, the timing ECO, fill, GDS, the full sign-off, the views and the pin
+comparison of the two outlines in 4 h 6 min, and ended in `make signoff:
+done` (runs/signoff_r13.rst). Neither revision is signed off: the sign-off
+command ends in SIGNOFF OPEN for both, with 21 checks passed for the base
+and 22 for the thin revision, and routing, antenna, DRC, LVS, slack, clocks
+and electrical open for both, each a row in signoff/pending with its R13
+figure. The base's misses stand after the routing and sign-off attempts R5
+to R13 (runs/index.rst); R13 repeated R12's base results to the last digit
+from a clean checkout of a later commit. The thin revision's misses stand
+after its routed attempts T13, T13r and R13 and the placement and
+global-route trials before them; its router does not converge within its
+budget of six passes (23,880 violations; eleven passes in trial T13 left
+9,702 in 232 minutes), and its ECO on that unfinished route makes the route
+and its timing worse. Commits after e754675 change records, documents and
+the analysis target `make density-map`, and no script, setting or
+constraint that a stage of `make signoff` reads, so the present commit
+builds R13's results again.
 
-R12 brought three changes, each found on R11's databases: the ECO gives a
-touched net the global router's new guides beside its old ones where its
-pins lie outside the old ones (R11b's 1,183 wires at the SRAMs' inner met1,
-and E11's 1,175, came from one scan-enable net routed across `u_dly_h0` on
-met1),
-the route stage repairs antennas on the guides that the router follows
-(267 nets to 7 before the router), and it routes again, alone, every clock
-net whose guides run over 1.5 times its pin box (the worst ran 2.2 mm
-beyond it). Against R11b: functional setup at ss from -4.735 to -1.377 ns,
-hold met at ss, tt and ff, 1,267 routing faults instead of 3,575, 311 DRC
-markers instead of 983, 76 LVS shorts instead of 101 and no wire at the
-SRAMs, 141 antenna nets instead of 305, clock-pin slew at tt 171.4 ps
-instead of 1,215.9 ps, and `make clock-report` passes. Shift setup at the
-scan enable got worse (-3.666 ns at ss, from -2.840). Detailed routing
-took 100 minutes at seven threads and left 899 violations, 1,326 after the
-ECO.
-
-Most of the congestion of earlier runs sat in the centre channel between
-`u_dly_h0` and `u_template` (runs/west_end.rst, `make overflow-sites`);
-with the south row 350 um from the west end, detailed routing starts at
-zero overflow. The thin revision's first global route overflows in 28
-gcells there, and its global-route stage stops on an OpenROAD error in the
-incremental reroute (GRT-0228, an edge over `u_dly_h0` whose usage reads
-65,528), so it is not routed. Neither revision is signed off: every miss
-of the base stands in signoff/pending with its R12 figure, after the
-routing and sign-off attempts R5 to R12 that runs/index.rst lists, and
-release 1.0 is not declared. The RTL is frozen at 52f4aa3.
+The cause that holds both revisions' last violations is the density of the
+centre channel after placement: the flow adds 21% of cell area after
+global placement (fanout trees and repair buffers, the clock tree, hold
+delays, diodes), the clock tree moves all 186 clock gates and packs
+`u_tracker`'s gated trees at the channel's west end, and after the tree the
+thin revision's channel stands at 80% or more in 24 of its 64 bins of
+100 um (runs/cell_growth.rst). Two changes judged on R12's databases at
+the clock-tree and global-route stages (smaller clock buffers; the narrow
+macro gaps opened to the placer) were not adopted. The RTL is frozen at 52f4aa3.
 
 ## RTL freeze
 
@@ -107,25 +69,42 @@ section 7.1, are:
 
 ## Targets and results
 
-The base's figures below come from the sign-off run of R12 (commit dfe7b80,
-runs/signoff_r12.rst) and from the runs that the last column names.
+Both tables come from run R13 (commit e754675, runs/signoff_r13.rst) and
+from the runs that their last column names.
+
+Base revision `gurla_rfi` (43%):
 
 | Target (the specification's) | Result | Run |
 |---|---|---|
 | Latency exactly 1,040 clocks for every sample | 1,040, asserted for every sample of every run | testbench, all runs |
 | Both polarizations on every clock | 1.000 samples per clock per polarization | testbench, workload |
 | Next pulse accepted 1,300 clocks after the last | 1,300 (1,299 is refused) | testbench, workload and spacing |
-| About 40,000 cells | 55,494 cells at `FIT_WIDTH` 12 (planned size corrected) | runs/synthesis_width.rst, runs/signoff_r12.rst |
+| About 40,000 cells | 55,494 cells at `FIT_WIDTH` 12 (planned size corrected) | runs/synthesis_width.rst, R13 |
 | Starting utilization 43%, about 3:1 | 42.99%, die 3224.1 x 1101.6 um (2.93:1) | doc/plan.rst 7.1, runs/place_outline.rst |
-| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -1.377 ns at ss after the ECO (193 endpoints) | runs/signoff_r12.rst |
-| Hold at ss and ff with 50 ps uncertainty | met at ss, tt and ff in both modes after the ECO | runs/signoff_r12.rst |
-| Scan shift at 20 MHz | -3.666 ns at ss and -0.216 ns at tt after the ECO, at the scan enable (8,327 endpoints at ss) | runs/signoff_r12.rst |
-| Thin revision at 47% | 46.87%, die 3224.1 x 1063.5 um; R12: global-route stage stopped on GRT-0228. Trial T13 (R12's thin placement, no repair on the global routes): 13 overflowing gcells at the router's start, 9,702 router violations after 11 passes (232 min), not signed off | runs/place_thin.rst, runs/signoff_r12.rst, runs/thin_route.rst |
+| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -1.377 ns at ss after the ECO (193 endpoints) | R13 |
+| Hold at ss and ff with 50 ps uncertainty | met at ss, tt and ff in both modes after the ECO | R13 |
+| Scan shift at 20 MHz | -3.666 ns at ss and -0.216 ns at tt after the ECO, at the scan enable (8,327 endpoints at ss) | R13 |
 | Signals on met1 to met4, met5 for supply only | held by the router's layer setting and the CI check | make ci-flow |
-| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes) | runs/signoff_r12.rst |
-| Power from the workload | 85.28 mW at tt_025C_1v80, each macro counted at 4 mW or more | runs/signoff_r12.rst |
-| Static IR drop at most 3% per rail | passes, fed at the met5 strap ends alone | runs/signoff_r12.rst |
-| Routing, DRC, LVS, antennas | R12: 899 router violations after the route, 1,326 after the ECO (1,267 routing faults in sign-off), 311 DRC markers, 76 LVS shorts, no wire at the SRAMs' inner met1, 141 antenna nets | runs/signoff_r12.rst |
+| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes) | R13 |
+| Power from the workload | 85.28 mW at tt_025C_1v80, each macro counted at 4 mW or more | R13 |
+| Static IR drop at most 3% per rail | passes (6.68 mV, 0.37%), fed at the met5 strap ends alone | R13 |
+| Routing, DRC, LVS, antennas | 899 router violations after the route, 1,326 after the ECO (1,267 routing faults in sign-off), 311 DRC markers, 76 LVS shorts, no wire at the SRAMs' inner met1, 141 antenna nets | R13 |
+| Clock trees | clock-pin slew 171.4 ps at tt against 150 (51 pins), port skew 0.525 ns in func against 0.5 (one register); `make clock-report` passes | R13 |
+
+Thin revision `gurla_rfi_thin` (47%), built from the base's scan-inserted
+netlist:
+
+| Target (the specification's) | Result | Run |
+|---|---|---|
+| Function as the base | `frozen` passes (logic and pin order of the base's scan-inserted netlist kept), `equiv` and `gatesim` pass | R13 |
+| Starting utilization 47% | 46.87%, die 3224.1 x 1063.5 um (3.03:1), die area 3,428,937 um2 (goal at most 3,428,938) | doc/plan.rst 7.1, R13 |
+| Pins as the base's | `make pin-compare` passes on both final databases (161 pins, nothing moved on the north, west and east edges, the south pins in order and position) and refuses a moved pin | R13 |
+| 75 MHz at ss_100C_1v60 | -28.643 ns at ss and -6.260 ns at tt after the ECO (a gate driving 0.69 pF of detoured wire on the unfinished route) | R13 |
+| Hold at ss and ff | met at ss, tt and ff in both modes | R13 |
+| Scan shift at 20 MHz | -4.853 ns at ss and -0.733 ns at tt, at the scan enable | R13 |
+| Power and IR | 84.81 mW; 7.005 mV (0.39%), passes | R13 |
+| Routing, DRC, LVS, antennas | 23,880 router violations after six passes, 46,921 after the ECO (26,245 routing faults in sign-off), 10,027 DRC markers, 618 LVS shorts and wires at the SRAMs' inner met1, 345 antenna nets | R13 |
+| Clock trees | clock-pin slew 303.7 ps at tt (127 pins over 150), port skew 0.667 ns in func (33 registers over 0.5) | R13 |
 
 ## Closed and open
 
@@ -150,26 +129,32 @@ Closed:
 - The routing diagnosis (`make diagnose`, runs/diagnosis_base.rst): overflow
   per layer and router violations by region, wire by net class, pictures;
   `make overflow-sites` counts overflow and router violations over each
-  macro and by bin, with the cell density beside the macros.
+  macro and by bin, with the cell density beside the macros;
+  `make density-map` gives the cell density by 100 um bin and the cell area
+  by class on any database (runs/cell_growth.rst).
 - Zero overflow at the start of detailed routing: the south row 350 um from
-  the west end (runs/west_end.rst), confirmed from clean checkouts in R11
-  and R12.
-- `make signoff` from a clean checkout as one command for the base: R12
-  went from synthesis to the sign-off and the project's scripts without a
-  stop in 3 h 31 min (runs/signoff_r12.rst): `make clock-report`,
-  `make scan-sim` and `make xcheck` pass on it and refuse their bad inputs,
-  and `make views` wrote the base's views. The thin revision's part of the
-  same command stopped (see below), so the command ended in FAILED.
-- Hold at ss, tt and ff in both modes after the ECO (R12), the clock report
-  (`make clock-report` passes on R12, worst clock-pin slew 0.485 ns at ss),
-  and no wire at the SRAMs' inner met1 in LVS (R12).
+  the west end (runs/west_end.rst), confirmed from clean checkouts in R11,
+  R12 and R13.
+- `make signoff` from a clean checkout as one command for both revisions:
+  R13 went from synthesis to both sign-offs, both revisions' views and the
+  pin comparison of their final databases without a stop in 4 h 6 min
+  (runs/signoff_r13.rst), and runs/signoff.csv holds both revisions'
+  figures from it. `make clock-report`, `make scan-sim` and `make xcheck`
+  pass on it and refuse their bad inputs. The base's results repeat from
+  clean checkouts to the last digit (R12 and R13).
+- Hold at ss, tt and ff in both modes after the ECO (R12, R13; for the
+  thin revision too in R13), the clock report (`make clock-report` passes on
+  R13, worst clock-pin slew 0.485 ns at ss), and no wire at the SRAMs' inner
+  met1 in the base's LVS (R12, R13).
 - The thin revision as a late change (flow/thin.mk, flow/thin/): the base's
   scan-inserted netlist and chain order, an outline 14 rows shorter at the
   south edge, pins and met5 straps kept from the north-west corner.
-  `make pin-compare` passes on the final databases of R12's base and trial
-  T13r's thin revision and refuses a moved pin (`make pin-compare-bad`);
-  `make views-thin` wrote the thin revision's views from T13r (not for
-  hand-off: unrepaired and not cleanly routed).
+  `make pin-compare` passes on the final databases of both revisions in
+  R13 (161 pins, nothing moved on the three kept edges, the south pins in
+  order and position) and refuses a moved pin (`make pin-compare-bad`);
+  `make views-thin` wrote the thin revision's views in R13 (not for
+  hand-off: the route is unfinished). The thin revision's `frozen`, `equiv`,
+  `gatesim`, `rtl`, `power`, `ir` and `goals` checks pass (R13).
 - Scan shift simulation through all eight chains (`make scan-sim`), the
   four-state reset check in Icarus (`make xcheck`), the clock report
   (`make clock-report`) and the pin comparison, each refusing its bad input.
@@ -182,12 +167,15 @@ Closed:
 
 Open (each is a row in signoff/pending):
 
-- Routing is not clean. R12 started detailed routing at zero overflow and
-  ended its eleven passes with 899 violations in 100 minutes at seven
-  threads, over the budget of about 90; the ECO's router passes raised that
-  to 1,326, and the sign-off finds 1,267 routing faults, 311 DRC markers in
-  8 rules and 76 LVS shorts, VPWR with VGND among them
-  (runs/signoff_r12.rst). The gate on overflow is 100 gcells, not 0
+- Routing is not clean. R12 and R13 started detailed routing at zero
+  overflow and ended their eleven passes with 899 violations in 100 minutes
+  at seven threads, over the budget of about 90; the ECO's router passes
+  raised that to 1,326, and the sign-off finds 1,267 routing faults, 311 DRC
+  markers in 8 rules and 76 LVS shorts, VPWR with VGND among them
+  (runs/signoff_r13.rst, runs/signoff_r12.rst). The centre channel stands
+  at 46 to 91% after the clock tree, over the plan's 60% at placement plus
+  the 13 to 16 points that it allows for growth in the hottest bins
+  (runs/cell_growth.rst). The gate on overflow is 100 gcells, not 0
   (`ROUTE_MAX_OVERFLOW`). The route stage repairs antennas on its guides,
   but 141 nets break the rule on the router's wires, and the antenna round
   after the router runs only at 200 violations or fewer, so it did not run.
@@ -225,17 +213,22 @@ Open (each is a row in signoff/pending):
   2.02 ns at ss. The global-route stage still repairs on clock nets that its
   congestion iterations detoured; only the route stage routes them again.
   The skew trim of runs/clock_tree.rst is a setting, off.
-- The thin revision: in R12 its global-route stage stopped on GRT-0228
-  after repairing on its first route's detoured clock estimate (trials
-  thgr2 and thgr3: the repaired placement overflowed in about 4,500
-  gcells). It now leaves that repair to the ECO (`GLOBAL_ROUTE_REPAIR_THIN`
-  0), and in trial T13 it reached detailed routing at 13 overflowing
-  gcells, but the router left 9,702 violations after eleven passes in
+- The thin revision: its global-route stage leaves the timing repair to
+  the ECO (`GLOBAL_ROUTE_REPAIR_THIN` 0), since repairing on its first
+  route's detoured clock estimate made the placement unroutable (R12,
+  trials thgr2 and thgr3). In R13 it reached the router at 13 overflowing
+  gcells, and its six passes (the budget `ROUTE_ITERATIONS_THIN`, 113
+  minutes) left 23,880 violations; in trial T13 eleven passes left 9,702 in
   232 minutes, 84% of them west of x = 500 um in the centre channel
-  (runs/thin_route.rst). It has no clean route, no sign-off from a clean
-  checkout and no release. `make check-floorplan` fails its centre region
-  at 64.6% and its north macros' grid.
-- Release 1.0 is not declared: neither revision is signed off.
+  (runs/thin_route.rst). The ECO then repaired on the guide estimate and its
+  router passes took the route to 46,921 violations, with setup at -28.6 ns
+  at ss from one gate driving 0.69 pF of detoured wire (runs/signoff_r13.rst).
+  After the clock tree 24 of the thin channel's 64 bins stand at 80% or
+  more (runs/cell_growth.rst). `make check-floorplan` fails its centre
+  region at 64.6% and its north macros' grid.
+- Release 1.0 is declared on commit e754675 (run R13) and is not signed
+  off: neither revision passes sign-off, and each miss stands in
+  signoff/pending with its R13 figure and cause.
 - Two mutant survivors are left without a test, because no test at the ports
   can reach them (the bars are met):
   - `u_ring.u_sample.u_sync_stream.stage2` without its reset
