@@ -38,8 +38,8 @@ the analysis target `make density-map`, and no script, setting or
 constraint that a stage of `make signoff` reads, so the present commit
 builds R13's results again.
 
-The cause that holds both revisions' last violations is the density of the
-centre channel after placement: the flow adds 21% of cell area after
+Both revisions' last router violations gather where the centre channel is
+densest after placement (B13's and T13's counts by region): the flow adds 21% of cell area after
 global placement (fanout trees and repair buffers, the clock tree, hold
 delays, diodes), the clock tree moves all 186 clock gates and packs
 `u_tracker`'s gated trees at the channel's west end, and after the tree the
@@ -47,25 +47,6 @@ thin revision's channel stands at 80% or more in 24 of its 64 bins of
 100 um (runs/cell_growth.rst). Two changes judged on R12's databases at
 the clock-tree and global-route stages (smaller clock buffers; the narrow
 macro gaps opened to the placer) were not adopted. The RTL is frozen at 52f4aa3.
-
-## RTL freeze
-
-The RTL is frozen at commit 52f4aa3, the last commit that changed rtl/. The
-runs of both outlines called for no RTL change. Synthesis now maps register
-arrays element by element, so every register of the RTL pairs with one of
-the netlist (run record of the RTL comparison), and the gate-level
-simulation passed every testbench run on the netlist of the floorplan. From
-here on an RTL change needs a reason from a report, a review or a failing
-test. The outline figures, by the utilization definition of doc/plan.rst
-section 7.1, are:
-
-| Figure | Base revision (43%) | Thin revision (47%) |
-|---|---|---|
-| Standard-cell area entering the floorplan | 633,977 um2 | 633,977 um2 |
-| Utilization | 42.99% | 46.87% |
-| Core | 3213.1 x 1079.8 um | 3213.1 x 1041.8 um |
-| Die | 3224.1 x 1101.6 um (2.93:1) | 3224.1 x 1063.5 um (3.03:1) |
-| die_area_um2 | 3,551,713 (limit 3,580,000) | 3,428,937 (goal of the thin configuration: at most 3,428,938) |
 
 ## Targets and results
 
@@ -254,6 +235,25 @@ Open (each is a row in signoff/pending):
   stopped the global placer's top level from converging, which set the
   regions' target densities to -0.02 and -0.03 (GPL-0302). They stay an
   option, off (runs/place_outline.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit 52f4aa3, the last commit that changed rtl/. The
+runs of both outlines called for no RTL change. Synthesis now maps register
+arrays element by element, so every register of the RTL pairs with one of
+the netlist (run record of the RTL comparison), and the gate-level
+simulation passed every testbench run on the netlist of the floorplan. From
+here on an RTL change needs a reason from a report, a review or a failing
+test. The outline figures, by the utilization definition of doc/plan.rst
+section 7.1, are:
+
+| Figure | Base revision (43%) | Thin revision (47%) |
+|---|---|---|
+| Standard-cell area entering the floorplan | 633,977 um2 | 633,977 um2 |
+| Utilization | 42.99% | 46.87% |
+| Core | 3213.1 x 1079.8 um | 3213.1 x 1041.8 um |
+| Die | 3224.1 x 1101.6 um (2.93:1) | 3224.1 x 1063.5 um (3.03:1) |
+| die_area_um2 | 3,551,713 (limit 3,580,000) | 3,428,937 (goal of the thin configuration: at most 3,428,938) |
 
 ## Tools
 
