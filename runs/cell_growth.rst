@@ -151,6 +151,27 @@ delay cells; that is one placement and one trial, not yet judged on the
 global routes, so the tree's buffers stay as they are for run R13 and CB1
 is the candidate for the next one.
 
+CB1 was then run on through the shift-mode repair and the global-route
+stage on R13's detail placement (the same database as R12's), at the
+committed seven threads (trial CB1g):
+
+.. code-block:: text
+
+                                       R12 / R13        CB1g
+   shift setup ss after scan repair    -2.136           -2.437
+   first global route overflow         0                0
+   func setup ss before repair         -13.683          -11.407
+   func setup ss after repair          -2.593 (TNS -319.3)  -1.295 (TNS -31.95)
+   hold ss / ff after repair           -0.225 / -0.240  0.000 / -0.055
+   overflow after repair               1                1
+   cells um2 / west square             766,191 / 80.1%  766,217 / 80.6%
+
+With ``clkbuf_8`` sink buffers the global-route stage ends with half the
+functional setup miss, a tenth of its total and hold nearly met, at the same
+overflow; shift setup is 0.3 ns worse at the scan repair, and the cell area
+and the west square are unchanged, so the change serves timing, not
+density. It was not routed, and it is not in the flow of run R13.
+
 5. Trial GD1: the narrow gaps open to the placer
 ================================================
 

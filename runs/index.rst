@@ -90,6 +90,7 @@ T13r   47%       T13, no ECO repair      sign-off         -13.99  -1776   -0.071
 CB1    43%       R12, clkbuf_8 sinks     clock tree       0.000   0.000   0.041   n/a (8)   n/a      n/a        cell_growth.rst
 CB2    43%       R12, clkbuf_8 tree      clock tree       -0.046  -0.046  0.042   n/a (8)   n/a      n/a        cell_growth.rst
 CB3    43%       R12, clkbuf_4 sinks     clock tree       -0.005  -0.005  0.032   n/a (8)   n/a      n/a        cell_growth.rst
+CB1g   43%       CB1 to global route     global route     -1.295  -31.95  -0.055  1 (8)     n/a      n/a        cell_growth.rst
 GD1    43%       R12, gaps at 50%        global route     -4.026  -751.4  -0.427  0 (8)     n/a      n/a        cell_growth.rst
 GD1t   47%       GD1's scan netlist      global route     -9.053  -1695   -2.409  2271 (8)  n/a      n/a        cell_growth.rst
 R13    43%       R12, clean checkout     sign-off         -1.377  -42.02  0.026   0 (9)     1,326    0.771      signoff_r13.rst
@@ -154,7 +155,9 @@ ECO reporting only, and its area is the command's cell area.
 
 (8) CB1 to CB3 report setup at ss and hold at ff after the clock-tree
 stage's repair, with placement parasitics, on copies of R12's detail
-placement. GD1 and GD1t report setup at ss and hold at ff before the repair
+placement. CB1g reports setup at ss and hold at ff after the repair on the
+global routes, and the overflow after it. GD1 and GD1t report setup at ss
+and hold at ff before the repair
 on their first global route, and its overflow; both were stopped before
 their stage ended (Run record: cell growth after placement and density,
 section 5).

@@ -46,7 +46,10 @@ delays, diodes), the clock tree moves all 186 clock gates and packs
 thin revision's channel stands at 80% or more in 24 of its 64 bins of
 100 um (runs/cell_growth.rst). Two changes judged on R12's databases at
 the clock-tree and global-route stages (smaller clock buffers; the narrow
-macro gaps opened to the placer) were not adopted. The RTL is frozen at 52f4aa3.
+macro gaps opened to the placer) were not adopted; `clkbuf_8` as the clock
+tree's sink buffer alone halved the functional setup miss on the global
+routes (trial CB1g, -1.295 ns against -2.593) without changing the density,
+and is not yet routed. The RTL is frozen at 52f4aa3.
 
 ## Targets and results
 
