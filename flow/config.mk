@@ -157,11 +157,15 @@ TREE_UPPER_GROUP    = 4
 # then the pins of a leaf buffer and the leaves of a branch buffer. A step of
 # zero gives the scan enable the fanout tree above instead. Steps of 1,000
 # and 1,100 um and stripes of 400 um were slower at the east end (Run record:
-# scan enable distribution). The spine is off: on the 220 um south row it
-# halved the shift miss at the scan repair, but made functional setup worse
-# on the first global route and its global-route stage stopped on GRT-0229.
-# Its trials ran with an 800 um step.
-SCAN_SPINE_STEP     = 0
+# scan enable distribution). On the 220 um south row the spine made
+# functional setup worse on the first global route and its global-route
+# stage stopped on GRT-0229, so it was off through run R13. On the 350 um
+# south row, with clkbuf_8 sink buffers, its global-route stage ends with
+# no overflow, functional setup at ss -1.392 ns (TNS -1.7) against -1.295
+# (TNS -32) with the fanout tree, and shift setup at ss on the global routes
+# -2.094 ns (TNS -3,781) against -4.170 (TNS -16,679) (trial SP1, Run
+# record: clock tree buffers and scan enable spine).
+SCAN_SPINE_STEP     = 800
 SCAN_TAP_WIDTH      = 250
 SCAN_LEAF_LOADS     = 12
 SCAN_BRANCH_LOADS   = 7
@@ -187,6 +191,28 @@ MAX_ROUTE_LAYER     = met4
 # section 4). It is
 # off until the global routes keep the tree's balance.
 CLOCK_TRIM = 0
+
+# Buffers of the tree builder: the list that it chooses from, the root and
+# the sink-cluster buffer. With clkbuf_16 for the sink clusters (its default
+# from this list, runs R12 and R13) the global-route stage ended at -2.593 ns
+# functional setup at ss after its repair (TNS -319); with clkbuf_8 at
+# -1.295 ns (TNS -32), hold nearly met, the same overflow and density (trial
+# CB1g, Run record: cell growth after placement and density, section 4).
+# A smaller list and root saved up to 11,000 um2 but spread the register
+# arrivals by 0.4 to 0.6 ns more (trials CB2 and CB3).
+CLOCK_BUFFERS     = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CLOCK_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+CLOCK_SINK_BUFFER = sky130_fd_sc_hd__clkbuf_8
+
+# A clock buffer that drives only register clock pins and lies further than
+# this many um from their centre moves there after the tree is built
+# (flow/cts.tcl; 0 leaves it out). At 50 um it moved 107 buffers and took
+# the clock pins over 150 ps at tt on the clock-tree estimate from 63 to
+# 20, but on the global routes after the antenna repair the hold repair
+# found 969 endpoints at -1.117 ns at ss where it found 146 without the move,
+# and setup ended at -1.001 ns with 143 endpoints failing (trial LP1, Run
+# record: clock tree buffers and scan enable spine). It is off.
+CLOCK_LEAF_PULL = 0
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -136,8 +136,9 @@ estimate_parasitics -placement
 repair_clock_inverters
 
 clock_tree_synthesis \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list $::env(CLOCK_BUFFERS) \
+  -root_buf $::env(CLOCK_ROOT_BUFFER) \
+  -sink_clustering_buffer $::env(CLOCK_SINK_BUFFER) \
   -sink_clustering_enable \
   -repair_clock_nets \
   -apply_ndr none \
@@ -226,6 +227,59 @@ if {$::env(CLOCK_TRIM)} {
   puts "trunk repeaters: $trunk_repeaters"
 } else {
   repair_clock_nets -max_wire_length 500
+  legalize
+}
+
+# -----------------------------------------------------------------------------
+# Leaf drivers beside their registers
+# -----------------------------------------------------------------------------
+
+# The tree builder leaves some last-level buffers of the gated trees, and the
+# repeaters of repair_clock_nets, 100 to 440 um from the registers that they
+# drive (47 of 1,459 leaf drivers on the clock-tree database of trial CB1g,
+# most of them u_tracker's, at the channel's west end beside the gated
+# trees' roots). Their leaf nets then carry the long wire to 5 to 16 clock
+# pins, whose slew exceeds the 150 ps bar at tt. A buffer that drives only
+# register clock pins, further than CLOCK_LEAF_PULL um from their centre,
+# moves to that centre, so that the long wire joins its input net, which has
+# one load. No stage is added or taken out (0 leaves it out).
+proc pull_leaves {limit} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {__(clkbuf_|buf_)} [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] getType] ne "CORE"} {
+        set sinks 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr sinks
+    }
+    if {!$sinks} continue
+    set centre_x [expr {round($sum_x / $sinks)}]
+    set centre_y [expr {round($sum_y / $sinks)}]
+    lassign [$driver getAvgXY] found x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) <= $limit * 1000} continue
+    set box [$inst getBBox]
+    $inst setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
+    incr moved
+  }
+  return $moved
+}
+
+if {$::env(CLOCK_LEAF_PULL) > 0} {
+  puts "leaf drivers moved beside their registers: [pull_leaves $::env(CLOCK_LEAF_PULL)]"
   legalize
 }
 

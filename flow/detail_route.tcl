@@ -7,6 +7,7 @@ set_thread_count $::env(ROUTE_THREADS)
 
 read_db $::env(STAGE_DIR)/global_route.odb
 source flow/gcell_overflow.tcl
+source flow/antenna_repair.tcl
 
 # Clock nets whose guides run over FACTOR times their pin box plus SLACK um:
 # {count excess_um nets}
@@ -93,7 +94,7 @@ if {$::env(ROUTE_FINAL_REROUTE)} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 \
       -left [expr {max(1, $::env(DETAIL_PAD))}] -right [expr {max(1, $::env(DETAIL_PAD))}]
     set diodes_before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__diode_2]]
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN) -allow_congestion
+    repair_antennas_on_kept sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN) -allow_congestion
     check_placement -verbose
     set diodes [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__diode_2]] - $diodes_before}]
     check_antennas -report_file $report/route_guides_antennas_repaired.txt

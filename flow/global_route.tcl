@@ -6,6 +6,7 @@
 set_thread_count $::env(THREADS)
 source flow/regions.tcl
 source flow/gcell_overflow.tcl
+source flow/antenna_repair.tcl
 
 read_db $::env(STAGE_DIR)/scan_repair.odb
 
@@ -131,7 +132,7 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
 # repaired once its estimated ratio comes within ANTENNA_RATIO_MARGIN percent
 # of the limit: at 30 the repair put 5,039 diodes into G13's channel (R9),
 # where R6a's detailed routes broke the rule on 753 nets.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -allow_congestion
+repair_antennas_on_kept sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -allow_congestion
 check_placement -verbose
 
 # The antenna repair reroutes the nets that it touches, and some came back

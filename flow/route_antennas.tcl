@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 set_thread_count $::env(ROUTE_THREADS)
+source flow/antenna_repair.tcl
 
 read_db $::env(STAGE_DIR)/route_main.odb
 set report $::env(REPORT_DIR)
@@ -27,7 +28,7 @@ check_antennas -report_file $report/route_antennas_0.txt
 while {[ant::antenna_violation_count] > 0 && $round < $::env(ANTENNA_ROUNDS)
        && $violations <= $::env(ANTENNA_MAX_VIOLATIONS)} {
   incr round
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+  repair_antennas_on_kept sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
   global_connect
   # A router session started on a routed database stops at once on
   # DRT-1231 at RESET_B pins (R11's ECO; on B13's route after the repair
