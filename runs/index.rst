@@ -95,6 +95,10 @@ GD1    43%       R12, gaps at 50%        global route     -4.026  -751.4  -0.427
 GD1t   47%       GD1's scan netlist      global route     -9.053  -1695   -2.409  2271 (8)  n/a      n/a        cell_growth.rst
 R13    43%       R12, clean checkout     sign-off         -1.377  -42.02  0.026   0 (9)     1,326    0.771      signoff_r13.rst
 R13t   47%       R13's scan netlist      sign-off         -28.64  -1893   0.021   13 (9)    46,921   0.762      signoff_r13.rst
+SP1    43%       R13, spine, clkbuf_8    global route     -1.392  -1.699  -0.016  0 (10)    n/a      n/a        clock_scan_trials.rst
+SP1t   47%       R13, spine, clkbuf_8    global route     -19.69  -2304   -0.956  112 (10)  n/a      n/a        clock_scan_trials.rst
+CB1t   47%       R13, clkbuf_8 sinks     global route     -14.38  -1834   -0.632  107 (10)  n/a      n/a        clock_scan_trials.rst
+LP1    43%       R13, leaf drivers       global route     -4.014  -254.1  -0.174  14 (10)   n/a      n/a        clock_scan_trials.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -169,3 +173,9 @@ area is the command's cell area. R13's overflow is that of the route
 stage's full global route of the repaired design, R13t's that of the route
 stage's reroute with the diodes in place (Run record: make signoff of both
 revisions from a clean checkout (R13)).
+
+(10) SP1, SP1t, CB1t and LP1 report setup at ss and hold at ff at the end
+of the global-route stage, on copies of R13's databases: the base after its
+repair on the global routes, the thin revision (not repaired there) after
+its antenna repair. The overflow is the stage's last (Run record: clock
+tree buffers and scan enable spine).

@@ -33,10 +33,13 @@ after its routed attempts T13, T13r and R13 and the placement and
 global-route trials before them; its router does not converge within its
 budget of six passes (23,880 violations; eleven passes in trial T13 left
 9,702 in 232 minutes), and its ECO on that unfinished route makes the route
-and its timing worse. Commits after e754675 change records, documents and
-the analysis target `make density-map`, and no script, setting or
-constraint that a stage of `make signoff` reads, so the present commit
-builds R13's results again.
+and its timing worse. Commits after e754675 up to 8de98f7 change records,
+documents and the analysis target `make density-map` only. Commit 102caee
+changes the flow: the clock tree's sink buffers become `clkbuf_8` and the
+scan enable runs on a spine along the centre channel, judged at the
+global-route stage (runs/clock_scan_trials.rst). From that commit on,
+`make signoff` no longer builds R13's results; the figures below are R13's
+until a full run of the new flow is recorded.
 
 Both revisions' last router violations gather where the centre channel is
 densest after placement (B13's and T13's counts by region): the flow adds 21% of cell area after
@@ -48,8 +51,11 @@ thin revision's channel stands at 80% or more in 24 of its 64 bins of
 the clock-tree and global-route stages (smaller clock buffers; the narrow
 macro gaps opened to the placer) were not adopted; `clkbuf_8` as the clock
 tree's sink buffer alone halved the functional setup miss on the global
-routes (trial CB1g, -1.295 ns against -2.593) without changing the density,
-and is not yet routed. The RTL is frozen at 52f4aa3.
+routes (trial CB1g, -1.295 ns against -2.593) without changing the density.
+With the scan enable spine as well (trial SP1) the global-route stage ends
+with functional setup at -1.392 ns (TNS -1.7) and shift setup on the
+global routes at -2.094 ns against R13's -3.615. The RTL is frozen at
+52f4aa3.
 
 ## Targets and results
 
