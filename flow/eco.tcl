@@ -594,10 +594,38 @@ foreach net [$block getNets] {
 }
 lappend lines "eco $eco_mode: $reset_nets reset nets cleared for rerouting on their guides"
 
-detailed_route \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-  -output_drc $report/eco_${eco_mode}_drc.rpt \
-  -verbose 1
+# The router can stop in the same way at other pins too (run R14: at
+# u_fit._959_/A1, a mux2_8 input, in the first round). Its messages are kept,
+# and when it stops on DRT-1231 the nets of the pins that it names lose
+# their wires, are routed again on their guides, and the router starts once
+# more, up to five times.
+set attempt 0
+while 1 {
+  set route_log $report/eco_${eco_mode}_route_$attempt.log
+  set failed [catch {tee -file $route_log "detailed_route \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -output_drc $report/eco_${eco_mode}_drc.rpt \
+    -verbose 1"} message]
+  if {!$failed} break
+  set handle [open $route_log]
+  set text [read $handle]
+  close $handle
+  set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+  if {![llength $pins] || [incr attempt] > 5} {
+    error "eco $eco_mode: router stopped: $message"
+  }
+  foreach pin $pins {
+    regexp {^(.*)/([^/]+)$} [string map {\\ ""} $pin] -> inst_name term_name
+    set iterm [[$block findInst $inst_name] findITerm $term_name]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict unset signatures [$net getName]
+    dict set touched [$net getName] 1
+    lappend lines "eco $eco_mode: router stopped on DRT-1231 at $pin, [$net getName] cleared for rerouting"
+  }
+}
 
 # Wires after the router
 set unrouted {}
