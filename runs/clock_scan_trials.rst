@@ -107,6 +107,8 @@ antenna repair. R13 and CB1t at seven threads, SP1 at four.
 
                                           R13 thin         CB1t             SP1 thin
    shift setup after the scan repair      -1.687           -2.536           -2.097
+   shift setup on the global routes       -5.158           -7.027           -4.476
+     (TNS)                                (-12,532)        (-26,898)        (-18,051)
    first global route overflow            28               95               13
    overflow after the antenna repair      165              107              112
    func setup before / after antennas     -13.818 / -9.837 -14.365 / -14.376 -15.678 / -19.692
@@ -114,11 +116,15 @@ antenna repair. R13 and CB1t at seven threads, SP1 at four.
    cells um2 after the clock tree         742,334          743,878          738,710
    channel bins at 80% or more            24 of 64         24 of 64         22 of 64
 
-Neither change thins the channel. The functional misses are left to the
+In the thin revision the spine improves the worst shift slack on the global
+routes by 0.7 ns but not the total, which is half as large again as with
+the fanout tree; ``clkbuf_8`` sink buffers alone make both worse. Neither
+change thins the channel. The functional misses are left to the
 ECO on the detailed routes; SP1's is the largest after the antenna repair
 (-19.692 ns). The hold misses are under half of R13's with ``clkbuf_8`` sink
 buffers. The thin revision
-takes the base's settings, so run R14 builds it with both changes.
+takes the base's settings, so run R14 builds it with both changes; they
+were chosen for the base.
 
 5. Settings of run R14
 ======================
