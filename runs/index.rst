@@ -99,6 +99,9 @@ SP1    43%       R13, spine, clkbuf_8    global route     -1.392  -1.699  -0.016
 SP1t   47%       R13, spine, clkbuf_8    global route     -19.69  -2304   -0.956  112 (10)  n/a      n/a        clock_scan_trials.rst
 CB1t   47%       R13, clkbuf_8 sinks     global route     -14.38  -1834   -0.632  107 (10)  n/a      n/a        clock_scan_trials.rst
 LP1    43%       R13, leaf drivers       global route     -4.014  -254.1  -0.174  14 (10)   n/a      n/a        clock_scan_trials.rst
+R14a   43%       R14, ECO not repairing  sign-off         -2.003  -275.6  0.017   0 (11)    763      0.765      signoff_r14.rst
+R14b   43%       R14, ECO fix da6a100    sign-off         -1.408  -116.0  0.029   0 (11)    611      0.766      signoff_r14.rst
+R14t   47%       R14's scan netlist      sign-off         -9.284  -2416   0.006   12 (11)   43,996   0.757      signoff_r14.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -179,3 +182,14 @@ of the global-route stage, on copies of R13's databases: the base after its
 repair on the global routes, the thin revision (not repaired there) after
 its antenna repair. The overflow is the stage's last (Run record: clock
 tree buffers and scan enable spine).
+
+(11) R14 is make signoff of both revisions in one clean checkout of
+102caee; its base stopped in the ECO (DRT-1231). R14a continues its base
+from the route with the ECO reporting only, R14b with the ECO of commit
+da6a100 (trial e14). The rows report the sign-off command's extracted
+timing, their DRC column is the router's count at the end (after the
+route for R14a, after the ECO for R14b and R14t), and their area is the
+command's cell area. The overflow is that of the route stage's full
+global route of the repaired design (base) or of its reroute with the
+diodes in place (thin) (Run record: make signoff of both revisions from a
+clean checkout (R14)).
