@@ -188,6 +188,12 @@ Not settled: neither revision is signed off. ``make signoff`` of commit
 from R14b, a continuation with the fix of da6a100, not from one clean
 command. The clock-pin slew is worse. The thin route does not converge.
 
+A weakness found in R14b: the route's extraction writes the date into the
+SPEF header (``*DATE``), and the ECO stage's stamp hashes the SPEF files, so
+an extraction run again on the same route changes the ECO's stamp although
+the parasitics are the same. R14b therefore took trial e14's SPEF files
+with its ECO outputs; they differ from R14's only in that line.
+
 6. Not run or not checked
 =========================
 
