@@ -214,6 +214,32 @@ CLOCK_SINK_BUFFER = sky130_fd_sc_hd__clkbuf_8
 # record: clock tree buffers and scan enable spine). It is off.
 CLOCK_LEAF_PULL = 0
 
+# Without the skew trim, a leaf net of the clock trees whose register clock
+# pins span more than this many um (x plus y) is split into groups, each with
+# a buffer of its own (flow/cts.tcl, wide leaf nets; 0 leaves it out). At 250
+# um it added 79 buffers, and the global-route stage began its repair at
+# -5.173 ns functional setup at ss and ended at -9.713 ns (trial LS1, same
+# record). It is off.
+CLOCK_LEAF_SPLIT = 0
+
+# Each buffer under a clock gate takes the smallest size of CLOCK_BUFFERS at
+# which the pins that it drives see at most this many ns of slew at ss on
+# placement estimates (flow/cts.tcl; 0 keeps the tree builder's sizes). At
+# 0.20 ns 678 of the gates' 875 buffers became smaller (9,092 um2), and the
+# global-route stage ended at -0.334 ns functional setup at ss against
+# -1.392 ns, with the west 600 um at 63.9% against 65.4% and the clock-pin
+# slew on the clock-tree estimate unchanged (trials GS1 and GR1, Run record:
+# clock gate trees and ring clock alignment).
+CLOCK_GATED_SLEW = 0.20
+
+# Delay cells after ring_clk's root buffer bring its mean register arrival at
+# ss to this many ns before clk's, for scan_en's shift budget at the ring
+# registers (flow/cts.tcl; empty leaves them out). Three cells took ring_clk
+# from 2.188 to 4.919 ns against clk's 5.132 ns, and the shift miss after the
+# scan repair from -1.621 ns (TNS -2,547) to -1.532 ns (TNS -1,088), with
+# hold met (trial RA1, same record).
+CLOCK_RING_LAG = 0.5
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------

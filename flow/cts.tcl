@@ -284,6 +284,93 @@ if {$::env(CLOCK_LEAF_PULL) > 0} {
 }
 
 # -----------------------------------------------------------------------------
+# Buffer sizes in the gated trees
+# -----------------------------------------------------------------------------
+
+# The tree builder builds a tree under each clock gate from the root buffer
+# and the largest buffer of its list, so a gate that clocks 32 registers gets
+# four or five clkbuf_16. On the clock-tree database of run R14b, 455 clkbuf_16
+# stood in the west 600 um of the die, where the router leaves its
+# violations, most of them in the trees of u_tracker's and u_ring's gates.
+# Top down, each buffer under a clock gate takes the smallest size of
+# CLOCK_BUFFERS at which every pin that it drives sees at most
+# CLOCK_GATED_SLEW ns of slew at ss on placement estimates (0 leaves the
+# sizes as built). A buffer's own input slew counts, since its parent was
+# sized first. The register tree and the trunks keep their sizes.
+proc gated_tree_buffers {net} {
+  set order {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set next {}
+    foreach n $queue {
+      foreach iterm [$n getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {__clkbuf_} [[$inst getMaster] getName]] || [$inst isFixed]} continue
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        lappend order $inst
+        lappend next [$output getNet]
+      }
+    }
+    set queue $next
+  }
+  return $order
+}
+
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [sta_pin $iterm] slew_max]
+    if {![string is double -strict $slew]} {
+      error "gated tree sizing: no slew at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+proc size_gated_trees {limit} {
+  set block [ord::get_db_block]
+  set masters [lmap name $::env(CLOCK_BUFFERS) {[ord::get_db] findMaster $name}]
+  set masters [lsort -command {apply {{a b} {expr {[$a getWidth] - [$b getWidth]}}}} $masters]
+  set resized 0
+  set saved 0
+  set buffers 0
+  foreach gate [$block getInsts] {
+    if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
+    set output [$gate getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach inst [gated_tree_buffers [$output getNet]] {
+      incr buffers
+      set built [$inst getMaster]
+      foreach master $masters {
+        if {[$master getWidth] >= [$built getWidth]} {
+          $inst swapMaster $built
+          break
+        }
+        $inst swapMaster $master
+        if {[load_slew $inst] <= $limit} {
+          incr resized
+          set saved [expr {$saved + ([$built getWidth] - [$master getWidth]) * [$master getHeight]}]
+          break
+        }
+      }
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [format "%d of %d buffers, %.0f um2" $resized $buffers [expr {double($saved) / $dbu / $dbu}]]
+}
+
+if {$::env(CLOCK_GATED_SLEW) > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  puts "gated tree buffers made smaller: [size_gated_trees $::env(CLOCK_GATED_SLEW)]"
+  legalize
+}
+
+# -----------------------------------------------------------------------------
 # Wide leaf nets
 # -----------------------------------------------------------------------------
 
@@ -316,7 +403,7 @@ proc split_sinks {iterms} {
     return [list $iterms]
   }
   lassign [pin_span $iterms] dx dy
-  if {$dx + $dy <= 250000} {
+  if {$dx + $dy <= $::leaf_span} {
     return [list $iterms]
   }
   set axis [expr {$dx >= $dy ? 1 : 2}]
@@ -342,7 +429,7 @@ proc split_leaves {net} {
   if {![llength $sinks]} return
   set groups [split_sinks $sinks]
   lassign [pin_span [concat $sinks [list [$net getFirstOutput]]]] dx dy
-  if {[llength $groups] == 1 && $dx + $dy <= 250000} return
+  if {[llength $groups] == 1 && $dx + $dy <= $::leaf_span} return
   foreach group $groups {
     set x 0
     set y 0
@@ -360,7 +447,10 @@ proc split_leaves {net} {
   }
 }
 
-if {$::env(CLOCK_TRIM)} {
+# With the skew trim the span is 250 um. Without it, CLOCK_LEAF_SPLIT sets
+# the span in um (0 leaves the split out).
+set leaf_span [expr {$::env(CLOCK_TRIM) ? 250000 : round($::env(CLOCK_LEAF_SPLIT) * 1000)}]
+if {$leaf_span > 0} {
   set leaf_buffers 0
   foreach name {clk ring_clk} {
     split_leaves [[$block findBTerm $name] getNet]
@@ -494,6 +584,58 @@ if {$::env(CLOCK_TRIM)} {
   foreach name {clk ring_clk} {
     trim_clock $name 2
   }
+  legalize
+}
+
+# -----------------------------------------------------------------------------
+# ring_clk's insertion against clk's
+# -----------------------------------------------------------------------------
+
+# In shift mode scan_en is one port on clk's budget, which counts from clk's
+# mean register arrival, but it also reaches the 1,100 scan enables of the
+# ring registers, whose clock arrives about 3 ns earlier at ss (ring_clk's
+# tree is short). Run R14b's worst shift path ran from scan_en to
+# u_ring.u_node.slot_en[7]_reg/SCE at -2.102 ns: the ring register's clock
+# came 3.64 ns before the reference, which left 0.44 ns for a fanout tree
+# that takes 2.4 ns. Delay cells after ring_clk's root buffer bring its mean
+# register arrival at ss to CLOCK_RING_LAG ns before clk's (empty leaves it
+# out). The clocks cross only through paths under set_max_delay
+# -ignore_clock_latency, and ring_clk's own port budgets count from its own
+# mean arrival, so no other check moves with the delay; the lag left keeps
+# scan_en's hold at the ring registers at ff.
+if {$::env(CLOCK_RING_LAG) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  set ring_root [[[[$block findBTerm ring_clk] getNet] get1stSignalInput false] getInst]
+  set ring_cells 0
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival ring_clk ss] - $::env(CLOCK_RING_LAG)}]
+    puts [format "ring_clk alignment round %d: clk mean %.3f ns, ring_clk mean %.3f ns at ss, %.3f ns to add" \
+      $round [mean_clock_arrival clk ss] [mean_clock_arrival ring_clk ss] $gap]
+    set added 0
+    lassign [[$ring_root getFirstOutput] getAvgXY] found x y
+    while {[set cell [trim_cell $gap]] ne ""} {
+      set net [[$ring_root getFirstOutput] getNet]
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -location [list [expr {$x / 1000.0 + 5}] [expr {$y / 1000.0}]] \
+        -buffer_name ring_clk_align_[incr ring_cells] -net_name ring_clk_align_[set ring_cells]_net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          foreach other [[$iterm getInst] getITerms] {
+            if {[$other getNet] ne "NULL"} {
+              [$other getNet] setSigType CLOCK
+            }
+          }
+        }
+      }
+      set gap [expr {$gap - [dict get $::trim_cells $cell]}]
+      incr added
+    }
+    if {!$added} break
+  }
+  puts "ring_clk alignment cells: $ring_cells"
   legalize
 }
 
