@@ -102,6 +102,12 @@ LP1    43%       R13, leaf drivers       global route     -4.014  -254.1  -0.174
 R14a   43%       R14, ECO not repairing  sign-off         -2.003  -275.6  0.017   0 (11)    763      0.765      signoff_r14.rst
 R14b   43%       R14, ECO fix da6a100    sign-off         -1.408  -116.0  0.029   0 (11)    611      0.766      signoff_r14.rst
 R14t   47%       R14's scan netlist      sign-off         -9.284  -2416   0.006   12 (11)   43,996   0.757      signoff_r14.rst
+R15    43%       ef5ef8d, clean clone    global route     -1.392  -1.699  -0.016  0 (12)    n/a      n/a        clock_gate_trials.rst
+GS1    43%       R15, gate tree sizes    global route     -0.005  -0.005  0.000   0 (12)    n/a      n/a        clock_gate_trials.rst
+RA1    43%       R15, ring_clk delay     global route     -1.420  -57.38  0.000   0 (12)    n/a      n/a        clock_gate_trials.rst
+LS1    43%       R15, leaf split         global route     -9.713  -21.68  0.000   0 (12)    n/a      n/a        clock_gate_trials.rst
+GR1    43%       R15, GS1 and RA1        global route     -0.334  -0.334  -0.075  0 (12)    n/a      n/a        clock_gate_trials.rst
+GT1    47%       R14t, GS1 and RA1       global route     -11.75  -1859   -0.612  33 (12)   n/a      n/a        clock_gate_trials.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -193,3 +199,13 @@ command's cell area. The overflow is that of the route stage's full
 global route of the repaired design (base) or of its reroute with the
 diodes in place (thin) (Run record: make signoff of both revisions from a
 clean checkout (R14)).
+
+(12) R15 is make signoff of ef5ef8d in a clean checkout, stopped during
+its detailed routing so that the sign-off run could start from commit
+7c91be9; its row gives its global-route stage, which repeats R14b's. GS1,
+RA1, LS1 and GR1 start from the same detail placement, GT1 from R14's thin
+detail placement (the same database as R15's thin one); all report setup
+at ss and hold at ff at the end of the global-route stage, the base after
+its repair, the thin revision (not repaired there) after its antenna
+repair, and the stage's last overflow (Run record: clock gate trees and
+ring clock alignment).
