@@ -5,7 +5,8 @@ Run record: clock gate trees and ring clock alignment
 1. Why
 ======
 
-Run R14b (Run record: sign-off run R14) left the base at -1.408 ns
+Run R14b (Run record: make signoff of both revisions from a clean checkout
+(R14)) left the base at -1.408 ns
 functional setup at ss, -2.102 ns shift setup at ss, and 594 routing faults,
 all but one of them in the west 500 um of the die. Two causes were read on
 R14b's databases before this record's trials:
@@ -42,7 +43,8 @@ the sign-off run could start from the commit with these changes (section 5);
 its stages up to the global route, at the committed seven threads, give
 the reference column and repeat R14b's figures (cells 762,427 um2, setup
 -1.392 ns); these stages gave the same figures at four and seven threads in
-trial SP1 and run R14 (Run record: sign-off run R14).
+trial SP1 and run R14 (Run record: clock tree buffers and scan enable
+spine).
 
 ======  ============================================================  ========
 Trial   Change                                                        Revision
