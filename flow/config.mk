@@ -169,6 +169,15 @@ SCAN_SPINE_STEP     = 800
 SCAN_TAP_WIDTH      = 250
 SCAN_LEAF_LOADS     = 12
 SCAN_BRANCH_LOADS   = 7
+# With 1, the clock gates' taps hang from a second line of repeaters beside
+# the spine, which carries nothing else (0: on the spine with the others).
+# With the repair after the clock tree below, shift setup at ss after the
+# scan repair went from -1.679 to -1.323 ns (TNS -1,576 to -1,179) and on a
+# fresh global route from -1.780 to -1.561 ns (trials RD1 and XR1, Run
+# record: clock gate trees and ring clock alignment). Alone (trial XS1) its
+# global-route stage ended at -7.210 ns, on one clock gate's enable net that
+# the clock tree had left 0.52 pF long.
+SCAN_GATE_SPINE     = 1
 SCAN_CHAINS         = 8
 SCAN_CHAINS_RING    = 1
 SCAN_END_POOL       = 32
@@ -239,6 +248,13 @@ CLOCK_GATED_SLEW = 0.20
 # scan repair from -1.621 ns (TNS -2,547) to -1.532 ns (TNS -1,088), with
 # hold met (trial RA1, same record).
 CLOCK_RING_LAG = 0.5
+
+# repair_design after the clock tree, for the clock gates' enable nets that
+# the tree builder's gate moves leave long (flow/cts.tcl; 0 leaves it out).
+# It repaired 57 slew and 12 capacitance violations in the base (67 and 24 in
+# the thin revision), and the global-route stage ended at -0.161 ns
+# functional setup at ss (TNS -0.731) against -0.334 (trial RD1, same record).
+CLOCK_REPAIR_DESIGN = 1
 
 # -----------------------------------------------------------------------------
 # Routing

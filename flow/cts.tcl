@@ -656,6 +656,15 @@ set before [report_corners "clock tree"]
 # Setup and hold repair
 # -----------------------------------------------------------------------------
 
+# The tree builder moves the clock gates (median 107 um in run R13) and leaves
+# their enable logic where it was. The clock-tree report of run R15 lists
+# 259 pins over the 1.5 ns slew limit at ss, up to 3.56 ns at the enables of
+# u_ring's gates, and the thin revision, which is not repaired on its global
+# routes, takes them to its ECO. With CLOCK_REPAIR_DESIGN set,
+# repair_design buffers such nets before the timing repair.
+if {$::env(CLOCK_REPAIR_DESIGN)} {
+  repair_design
+}
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 

@@ -302,13 +302,27 @@ proc build_spine {net step width leaf_size branch_size} {
     lappend segments [[$buffer findITerm X] getNet]
   }
 
+  # With SCAN_GATE_SPINE set, the clock gates' taps hang from a second line
+  # of repeaters beside the first, which carries nothing else, so that the
+  # gates at the east end do not wait for the register taps' load.
+  set gate_segments $segments
+  if {$::env(SCAN_GATE_SPINE)} {
+    set gate_segments [list $net]
+    set gate_y [expr {$spine_y + 20000}]
+    for {set x [expr {$left + $width}]} {$x < $right} {incr x $step} {
+      set buffer [spine_buffer $repeater ${base}_gate_spine[llength $gate_segments] $x $gate_y [lindex $gate_segments end]]
+      lappend gate_segments [[$buffer findITerm X] getNet]
+    }
+  }
+
   # Taps and their trees
   set taps 0
   dict for {key entries} $groups {
     lassign $key stripe side
     set x       [expr {$left + $stripe * $width + $width / 2}]
     set index   [expr {$x < $left + $width ? 0 : 1 + ($x - $left - $width) / $step}]
-    set segment [lindex $segments [expr {min($index, [llength $segments] - 1)}]]
+    set line    [expr {$side eq "gates" ? $gate_segments : $segments}]
+    set segment [lindex $line [expr {min($index, [llength $line] - 1)}]]
     set prefix  ${base}_tap${stripe}_$side
     if {$side eq "gates"} {
       if {[llength $entries] > 2 * $leaf_size} {
@@ -327,7 +341,7 @@ proc build_spine {net step width leaf_size branch_size} {
     }
     incr taps
   }
-  return [list [expr {[llength $segments] - 1}] $taps [expr {[llength $::spine_nets] - 1}]]
+  return [list [expr {[llength $segments] + [llength $gate_segments] - 2}] $taps [expr {[llength $::spine_nets] - 1}]]
 }
 
 # The repair would take out or add buffers on the spine and its trees, as it

@@ -146,12 +146,87 @@ LS1 (leaf split) added 79 buffers; the global-route stage began its repair
 at -5.173 ns functional setup and ended at -9.713 ns, so the split stays
 off.
 
-5. Decision
+5. Trials after R16 started: the clock gates' enables and test enables
+======================================================================
+
+Two more changes were judged the same way, with the code of the commit
+that adds them, while run R16 ran, with the
+settings of 7c91be9 (GS1 and RA1) in every row; they are not in R16's
+flow.
+
+- ``CLOCK_REPAIR_DESIGN``: ``repair_design`` after the clock tree. The tree
+  builder moves the clock gates and leaves their enable logic behind; R15's
+  clock-tree report lists 259 pins over the 1.5 ns slew limit at ss, up to
+  3.56 ns at the enables of u_ring's gates.
+- ``SCAN_GATE_SPINE``: the clock gates' scan-enable taps on a second line
+  of repeaters beside the spine, which carries nothing else. In R14b's worst
+  clk path in shift the scan enable reached ``u_fit.u_project._10585_/SCE``
+  3.39 ns after the port, through three spine repeaters that each drive 0.31
+  to 0.35 pF of the register taps' load (0.73 to 0.76 ns each).
+
+======  ====================================================  ========
+Trial   Change (over GR1, or GT1 for the thin revision)       Revision
+======  ====================================================  ========
+RD1     ``CLOCK_REPAIR_DESIGN`` 1, from the clock tree        base
+RD1t    ``CLOCK_REPAIR_DESIGN`` 1, from the clock tree        thin
+XS1     ``SCAN_GATE_SPINE`` 1, from the detail placement      base
+XR1     both, from XS1's detail placement                     base
+XR1t    both, from R14's thin global placement                thin
+======  ====================================================  ========
+
+Tool lines: ``scan enable spine: 8 repeaters, 48 taps, 1202 buffers in
+all`` (XS1; R16: ``4 repeaters, 48 taps, 1198 buffers``); ``[INFO RSZ-0034]
+Found 57 slew violations.``, ``[INFO RSZ-0036] Found 12 capacitance
+violations.``, ``[INFO RSZ-0038] Inserted 23 buffers in 64 nets.`` (RD1,
+XR1; thin 67, 24 and 34 in 90 nets).
+
+.. code-block:: text
+
+   base                                   GR1          RD1          XS1          XR1
+   shift setup after the scan repair      -1.679       -1.679       -1.323       -1.323
+     its TNS                              -1,576       -1,576       -1,180       -1,179
+   global-route overflow before / after   0 / 0        0 / 0        0 / 0        0 / 0
+   func setup after the stage's repair    -0.334       -0.161       -7.210       -0.113
+     its TNS                              -0.334       -0.731       -7.394       -0.259
+   hold ss / ff after the repair          0 / -0.075   0 / 0        0 / 0        0 / -0.093
+   cells um2                              752,540      753,129      n/r          751,129
+   hold delay cells um2                   16,303       16,754       n/r          15,107
+   west 600 um density                    63.9%        63.8%        n/r          63.5%
+   shift setup, fresh global route        -1.895       -1.780       n/r          -1.561
+     its TNS                              -2,229.5     -1,842.8     n/r          -1,751.3
+   worst ring_clk shift path, fresh GR    -0.78        -0.34        n/r          -0.37
+
+   thin                                   GT1          RD1t         XR1t
+   shift setup after the scan repair      -1.355       -1.355       -1.003
+     its TNS                              -759.9       -761.9       -465.6
+   global-route overflow before / after   6 / 33       10 / 33      26 / 30
+   func setup, global routes (no repair)  -11.753      -14.547      -13.765
+   hold ss, global routes (no repair)     -1.216       -2.118       -1.772
+   cells um2                              741,252      741,158      741,380
+   shift setup, fresh global route        -3.066       -2.618       -3.121
+     its TNS                              -8,113.9     -6,202.5     -7,096.9
+   worst ring_clk shift path, fresh GR    n/r          -0.88        -0.87
+
+XS1's global-route stage ended on one path: ``u_tracker.unit_kind[1]_reg``
+to the clock gate ``u_tracker._3781_``, whose enable driver
+(``u_tracker._2730_``, ``nor2_2``) drove 0.52 pF with 8.83 ns of slew, a
+net that the clock tree's gate move had left long and that the stage's
+repair did not mend. With ``repair_design`` after the tree (XR1) the
+stage ends at -0.113 ns. In the thin revision the unrepaired global-route
+figures move both ways between trials, as they did in earlier runs, and
+are read as noise; XR1t's shift figures after the scan repair are the
+best of the thin trials, its first global route overflows in 26 gcells
+against 6.
+
+6. Decision
 ===========
 
 ``CLOCK_GATED_SLEW`` 0.20 and ``CLOCK_RING_LAG`` 0.5 are the committed
 settings from 7c91be9 on, and the sign-off run R16 starts from that commit.
-Not settled by these trials: the gates' test enables and the ring gates'
-enables from ``ring_in_valid`` (the remaining shift misses), the clock-pin
-slew at the far leaf drivers, and whether the global-route figures hold
-after detailed routing.
+``CLOCK_REPAIR_DESIGN`` 1 and ``SCAN_GATE_SPINE`` 1 are committed after
+R16 started, for the next run; R16 does not have them. Not settled by these
+trials: the gates' test enables (the worst gate, ``u_fit.u_project._10585_``,
+clocks 384 registers through a tree 1.4 ns deep, so its own clock comes
+about 2 ns before clk's mean arrival), the ring ports' budgets in shift,
+the clock-pin slew at the far leaf drivers, and whether the global-route
+figures hold after detailed routing.

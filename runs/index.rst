@@ -108,6 +108,11 @@ RA1    43%       R15, ring_clk delay     global route     -1.420  -57.38  0.000 
 LS1    43%       R15, leaf split         global route     -9.713  -21.68  0.000   0 (12)    n/a      n/a        clock_gate_trials.rst
 GR1    43%       R15, GS1 and RA1        global route     -0.334  -0.334  -0.075  0 (12)    n/a      n/a        clock_gate_trials.rst
 GT1    47%       R14t, GS1 and RA1       global route     -11.75  -1859   -0.612  33 (12)   n/a      n/a        clock_gate_trials.rst
+RD1    43%       GR1, repair after tree  global route     -0.161  -0.731  0.000   0 (12)    n/a      n/a        clock_gate_trials.rst
+RD1t   47%       GT1, repair after tree  global route     -14.55  -3194   -0.974  33 (12)   n/a      n/a        clock_gate_trials.rst
+XS1    43%       GR1, gate enable spine  global route     -7.210  -7.394  0.000   0 (12)    n/a      n/a        clock_gate_trials.rst
+XR1    43%       RD1 and XS1             global route     -0.113  -0.259  -0.093  0 (12)    n/a      n/a        clock_gate_trials.rst
+XR1t   47%       RD1t and XS1            global route     -13.77  -2073   -0.860  30 (12)   n/a      n/a        clock_gate_trials.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -203,8 +208,10 @@ clean checkout (R14)).
 (12) R15 is make signoff of ef5ef8d in a clean checkout, stopped during
 its detailed routing so that the sign-off run could start from commit
 7c91be9; its row gives its global-route stage, which repeats R14b's. GS1,
-RA1, LS1 and GR1 start from the same detail placement, GT1 from R14's thin
-detail placement (the same database as R15's thin one); all report setup
+RA1, LS1, GR1 and RD1 start from the same detail placement, XS1 from its
+global placement, XR1 from XS1's detail placement, GT1 and RD1t from R14's
+thin detail placement (the same database as R15's thin one), XR1t from
+R14's thin global placement; all report setup
 at ss and hold at ff at the end of the global-route stage, the base after
 its repair, the thin revision (not repaired there) after its antenna
 repair, and the stage's last overflow (Run record: clock gate trees and
