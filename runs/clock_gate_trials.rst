@@ -202,10 +202,10 @@ XR1; thin 67, 24 and 34 in 90 nets).
    global-route overflow before / after   6 / 33       10 / 33      26 / 30
    func setup, global routes (no repair)  -11.753      -14.547      -13.765
    hold ss, global routes (no repair)     -1.216       -2.118       -1.772
-   cells um2                              741,252      741,158      741,380
-   shift setup, fresh global route        -3.066       -2.618       -3.121
-     its TNS                              -8,113.9     -6,202.5     -7,096.9
-   worst ring_clk shift path, fresh GR    n/r          -0.88        -0.87
+   cells um2                              741,252      741,380      741,158
+   shift setup, fresh global route        -3.066       -3.121       -2.618
+     its TNS                              -8,113.9     -7,096.9     -6,202.5
+   worst ring_clk shift path, fresh GR    n/r          -0.87        -0.88
 
 XS1's global-route stage ended on one path: ``u_tracker.unit_kind[1]_reg``
 to the clock gate ``u_tracker._3781_``, whose enable driver
