@@ -226,9 +226,10 @@ CLOCK_LEAF_PULL = 0
 # Without the skew trim, a leaf net of the clock trees whose register clock
 # pins span more than this many um (x plus y) is split into groups, each with
 # a buffer of its own (flow/cts.tcl, wide leaf nets; 0 leaves it out). At 250
-# um it added 79 buffers, and the global-route stage began its repair at
-# -5.173 ns functional setup at ss and ended at -9.713 ns (trial LS1, same
-# record). It is off.
+# um it takes the clock pins over 150 ps at tt on the clock-tree estimate
+# from 66 to 2 or 3, but its global-route stages ended at -9.713, -1.543 and
+# -5.975 ns functional setup at ss (trials LS1, LR1 and LR2, same record),
+# so it is off.
 CLOCK_LEAF_SPLIT = 0
 
 # Each buffer under a clock gate takes the smallest size of CLOCK_BUFFERS at
@@ -255,6 +256,18 @@ CLOCK_RING_LAG = 0.5
 # the thin revision), and the global-route stage ended at -0.161 ns
 # functional setup at ss (TNS -0.731) against -0.334 (trial RD1, same record).
 CLOCK_REPAIR_DESIGN = 1
+
+# Delay cells in front of a clock gate whose clock pin comes more than this
+# many ns before its clock's mean register arrival at ss, as far as its
+# registers stay within the clock's latest arrival (flow/cts.tcl; empty
+# leaves the gates as built). At 0.5 ns 23 gates took 25 cells, clk's
+# register arrivals at ss narrowed from 4.454-6.591 to 4.792-6.591 ns, and
+# shift setup at ss after the scan repair went from -1.323 to -0.764 ns
+# (TNS -1,179 to -693), on a fresh global route from -1.561 to -1.201 ns
+# (TNS -1,751 to -2,011), with the global-route stage at -0.160 ns
+# functional setup (trial GL2, Run record: clock gate trees and ring clock
+# alignment).
+CLOCK_GATE_LIFT = 0.5
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -427,6 +427,12 @@ proc split_leaves {net} {
     }
   }
   if {![llength $sinks]} return
+  # A net that clocks an SRAM stays as it is: a buffer in front of the
+  # macro's clock pin delays its read data against the registers that
+  # capture it (trial LR1: -1.543 ns from u_fit.u_template's SRAM).
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] isBlock]} return
+  }
   set groups [split_sinks $sinks]
   lassign [pin_span [concat $sinks [list [$net getFirstOutput]]]] dx dy
   if {[llength $groups] == 1 && $dx + $dy <= $::leaf_span} return
@@ -451,6 +457,10 @@ proc split_leaves {net} {
 # the span in um (0 leaves the split out).
 set leaf_span [expr {$::env(CLOCK_TRIM) ? 250000 : round($::env(CLOCK_LEAF_SPLIT) * 1000)}]
 if {$leaf_span > 0} {
+  # The gate-tree sizing above leaves placement parasitics behind, and
+  # inserting buffers on them stopped the legalizer with EST-0104
+  # (inconsistent parasitics state), so they are estimated again first.
+  estimate_parasitics -placement
   set leaf_buffers 0
   foreach name {clk ring_clk} {
     split_leaves [[$block findBTerm $name] getNet]
@@ -636,6 +646,124 @@ if {$::env(CLOCK_RING_LAG) ne ""} {
     if {!$added} break
   }
   puts "ring_clk alignment cells: $ring_cells"
+  legalize
+}
+
+# -----------------------------------------------------------------------------
+# Early clock gates
+# -----------------------------------------------------------------------------
+
+# A clock gate checks its test enable against its own clock pin, which comes
+# before its registers by the depth of the tree under it. In shift mode
+# scan_en counts from the mean register arrival, so a gate with a deep tree
+# leaves the scan enable too little time: u_fit.u_project._10585_ clocks 384
+# registers through a tree 1.4 ns deep and took its clock 2.0 ns before
+# clk's mean on the clock-tree estimate of trial GR1. With CLOCK_GATE_LIFT
+# set, delay cells in front of a gate's clock pin bring it to at most that
+# many ns before its clock's mean register arrival at ss, as far as its
+# registers' latest arrival stays at or below the latest register arrival
+# of the clock, so that the spread of the clock does not grow (empty leaves
+# the gates as built).
+proc gate_registers {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set next {}
+    foreach n $queue {
+      foreach iterm [$n getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[tree_node $inst]} {
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        } else {
+          lappend found $iterm
+        }
+      }
+    }
+    set queue $next
+  }
+  return $found
+}
+
+# The clock port above a net of the clock trees
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc latest_arrival {iterms} {
+  set latest ""
+  foreach iterm $iterms {
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival < -1e9} continue
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+if {$::env(CLOCK_GATE_LIFT) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach clock {clk ring_clk} {
+    set mean($clock) [mean_clock_arrival $clock ss]
+    set latest($clock) -1e9
+    foreach pin [sta::all_registers -clock [get_clocks $clock] -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && $arrival > $latest($clock)} {
+        set latest($clock) $arrival
+      }
+    }
+  }
+  set lifted 0
+  set lift_cells 0
+  foreach gate [$block getInsts] {
+    if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    set output [$gate getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set arrival [get_property [sta_pin $clock_pin] arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival < -1e9} continue
+    set clock [clock_port [$clock_pin getNet]]
+    if {![info exists mean($clock)]} continue
+    set registers [latest_arrival [gate_registers [$output getNet]]]
+    if {$registers eq ""} continue
+    set need [expr {min($mean($clock) - $::env(CLOCK_GATE_LIFT) - $arrival, $latest($clock) - $registers)}]
+    set cells {}
+    while {[set cell [trim_cell $need]] ne ""} {
+      lappend cells $cell
+      set need [expr {$need - [dict get $::trim_cells $cell]}]
+    }
+    if {![llength $cells]} continue
+    lassign [$clock_pin getAvgXY] found x y
+    foreach cell $cells {
+      set name clklift_[incr lift_cells]
+      insert_buffer -buffer_cell $cell -net [get_nets [[$clock_pin getNet] getName]] \
+        -load_pins [list [sta_pin $clock_pin]] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name ${name}_buffer -net_name ${name}_net
+      [$clock_pin getNet] setSigType CLOCK
+    }
+    incr lifted
+    puts [format "gate %s (%s): clock %.3f ns, mean %.3f ns, registers' latest %.3f ns, %d delay cells" \
+      [$gate getName] $clock $arrival $mean($clock) $registers [llength $cells]]
+  }
+  puts "clock gates lifted: $lifted, delay cells: $lift_cells"
   legalize
 }
 

@@ -218,15 +218,70 @@ are read as noise; XR1t's shift figures after the scan repair are the
 best of the thin trials, its first global route overflows in 26 gcells
 against 6.
 
-6. Decision
+6. Trials after R16 started: early gates and the leaf split again
+=================================================================
+
+With the settings of f0b8f87 (GS1, RA1, RD1 and XS1 in every row) and
+from XR1's detail placement, at four threads:
+
+- ``CLOCK_GATE_LIFT``: delay cells (the skew trim's cells) in front of a
+  clock gate whose clock pin comes more than the setting before its
+  clock's mean register arrival at ss, as far as its registers' latest
+  arrival stays within the clock's latest. GR1's worst gate,
+  ``u_fit.u_project._10585_``, took its clock at 3.105 ns against clk's
+  mean 5.111 ns, with 384 registers at 4.454 to 4.560 ns below it.
+- ``CLOCK_LEAF_SPLIT`` 250 again, after two fixes: the placement parasitics
+  are estimated again before the split (the first try, after the gate-tree
+  sizing, stopped the legalizer with ``[ERROR EST-0104] inconsistent
+  parasitics state``), and in LR2 a net that clocks an SRAM is left whole.
+
+Tool lines: ``clock gates lifted: 4, delay cells: 4`` (GL1: four gates at
+3.1 to 3.6 ns); ``clock gates lifted: 23, delay cells: 25`` (GL2: 12 of
+u_fit, 9 of u_canceller, one each of u_detector and u_tracker); ``leaf
+buffers: 79`` (LR1), ``75`` (LR2).
+
+.. code-block:: text
+
+   base                                   XR1          GL1          GL2          LR1          LR2
+   CLOCK_GATE_LIFT                        -            1.0          0.5          -            0.5
+   CLOCK_LEAF_SPLIT                       -            -            -            250          250
+   clk arrival at ss (tree stage)         4.454-6.591  4.792-6.591  4.792-6.591  4.454-6.591  4.858-6.591
+   ring_clk arrival at ss (tree stage)    5.087-5.310  5.087-5.310  5.087-5.310  5.087-5.535  5.087-5.526
+   clock pins over 150 ps, tree estimate  66           66           66           2            3
+   shift setup after the scan repair      -1.323       -0.748       -0.764       -1.294       -0.764
+     its TNS                              -1,179       -687         -693         -1,079       -693
+   global-route overflow before / after   0 / 0        0 / 0        0 / 0        0 / 2        0 / 1
+   func setup after the stage's repair    -0.113       -13.368      -0.160       -1.543       -5.975
+     its TNS                              -0.259       -13.431      -0.319       -6.873       -345.5
+   hold ss / ff after the repair          0 / -0.093   0 / 0        0 / 0        0 / -0.025   0 / 0
+   shift setup, fresh global route        -1.561       n/r          -1.201       n/r          n/r
+     its TNS                              -1,751.3     n/r          -2,011.0     n/r          n/r
+   cells um2                              751,129      n/r          752,125      n/r          n/r
+
+Worst functional paths at the end of the stage: GL1 ``u_tracker._2765_``
+(``nor2_1``) driving 0.58 pF with 16.3 ns of slew into the enable of the
+clock gate ``u_tracker._3790_``, a gate that the lift did not touch; LR1
+the read data of ``u_fit.u_template``'s SRAM into ``dout0_q[0]_reg``, whose
+clock net the split had given a buffer (hence LR2's fix); LR2
+``u_canceller._6569_`` (``dlymetal6s4s_1``) driving 0.50 pF with 7.2 ns of
+slew in a data path. These single long nets, like XS1's, come out of the
+stage's last reroute in the congested west end and centre channel and are
+left for the ECO; they make the stage's WNS a noisy figure, so the
+comparison reads TNS and the shift figures as well. GL2 is the one lift
+setting with a clean global-route stage; the leaf split's gain in
+clock-pin slew is real on the tree estimate, but two of its three
+global-route stages ended with such a net and the first with an SRAM read
+path, so it stays off until it is judged after detailed routing.
+
+7. Decision
 ===========
 
 ``CLOCK_GATED_SLEW`` 0.20 and ``CLOCK_RING_LAG`` 0.5 are the committed
 settings from 7c91be9 on, and the sign-off run R16 starts from that commit.
-``CLOCK_REPAIR_DESIGN`` 1 and ``SCAN_GATE_SPINE`` 1 are committed after
-R16 started, for the next run; R16 does not have them. Not settled by these
-trials: the gates' test enables (the worst gate, ``u_fit.u_project._10585_``,
-clocks 384 registers through a tree 1.4 ns deep, so its own clock comes
-about 2 ns before clk's mean arrival), the ring ports' budgets in shift,
+``CLOCK_REPAIR_DESIGN`` 1, ``SCAN_GATE_SPINE`` 1 and ``CLOCK_GATE_LIFT``
+0.5 are committed after R16 started, for the next run; R16 does not have
+them. Not settled by these trials: the scan enable's reach to the east
+end's registers (GL2's worst shift path ends at
+``u_canceller.data[237]_reg``), the ring ports' budgets in shift,
 the clock-pin slew at the far leaf drivers, and whether the global-route
 figures hold after detailed routing.

@@ -113,6 +113,10 @@ RD1t   47%       GT1, repair after tree  global route     -14.55  -3194   -0.974
 XS1    43%       GR1, gate enable spine  global route     -7.210  -7.394  0.000   0 (12)    n/a      n/a        clock_gate_trials.rst
 XR1    43%       RD1 and XS1             global route     -0.113  -0.259  -0.093  0 (12)    n/a      n/a        clock_gate_trials.rst
 XR1t   47%       RD1t and XS1            global route     -13.77  -2073   -0.860  30 (12)   n/a      n/a        clock_gate_trials.rst
+GL1    43%       XR1, gates lifted 1.0   global route     -13.37  -13.43  0.000   0 (12)    n/a      n/a        clock_gate_trials.rst
+GL2    43%       XR1, gates lifted 0.5   global route     -0.160  -0.319  0.000   0 (12)    n/a      n/a        clock_gate_trials.rst
+LR1    43%       XR1, leaf split         global route     -1.543  -6.873  -0.025  2 (12)    n/a      n/a        clock_gate_trials.rst
+LR2    43%       GL2, split, no SRAMs    global route     -5.975  -345.5  0.000   1 (12)    n/a      n/a        clock_gate_trials.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -209,7 +213,7 @@ clean checkout (R14)).
 its detailed routing so that the sign-off run could start from commit
 7c91be9; its row gives its global-route stage, which repeats R14b's. GS1,
 RA1, LS1, GR1 and RD1 start from the same detail placement, XS1 from its
-global placement, XR1 from XS1's detail placement, GT1 and RD1t from R14's
+global placement, XR1, GL1, GL2, LR1 and LR2 from XS1's detail placement, GT1 and RD1t from R14's
 thin detail placement (the same database as R15's thin one), XR1t from
 R14's thin global placement; all report setup
 at ss and hold at ff at the end of the global-route stage, the base after
