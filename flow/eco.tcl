@@ -41,6 +41,10 @@ if {$mode eq "extract"} {
   define_process_corner -ext_model_index 0 $rules
   extract_parasitics -ext_model_file $rules
   write_spef $::env(ECO_SPEF)_$corner.spef
+  # The header's date would make a repeated extraction of the same route a
+  # different file, and the next stage's stamp hashes it (found in run
+  # R14b), so the date is left out.
+  exec sed -i {1,10s/^\*DATE .*/*DATE "not recorded"/} $::env(ECO_SPEF)_$corner.spef
   exit
 }
 
