@@ -266,7 +266,8 @@ CLOCK_REPAIR_DESIGN = 1
 # (TNS -1,179 to -693), on a fresh global route from -1.561 to -1.201 ns
 # (TNS -1,751 to -2,011), with the global-route stage at -0.160 ns
 # functional setup (trial GL2, Run record: clock gate trees and ring clock
-# alignment).
+# alignment). It moves clk's mean arrival later, so the total shift miss
+# grows (trials GL2t and GL3, same record).
 CLOCK_GATE_LIFT = 0.5
 
 # -----------------------------------------------------------------------------

@@ -598,58 +598,6 @@ if {$::env(CLOCK_TRIM)} {
 }
 
 # -----------------------------------------------------------------------------
-# ring_clk's insertion against clk's
-# -----------------------------------------------------------------------------
-
-# In shift mode scan_en is one port on clk's budget, which counts from clk's
-# mean register arrival, but it also reaches the 1,100 scan enables of the
-# ring registers, whose clock arrives about 3 ns earlier at ss (ring_clk's
-# tree is short). Run R14b's worst shift path ran from scan_en to
-# u_ring.u_node.slot_en[7]_reg/SCE at -2.102 ns: the ring register's clock
-# came 3.64 ns before the reference, which left 0.44 ns for a fanout tree
-# that takes 2.4 ns. Delay cells after ring_clk's root buffer bring its mean
-# register arrival at ss to CLOCK_RING_LAG ns before clk's (empty leaves it
-# out). The clocks cross only through paths under set_max_delay
-# -ignore_clock_latency, and ring_clk's own port budgets count from its own
-# mean arrival, so no other check moves with the delay; the lag left keeps
-# scan_en's hold at the ring registers at ff.
-if {$::env(CLOCK_RING_LAG) ne ""} {
-  set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
-  set_propagated_clock [all_clocks]
-  set ring_root [[[[$block findBTerm ring_clk] getNet] get1stSignalInput false] getInst]
-  set ring_cells 0
-  for {set round 1} {$round <= 3} {incr round} {
-    estimate_parasitics -placement
-    set gap [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival ring_clk ss] - $::env(CLOCK_RING_LAG)}]
-    puts [format "ring_clk alignment round %d: clk mean %.3f ns, ring_clk mean %.3f ns at ss, %.3f ns to add" \
-      $round [mean_clock_arrival clk ss] [mean_clock_arrival ring_clk ss] $gap]
-    set added 0
-    lassign [[$ring_root getFirstOutput] getAvgXY] found x y
-    while {[set cell [trim_cell $gap]] ne ""} {
-      set net [[$ring_root getFirstOutput] getNet]
-      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-        -location [list [expr {$x / 1000.0 + 5}] [expr {$y / 1000.0}]] \
-        -buffer_name ring_clk_align_[incr ring_cells] -net_name ring_clk_align_[set ring_cells]_net
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          foreach other [[$iterm getInst] getITerms] {
-            if {[$other getNet] ne "NULL"} {
-              [$other getNet] setSigType CLOCK
-            }
-          }
-        }
-      }
-      set gap [expr {$gap - [dict get $::trim_cells $cell]}]
-      incr added
-    }
-    if {!$added} break
-  }
-  puts "ring_clk alignment cells: $ring_cells"
-  legalize
-}
-
-# -----------------------------------------------------------------------------
 # Early clock gates
 # -----------------------------------------------------------------------------
 
@@ -764,6 +712,63 @@ if {$::env(CLOCK_GATE_LIFT) ne ""} {
       [$gate getName] $clock $arrival $mean($clock) $registers [llength $cells]]
   }
   puts "clock gates lifted: $lifted, delay cells: $lift_cells"
+  legalize
+}
+
+# -----------------------------------------------------------------------------
+# ring_clk's insertion against clk's
+# -----------------------------------------------------------------------------
+
+# This runs after the gate lift above, which moves clk's mean arrival: in
+# trial GL2t, with the lift after the alignment, ring_clk ended 0.22 ns
+# before clk's mean and the ring registers' scan enables missed by 1.53 ns
+# on a fresh global route.
+
+# In shift mode scan_en is one port on clk's budget, which counts from clk's
+# mean register arrival, but it also reaches the 1,100 scan enables of the
+# ring registers, whose clock arrives about 3 ns earlier at ss (ring_clk's
+# tree is short). Run R14b's worst shift path ran from scan_en to
+# u_ring.u_node.slot_en[7]_reg/SCE at -2.102 ns: the ring register's clock
+# came 3.64 ns before the reference, which left 0.44 ns for a fanout tree
+# that takes 2.4 ns. Delay cells after ring_clk's root buffer bring its mean
+# register arrival at ss to CLOCK_RING_LAG ns before clk's (empty leaves it
+# out). The clocks cross only through paths under set_max_delay
+# -ignore_clock_latency, and ring_clk's own port budgets count from its own
+# mean arrival, so no other check moves with the delay; the lag left keeps
+# scan_en's hold at the ring registers at ff.
+if {$::env(CLOCK_RING_LAG) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  set ring_root [[[[$block findBTerm ring_clk] getNet] get1stSignalInput false] getInst]
+  set ring_cells 0
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival ring_clk ss] - $::env(CLOCK_RING_LAG)}]
+    puts [format "ring_clk alignment round %d: clk mean %.3f ns, ring_clk mean %.3f ns at ss, %.3f ns to add" \
+      $round [mean_clock_arrival clk ss] [mean_clock_arrival ring_clk ss] $gap]
+    set added 0
+    lassign [[$ring_root getFirstOutput] getAvgXY] found x y
+    while {[set cell [trim_cell $gap]] ne ""} {
+      set net [[$ring_root getFirstOutput] getNet]
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -location [list [expr {$x / 1000.0 + 5}] [expr {$y / 1000.0}]] \
+        -buffer_name ring_clk_align_[incr ring_cells] -net_name ring_clk_align_[set ring_cells]_net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          foreach other [[$iterm getInst] getITerms] {
+            if {[$other getNet] ne "NULL"} {
+              [$other getNet] setSigType CLOCK
+            }
+          }
+        }
+      }
+      set gap [expr {$gap - [dict get $::trim_cells $cell]}]
+      incr added
+    }
+    if {!$added} break
+  }
+  puts "ring_clk alignment cells: $ring_cells"
   legalize
 }
 

@@ -273,14 +273,56 @@ clock-pin slew is real on the tree estimate, but two of its three
 global-route stages ended with such a net and the first with an SRAM read
 path, so it stays off until it is judged after detailed routing.
 
+Thin revision, and the order of the lift and the ring alignment
+---------------------------------------------------------------
+
+GL2t is GL2's flow on XR1t's thin detail placement. GL3 and GL3t repeat
+GL2 and GL2t with the lift moved before the ring alignment (so that the
+alignment counts from clk's mean after the lift); the alignment took the
+same three cells in both orders, ``ring_clk alignment round 2: clk mean
+5.344 ns, ring_clk mean 5.085 ns at ss`` (GL3t).
+
+.. code-block:: text
+
+                                          XR1t         GL2t / GL3t     GL2          GL3
+   clock gates lifted (cells)             -            33 (35)         23 (25)      23 (25)
+   shift setup after the scan repair      -1.003       -0.894          -0.764       -0.764
+     its TNS                              -465.6       -1,122.0        -693         -694
+   global-route overflow before / after   26 / 30      18 / 31         0 / 0        0 / 0
+   func setup at the stage's end          -13.765      -14.192         -0.160       -11.871
+     its TNS                              -2,073       -3,685          -0.319       -117.1
+   hold ss at the stage's end             -1.772       -1.533          0.000        0.000
+   shift setup, fresh global route        -2.618       -2.651          -1.201       -1.376
+     its TNS                              -6,202.5     -12,669.3       -2,011.0     -2,724.3
+   hold delay cells um2                   n/r          13,034          15,170       15,825
+
+GL2t and GL3t gave the same figures. GL3 differs from GL2 in the
+placement that the reordered insertions leave, and its stage ended on a
+u_tracker clock gate's enable net again (``u_tracker._3232_``, ``nor2_1``,
+0.51 pF, 14.4 ns of slew into ``u_tracker._3793_/GATE``), with 1 ns misses
+on u_tracker's ``slot_high`` registers beside it. The lift improves the
+worst shift path at the scan repair in every trial, but it moves clk's
+mean arrival later (5.139 to 5.198 ns in the base, 5.252 to 5.344 in the
+thin revision), against which every register's scan enable is timed, so
+the total shift miss on a fresh global route grows (base -1,751 to
+-2,011 and -2,724; thin -6,203 to -12,669). The worst shift paths now end
+at the east end's registers (``u_canceller.data[237]_reg``) and, in the
+thin revision, at ``u_delay.fill_count[7]_reg`` and the ring registers.
+
 7. Decision
 ===========
 
 ``CLOCK_GATED_SLEW`` 0.20 and ``CLOCK_RING_LAG`` 0.5 are the committed
 settings from 7c91be9 on, and the sign-off run R16 starts from that commit.
 ``CLOCK_REPAIR_DESIGN`` 1, ``SCAN_GATE_SPINE`` 1 and ``CLOCK_GATE_LIFT``
-0.5 are committed after R16 started, for the next run; R16 does not have
-them. Not settled by these trials: the scan enable's reach to the east
+0.5 are committed after R16 started, for the next run, the lift before the
+ring alignment; R16 does not have them. The lift is kept for the worst
+shift path, which sign-off judges, at the cost of a larger total shift
+miss; whether it holds after routing is not known. The global-route
+stage's functional WNS is not a sound trial figure on its own: single
+nets, most often the enables of u_tracker's clock gates, come out of its
+last incremental reroute several times too long (XS1, GL1, LR2, GL3), and
+the route stage routes every net again before detailed routing. Not settled by these trials: the scan enable's reach to the east
 end's registers (GL2's worst shift path ends at
 ``u_canceller.data[237]_reg``), the ring ports' budgets in shift,
 the clock-pin slew at the far leaf drivers, and whether the global-route

@@ -117,6 +117,9 @@ GL1    43%       XR1, gates lifted 1.0   global route     -13.37  -13.43  0.000 
 GL2    43%       XR1, gates lifted 0.5   global route     -0.160  -0.319  0.000   0 (12)    n/a      n/a        clock_gate_trials.rst
 LR1    43%       XR1, leaf split         global route     -1.543  -6.873  -0.025  2 (12)    n/a      n/a        clock_gate_trials.rst
 LR2    43%       GL2, split, no SRAMs    global route     -5.975  -345.5  0.000   1 (12)    n/a      n/a        clock_gate_trials.rst
+GL2t   47%       XR1t, gates lifted 0.5  global route     -14.19  -3685   -0.693  31 (12)   n/a      n/a        clock_gate_trials.rst
+GL3    43%       GL2, lift before ring   global route     -11.87  -117.1  0.000   0 (12)    n/a      n/a        clock_gate_trials.rst
+GL3t   47%       GL2t, lift before ring  global route     -14.19  -3685   -0.693  31 (12)   n/a      n/a        clock_gate_trials.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -213,7 +216,8 @@ clean checkout (R14)).
 its detailed routing so that the sign-off run could start from commit
 7c91be9; its row gives its global-route stage, which repeats R14b's. GS1,
 RA1, LS1, GR1 and RD1 start from the same detail placement, XS1 from its
-global placement, XR1, GL1, GL2, LR1 and LR2 from XS1's detail placement, GT1 and RD1t from R14's
+global placement, XR1, GL1, GL2, GL3, LR1 and LR2 from XS1's detail
+placement, GL2t and GL3t from XR1t's, GT1 and RD1t from R14's
 thin detail placement (the same database as R15's thin one), XR1t from
 R14's thin global placement; all report setup
 at ss and hold at ff at the end of the global-route stage, the base after
