@@ -120,6 +120,8 @@ LR2    43%       GL2, split, no SRAMs    global route     -5.975  -345.5  0.000 
 GL2t   47%       XR1t, gates lifted 0.5  global route     -14.19  -3685   -0.693  31 (12)   n/a      n/a        clock_gate_trials.rst
 GL3    43%       GL2, lift before ring   global route     -11.87  -117.1  0.000   0 (12)    n/a      n/a        clock_gate_trials.rst
 GL3t   47%       GL2t, lift before ring  global route     -14.19  -3685   -0.693  31 (12)   n/a      n/a        clock_gate_trials.rst
+R16    43%       7c91be9, clean clone    sign-off         -1.045  -73.05  0.025   0 (13)    605      0.756      signoff_r16.rst
+R16t   47%       R16's scan netlist      sign-off         -7.926  -1270   0.013   80 (13)   39,671   0.749      signoff_r16.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -224,3 +226,12 @@ at ss and hold at ff at the end of the global-route stage, the base after
 its repair, the thin revision (not repaired there) after its antenna
 repair, and the stage's last overflow (Run record: clock gate trees and
 ring clock alignment).
+
+(13) R16 is make signoff of both revisions in one clean checkout of
+7c91be9, ended as one command. The rows report the sign-off command's
+extracted timing after the ECO, their DRC column is the router's count
+after the ECO, and their area is the command's cell area. The overflow is
+the route stage's: its full global route of the repaired design for the
+base, and for the thin revision the larger of that route's (80) and the
+count after its antenna repair (53) (Run record: make signoff of both
+revisions from a clean checkout (R16)).

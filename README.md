@@ -10,12 +10,12 @@ the block is configured over a byte-wide register ring on its own clock. The
 block is one flat level, `gurla_rfi`, on sky130hd with eight SRAM macros. Its
 late revision `gurla_rfi_thin` loses a strip at the south edge.
 
-<img src="runs/gurla_rfi_routed.png" width="720" alt="Base outline at 2.93:1 routed, run R14b after its ECO, met5 straps hidden">
+<img src="runs/gurla_rfi_routed.png" width="720" alt="Base outline at 2.93:1 routed, run R16 after its ECO, met5 straps hidden">
 
-Base outline at 2.93:1, routed in run R14 and taken through the ECO in its
-continuation R14b (611 router violations left), met5 straps hidden
-(runs/signoff_r14.rst). The thin revision's picture,
-runs/gurla_rfi_thin_routed.png, is from run R14.
+Base outline at 2.93:1, routed and taken through the ECO in run R16 (605
+router violations left), met5 straps hidden (runs/signoff_r16.rst). The
+thin revision's picture, runs/gurla_rfi_thin_routed.png, is from run R16
+too.
 
 **Release 1.0, not signed off.** Release 1.0 rests on commit e754675 and its
 run R13: `make signoff SIGNOFF_ARGS=--record` in a clean clone of that
@@ -27,35 +27,48 @@ done` (runs/signoff_r13.rst). Neither revision is signed off: the sign-off
 command ends in SIGNOFF OPEN for both, with 21 checks passed for the base
 and 22 for the thin revision, and routing, antenna, DRC, LVS, slack, clocks
 and electrical open for both (signoff/pending now holds these rows with
-the later figures of R14b and R14). The base's misses stand after the
-routing and sign-off attempts R5 to R14b (runs/index.rst); R13 repeated
+the later figures of R16). The base's misses stand after the
+routing and sign-off attempts R5 to R16 (runs/index.rst); R13 repeated
 R12's base results to the last digit from a clean checkout of a later
 commit. The thin revision's misses stand after its routed attempts T13,
-T13r, R13 and R14 and the placement and global-route trials before them; its router does not converge within its
-budget of six passes (23,880 violations; eleven passes in trial T13 left
-9,702 in 232 minutes), and its ECO on that unfinished route makes the route
-and its timing worse.
+T13r, R13, R14 and R16 and the placement and global-route trials before
+them; its router does not converge within its budget of six passes
+(23,880 violations in R13, 19,500 in R16; eleven passes in trial T13 left
+9,702 in 232 minutes), and its ECO on that unfinished route makes the
+route worse.
 
-**Since release 1.0.** Commit 102caee changes the flow: the clock tree's
-sink buffers become `clkbuf_8` and the scan enable runs on a spine along
-the centre channel, both judged at the global-route stage
-(runs/clock_scan_trials.rst). Run R14 is `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of 102caee; it ended FAILED after 3 h
-13 min, because the base's ECO stopped on OpenROAD's DRT-1231 at a pin
-outside the reset leaves. Commit da6a100 lets the ECO clear such a pin's
-net and start its router again; R14b is the base continued from R14's route
-with that ECO (its ECO outputs built in a copy with the same inputs and
-taken in by their content hash), then the base's part of `make signoff`
-with `--record`. The thin revision went through in R14 itself. Against R13
-the base's shift miss falls from -3.666 to -2.102 ns at ss (met at tt), its
-router violations from 899 to 763 after the route (84 minutes, within the
-budget) and from 1,326 to 611 after the ECO, its DRC markers from 311 to 204
-and the port skew passes; the functional miss stays at -1.408 ns and the
-clock-pin slew gets worse (190.5 ps against 171.4). The thin revision's
-functional miss falls from -28.6 to -9.3 ns at ss, its route still does not
-converge (runs/signoff_r14.rst). Neither revision is signed off. The tables
-below come from R14b (base) and R14 (thin); `make signoff` has not yet run
-from a clean checkout of da6a100 or later.
+**Since release 1.0.** Run R16 is `make signoff SIGNOFF_ARGS=--record` in
+a clean clone of commit 7c91be9, run once as one command and not touched:
+it built both revisions side by side through both sign-offs, both
+revisions' views and the pin comparison in 2 h 37 min and ended in `make
+signoff: done` (runs/signoff_r16.rst). Its flow has, over release 1.0's,
+`clkbuf_8` sink buffers and the scan enable spine along the centre channel
+(102caee, runs/clock_scan_trials.rst), the ECO's restart when its router
+stops on DRT-1231 (da6a100; R14, the first run of 102caee, had stopped
+there, runs/signoff_r14.rst), and the buffers under the clock gates sized
+to their load with ring_clk's insertion brought near clk's (7c91be9,
+runs/clock_gate_trials.rst). Neither revision is signed off: both end in
+SIGNOFF OPEN (21 checks passed for the base, 22 for the thin revision).
+Against R13, the base's functional miss falls from -1.377 to -1.045 ns at
+ss, its shift miss from -3.666 to -1.907 ns (met at tt), DRC from 311 to
+155 markers, LVS shorts from 76 to 40 and router violations after the ECO
+from 1,326 to 605; the clock-pin slew is worse (203.4 ps, 48 pins, against
+171.4 ps, 51). The thin revision's functional setup is met at tt for the
+first time (-7.926 ns at ss against -28.643), its router leaves 19,500
+violations after its six passes (R13: 23,880) and its route still does not
+converge. The tables below come from R16.
+
+**After R16.** Four flow changes were committed after R16 started and are
+not in its figures; each was judged at the global-route stage only
+(runs/clock_gate_trials.rst, sections 5 and 6): `repair_design` after the
+clock tree for the clock gates' enable nets (`CLOCK_REPAIR_DESIGN`), the
+gates' scan-enable taps on a line of repeaters of their own
+(`SCAN_GATE_SPINE`), delay cells in front of clock gates whose clock comes
+more than 0.5 ns before their clock's mean (`CLOCK_GATE_LIFT`), and
+extraction without the date in the SPEF header, so that a repeated
+extraction no longer changes the ECO stage's stamp. Together they took
+shift setup after the scan repair from -1.679 to -0.764 ns in the base;
+`make signoff` has not run with them.
 
 Both revisions' last router violations gather where the centre channel is
 densest after placement (B13's and T13's counts by region): the flow adds 21% of cell area after
@@ -71,14 +84,18 @@ routes (trial CB1g, -1.295 ns against -2.593) without changing the density.
 With the scan enable spine as well (trial SP1) the global-route stage ends
 with functional setup at -1.392 ns (TNS -1.7) and shift setup on the
 global routes at -2.094 ns against R13's -3.615; both are in the flow from
-102caee on. The RTL is frozen at 52f4aa3.
+102caee on. Of the clock buffers in the west 600 um after the tree, 455
+`clkbuf_16` (11,384 um2) sat in the trees under u_tracker's and u_ring's
+clock gates; sized to their load (7c91be9) they leave the west 600 um at
+63.9% after the global-route stage against 65.4% (trial GR1). In R16, all
+573 located routing faults of the base lie west of x = 500 um. The RTL is
+frozen at 52f4aa3.
 
 ## Targets and results
 
-The base's table comes from run R14b (R14's route of commit 102caee with
-the ECO of da6a100), the thin revision's from run R14 (commit 102caee), both
-in runs/signoff_r14.rst, and from the runs that their last column names.
-Release 1.0's figures (run R13, commit e754675) are in runs/signoff_r13.rst.
+Both tables come from run R16 (commit 7c91be9, runs/signoff_r16.rst) and
+from the runs that their last column names. Release 1.0's figures (run R13,
+commit e754675) are in runs/signoff_r13.rst.
 
 Base revision `gurla_rfi` (43%):
 
@@ -87,32 +104,32 @@ Base revision `gurla_rfi` (43%):
 | Latency exactly 1,040 clocks for every sample | 1,040, asserted for every sample of every run | testbench, all runs |
 | Both polarizations on every clock | 1.000 samples per clock per polarization | testbench, workload |
 | Next pulse accepted 1,300 clocks after the last | 1,300 (1,299 is refused) | testbench, workload and spacing |
-| About 40,000 cells | 55,494 cells at `FIT_WIDTH` 12 (planned size corrected) | runs/synthesis_width.rst, R14b |
+| About 40,000 cells | 55,494 cells at `FIT_WIDTH` 12 (planned size corrected) | runs/synthesis_width.rst, R16 |
 | Starting utilization 43%, about 3:1 | 42.99%, die 3224.1 x 1101.6 um (2.93:1) | doc/plan.rst 7.1, runs/place_outline.rst |
-| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -1.408 ns at ss after the ECO (324 endpoints) | R14b |
-| Hold at ss and ff with 50 ps uncertainty | met at ss, tt and ff in both modes after the ECO | R14b |
-| Scan shift at 20 MHz | -2.102 ns at ss after the ECO, at the scan enable (4,995 endpoints); met at tt | R14b |
+| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -1.045 ns at ss after the ECO (262 endpoints); met at tt | R16 |
+| Hold at ss and ff with 50 ps uncertainty | met at ss, tt and ff in both modes after the ECO | R16 |
+| Scan shift at 20 MHz | -1.907 ns at ss after the ECO, `scan_en` to a clock gate's test enable (4,038 endpoints); met at tt | R16 |
 | Signals on met1 to met4, met5 for supply only | held by the router's layer setting and the CI check | make ci-flow |
-| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes) | R14b |
-| Power from the workload | 84.00 mW at tt_025C_1v80, each macro counted at 4 mW or more | R14b |
-| Static IR drop at most 3% per rail | passes (6.54 mV, 0.36%), fed at the met5 strap ends alone | R14b |
-| Routing, DRC, LVS, antennas | 763 router violations after the route, 611 after the ECO (594 routing faults and 148 shorts in sign-off), 204 DRC markers, 52 LVS shorts, no wire at the SRAMs' inner met1, 125 antenna nets | R14b |
-| Clock trees | clock-pin slew 190.5 ps at tt against 150 (61 pins); port skew passes (0.358 ns against 0.5); `make clock-report` passes | R14b |
+| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes) | R16 |
+| Power from the workload | 83.79 mW at tt_025C_1v80, each macro counted at 4 mW or more | R16 |
+| Static IR drop at most 3% per rail | passes (6.53 mV, 0.36%), fed at the met5 strap ends alone | R16 |
+| Routing, DRC, LVS, antennas | 938 router violations after the route, 605 after the ECO (573 routing faults, all west of x = 500 um, and 152 shorts in sign-off), 155 DRC markers, 40 LVS shorts, no wire at the SRAMs' inner met1, 137 antenna nets | R16 |
+| Clock trees | clock-pin slew 203.4 ps at tt against 150 (48 pins); port skew passes (0.393 ns against 0.5); `make clock-report` passes | R16 |
 
 Thin revision `gurla_rfi_thin` (47%), built from the base's scan-inserted
 netlist:
 
 | Target (the specification's) | Result | Run |
 |---|---|---|
-| Function as the base | `frozen` passes (logic and pin order of the base's scan-inserted netlist kept), `equiv` and `gatesim` pass | R14 |
-| Starting utilization 47% | 46.87%, die 3224.1 x 1063.5 um (3.03:1), die area 3,428,937 um2 (goal at most 3,428,938) | doc/plan.rst 7.1, R14 |
-| Pins as the base's | `make pin-compare` passes on both final databases (161 pins, nothing moved on the north, west and east edges, the south pins in order and position) and refuses a moved pin | R13, R14 |
-| 75 MHz at ss_100C_1v60 | -9.284 ns at ss and -1.213 ns at tt after the ECO, on the unfinished route | R14 |
-| Hold at ss and ff | met at ss, tt and ff in both modes | R14 |
-| Scan shift at 20 MHz | -2.615 ns at ss at the scan enable; met at tt | R14 |
-| Power and IR | 83.88 mW; 6.94 mV (0.39%), passes | R14 |
-| Routing, DRC, LVS, antennas | 23,837 router violations after six passes, 43,996 after the ECO (24,538 routing faults and 12,156 shorts in sign-off), 10,049 DRC markers, 636 LVS shorts and wires at the SRAMs' inner met1, 326 antenna nets | R14 |
-| Clock trees | clock-pin slew 227.0 ps at tt (156 pins over 150), port skew 0.714 ns in func (3 registers over 0.5) | R14 |
+| Function as the base | `frozen` passes (logic and pin order of the base's scan-inserted netlist kept), `equiv` and `gatesim` pass | R16 |
+| Starting utilization 47% | 46.87%, die 3224.1 x 1063.5 um (3.03:1), die area 3,428,937 um2 (goal at most 3,428,938) | doc/plan.rst 7.1, R16 |
+| Pins as the base's | `make pin-compare` passes on both final databases (161 pins, nothing moved on the north, west and east edges, the south pins in order and position) and refuses a moved pin | R13, R14, R16 |
+| 75 MHz at ss_100C_1v60 | -7.926 ns at ss after the ECO (563 endpoints), on the unfinished route; met at tt | R16 |
+| Hold at ss and ff | met at ss, tt and ff in both modes | R16 |
+| Scan shift at 20 MHz | -2.778 ns at ss, `scan_en` to a clock gate's test enable; met at tt | R16 |
+| Power and IR | 83.77 mW; 6.81 mV (0.38%), passes | R16 |
+| Routing, DRC, LVS, antennas | 19,500 router violations after six passes, 39,671 after the ECO (24,012 routing faults and 10,721 shorts in sign-off), 7,872 DRC markers, 583 LVS shorts and 7,957 wires at the SRAMs' inner met1, 204 antenna nets | R16 |
+| Clock trees | clock-pin slew 239.8 ps at tt (173 pins over 150), port skew 0.755 ns in func (5 registers over 0.5) | R16 |
 
 ## Closed and open
 
@@ -140,33 +157,37 @@ Closed:
   macro and by bin, with the cell density beside the macros;
   `make density-map` gives the cell density by 100 um bin and the cell area
   by class on any database (runs/cell_growth.rst).
-- Zero overflow at the start of detailed routing: the south row 350 um from
-  the west end (runs/west_end.rst), confirmed from clean checkouts in R11,
-  R12 and R13.
+- Zero overflow at the start of detailed routing for the base: the south
+  row 350 um from the west end (runs/west_end.rst), confirmed from clean
+  checkouts in R11, R12, R13 and R16.
 - `make signoff` from a clean checkout as one command for both revisions:
-  R13 went from synthesis to both sign-offs, both revisions' views and the
-  pin comparison of their final databases without a stop in 4 h 6 min
-  (runs/signoff_r13.rst), and runs/signoff.csv holds both revisions'
-  figures from it. `make clock-report`, `make scan-sim` and `make xcheck`
-  pass on it and refuse their bad inputs. The base's results repeat from
+  R13 (commit e754675, 4 h 6 min, runs/signoff_r13.rst) and R16 (commit
+  7c91be9, 2 h 37 min, runs/signoff_r16.rst) went from synthesis to both
+  sign-offs, both revisions' views and the pin comparison of their final
+  databases without a stop, and runs/signoff.csv holds both revisions'
+  figures from R16. `make clock-report`, `make scan-sim` and `make xcheck`
+  pass on them and refuse their bad inputs. The base's results repeat from
   clean checkouts to the last digit (R12 and R13), and the stages up to the
-  global route repeat trial SP1's figures at four and at seven threads
-  (R14). R14 of the next flow (102caee) did not end as one command: its
-  base stopped in the ECO (runs/signoff_r14.rst).
-- Hold at ss, tt and ff in both modes after the ECO (R12, R13, R14b; for
-  the thin revision too in R13 and R14), the clock report (`make
-  clock-report` passes on R14b, worst clock-pin slew 0.415 ns at ss), the
-  port skew of the base (0.358 ns against 0.5 in R14b), and no wire at the
-  SRAMs' inner met1 in the base's LVS (R12, R13, R14b).
+  global route repeat the trials' figures at four and at seven threads
+  (SP1 and R14, GR1 and GT1 and R16). R14 (102caee) did not end as one
+  command: its base stopped in the ECO on DRT-1231 (runs/signoff_r14.rst),
+  which da6a100 handles; R16 did not meet it.
+- Hold at ss, tt and ff in both modes after the ECO (R12, R13, R14b, R16;
+  for the thin revision too in R13, R14 and R16), the clock report (`make
+  clock-report` passes on R16), the port skew of the base (0.393 ns
+  against 0.5 in R16), the thin revision's functional setup at tt (R16),
+  and no wire at the SRAMs' inner met1 in the base's LVS (R12, R13, R14b,
+  R16).
 - The thin revision as a late change (flow/thin.mk, flow/thin/): the base's
   scan-inserted netlist and chain order, an outline 14 rows shorter at the
   south edge, pins and met5 straps kept from the north-west corner.
   `make pin-compare` passes on the final databases of both revisions in
-  R13 (161 pins, nothing moved on the three kept edges, the south pins in
-  order and position) and refuses a moved pin (`make pin-compare-bad`);
-  `make views-thin` wrote the thin revision's views in R13 (not for
-  hand-off: the route is unfinished). The thin revision's `frozen`, `equiv`,
-  `gatesim`, `rtl`, `power`, `ir` and `goals` checks pass (R13, R14).
+  R13, R14 and R16 (161 pins, nothing moved on the three kept edges, the
+  south pins in order and position) and refuses a moved pin (`make
+  pin-compare-bad`); `make views-thin` wrote the thin revision's views in
+  R13 and R16 (not for hand-off: the route is unfinished). The thin
+  revision's `frozen`, `equiv`, `gatesim`, `rtl`, `power`, `ir` and
+  `goals` checks pass (R13, R14, R16).
 - Scan shift simulation through all eight chains (`make scan-sim`), the
   four-state reset check in Icarus (`make xcheck`), the clock report
   (`make clock-report`) and the pin comparison, each refusing its bad input.
@@ -179,73 +200,76 @@ Closed:
 
 Open (each is a row in signoff/pending):
 
-- Routing is not clean. R14 started detailed routing at zero overflow and
-  ended its eleven passes with 763 violations in 84 minutes at seven
-  threads (R13: 899 in 100); the ECO of R14b took that to 611, and the
-  sign-off finds 594 routing faults and 148 shorts, 204 DRC markers in 7
-  rules and 52 LVS shorts, VGND with signal nets among them
-  (runs/signoff_r14.rst). The centre channel stands at 46 to 91% after the
-  clock tree, over the plan's 60% at placement plus the 13 to 16 points that
-  it allows for growth in the hottest bins (runs/cell_growth.rst). The gate
-  on overflow is 100 gcells, not 0 (`ROUTE_MAX_OVERFLOW`). The route stage
-  repairs antennas on its guides, but 125 nets break the rule on the
-  router's wires, and the antenna round after the router runs only at 200
-  violations or fewer, so it did not run. Run to 25 passes on R12's route
-  (trial B13, 183 minutes) the router left 97 violations, 59 of them in one
-  100 um square at the channel's west end, where the cells stand at 80%
-  after the clock tree packed `u_tracker`'s gates and gated-tree buffers
-  there (56% after global placement); the antenna round after the router,
-  in a session of its own (flow/route_antennas.tcl), took B13's antenna nets
-  from 146 to 15 but the router's violations from 97 to 695 (section 8 of
-  runs/thin_route.rst).
-- The timing ECO: in R14 the base's ECO stopped on DRT-1231 at
-  `u_fit._959_/A1`, a pin outside the reset leaves whose wires the replay
-  clears for that reason. Since da6a100 the ECO clears the named pin's net
-  and starts its router again; in R14b it met hold, took functional setup
-  at ss from -1.934 to -1.400 ns on its extraction and the route from 763 to
-  611 violations. That fix has not run in a `make signoff` from a clean
-  checkout. The cause of DRT-1231 on a restarted router is OpenROAD's and is
-  not known.
-- Setup: -1.408 ns at ss in the operating mode (324 endpoints, from
-  `u_ring.u_sample` configuration registers into `u_tracker`); 158 pins
-  over the 1.5 ns slew limit and 4 over their capacitance at ss (R14b).
-- Shift-mode setup misses by 2.102 ns at ss at the scan enable (4,995
-  endpoints) and is met at tt (R14b; R13: -3.666 and -0.216). The spine
-  along the centre channel (`SCAN_SPINE_STEP` 800 from 102caee on) brings
-  the enable to every stripe, but the clock gates' clocks arrive about
-  2.6 ns before the registers' mean, from which the SDC counts the 45 ns
-  input delay, and the spine reaches the east end's gates in about 3.4 ns
-  (runs/clock_scan_trials.rst). A budget per capture clock was refused by
-  the sign-off's crossing check (runs/route_closure.rst, section 5).
-- The clock trees: 61 clock pins over the 150 ps slew bar at tt (190.5 ps,
-  R14b; R13 51 pins at 171.4 ps), since the `clkbuf_8` sink buffers drive
-  their leaf nets with a slower edge; clk skew 2.19 ns at ss. Moving far
-  leaf drivers beside their registers took the pins over the bar from 63 to
-  20 on the clock-tree estimate, but made the global-route stage's hold
-  repair far larger (trial LP1), so it is a setting, off
-  (`CLOCK_LEAF_PULL`). The global-route stage still repairs on clock nets
-  that its congestion iterations detoured; only the route stage routes
-  them again. The skew trim of runs/clock_tree.rst is a setting, off.
+- Routing is not clean. R16 started the base's detailed routing at zero
+  overflow and ended its eleven passes with 938 violations in 68 minutes at
+  seven threads (R14: 763 in 84); its ECO took that to 605, and the
+  sign-off finds 573 routing faults, all west of x = 500 um, and 152
+  shorts, 155 DRC markers in 7 rules and 40 LVS shorts, VPWR with signal
+  nets among them (runs/signoff_r16.rst). The centre channel's west end is
+  the densest region after the clock tree (runs/cell_growth.rst); in R16's
+  route 32 nets run more than twice their pin box plus 200 um, 52 mm
+  beyond their boxes in all, the six longest of them in the west end. The gate on overflow is 100 gcells, not 0
+  (`ROUTE_MAX_OVERFLOW`). The route stage repairs antennas on its guides,
+  but 137 nets break the rule on the router's wires, and the antenna round
+  after the router runs only at 200 violations or fewer, so it did not run.
+  Run to 25 passes on R12's route (trial B13, 183 minutes) the router left
+  97 violations, 59 of them in one 100 um square at the channel's west end;
+  the antenna round after the router, in a session of its own
+  (flow/route_antennas.tcl), took B13's antenna nets from 146 to 15 but the
+  router's violations from 97 to 695 (section 8 of runs/thin_route.rst).
+- The timing ECO: in R16 its first round planned 85 changes for a -0.972 ns
+  functional miss and ended at -1.016 ns on its own extraction, so it did
+  not improve the miss; its second round took shift from -1.867 to -1.870
+  ns. Since da6a100 the ECO clears the net of a pin on which its router
+  stops with DRT-1231 and starts again; R16 did not meet the stop. The
+  cause of DRT-1231 on a restarted router (R14) is OpenROAD's and is not
+  known.
+- Setup: -1.045 ns at ss in the operating mode (262 endpoints, inside
+  `u_tracker`), met at tt; 188 pins over the 1.5 ns slew limit and 4 over
+  their capacitance at ss, and an SRAM read-data pin
+  (`u_fit.u_model.u_sram/dout0[26]`) over its 27.56 fF at ss, tt and ff
+  (R16).
+- Shift-mode setup misses by 1.907 ns at ss (4,038 endpoints) and is met at
+  tt (R16; R14b -2.102, R13 -3.666). ring_clk's insertion now follows
+  clk's, so the ring registers' scan enables no longer miss; the worst path
+  ends at the test enable of the clock gate `u_fit.u_project._10585_`,
+  which clocks 384 registers through a tree 1.4 ns deep and so takes its
+  own clock about 2 ns before clk's mean, from which the SDC counts the 45
+  ns input delay (runs/clock_gate_trials.rst). The gate lift and the gates'
+  own spine after R16 took the miss after the scan repair from -1.679 to
+  -0.764 ns, but moved clk's mean later and enlarged the total miss on a
+  fresh global route; they have not run to sign-off. A budget per capture
+  clock was refused by the sign-off's crossing check
+  (runs/route_closure.rst, section 5).
+- The clock trees: 48 clock pins over the 150 ps slew bar at tt (203.4 ps,
+  R16; R14b 61 at 190.5 ps, R13 51 at 171.4 ps); clk skew 2.14 ns at ss.
+  The pins over the bar hang on a few leaf drivers 100 to 430 um from their
+  registers. Moving such drivers (trial LP1) or splitting their leaf nets
+  (trials LS1, LR1, LR2: 66 pins to 2 or 3 on the clock-tree estimate)
+  made the global-route stage's timing worse, so both are settings, off
+  (`CLOCK_LEAF_PULL`, `CLOCK_LEAF_SPLIT`). The global-route stage's last
+  incremental reroute leaves single nets several times too long in the
+  congested west (seen in four trials), so its functional WNS is a noisy
+  trial figure. The skew trim of runs/clock_tree.rst is a setting, off.
 - The thin revision: its global-route stage leaves the timing repair to
   the ECO (`GLOBAL_ROUTE_REPAIR_THIN` 0), since repairing on its first
   route's detoured clock estimate made the placement unroutable (R12,
-  trials thgr2 and thgr3). In R14 it reached the router at 12 overflowing
-  gcells, and its six passes (the budget `ROUTE_ITERATIONS_THIN`, 105
-  minutes) left 23,837 violations; in trial T13 eleven passes left 9,702 in
-  232 minutes, 84% of them west of x = 500 um in the centre channel
-  (runs/thin_route.rst). Its ECO's router passes took the route to 43,996
-  violations, and setup after the ECO is -9.284 ns at ss and -1.213 ns at tt
-  (R13: -28.6 and -6.3), shift -2.615 ns at ss; the clock-pin slew is
-  227.0 ps at tt (156 pins) and the port skew 0.714 ns (3 registers)
-  (runs/signoff_r14.rst). After the clock tree 22 to 24 of the thin
-  channel's 64 bins stand at 80% or more (runs/cell_growth.rst,
+  trials thgr2 and thgr3). In R16 it reached the router at 80 overflowing
+  gcells (R14: 12), and its six passes (the budget `ROUTE_ITERATIONS_THIN`,
+  79 minutes) left 19,500 violations (R14: 23,837); in trial T13 eleven
+  passes left 9,702 in 232 minutes, 84% of them west of x = 500 um in the
+  centre channel (runs/thin_route.rst). Its ECO's router passes took the
+  route to 39,671 violations; setup after the ECO is -7.926 ns at ss and
+  met at tt (R14: -9.284 and -1.213), shift -2.778 ns at ss; the clock-pin
+  slew is 239.8 ps at tt (173 pins) and the port skew 0.755 ns (5
+  registers) (runs/signoff_r16.rst). After the clock tree 22 to 24 of the
+  thin channel's 64 bins stand at 80% or more (runs/cell_growth.rst,
   runs/clock_scan_trials.rst). `make check-floorplan` fails its centre
   region at 64.6% and its north macros' grid.
 - Release 1.0 is declared on commit e754675 (run R13) and is not signed
   off: neither revision passes sign-off. Each miss stands in
-  signoff/pending with its figure from R14b (base) or R14 (thin) and its
-  cause; `make signoff` of the present flow has not run as one command from
-  a clean checkout to its end.
+  signoff/pending with its figure from R16 and its cause. The flow changes
+  committed after R16 started have not run in `make signoff`.
 - Two mutant survivors are left without a test, because no test at the ports
   can reach them (the bars are met):
   - `u_ring.u_sample.u_sync_stream.stage2` without its reset
