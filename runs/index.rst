@@ -122,6 +122,8 @@ GL3    43%       GL2, lift before ring   global route     -11.87  -117.1  0.000 
 GL3t   47%       GL2t, lift before ring  global route     -14.19  -3685   -0.693  31 (12)   n/a      n/a        clock_gate_trials.rst
 R16    43%       7c91be9, clean clone    sign-off         -1.045  -73.05  0.025   0 (13)    605      0.756      signoff_r16.rst
 R16t   47%       R16's scan netlist      sign-off         -7.926  -1270   0.013   80 (13)   39,671   0.749      signoff_r16.rst
+R17    43%       13a24b4, clean clone    sign-off         -3.630  -751.6  n/r     0 (14)    587      n/r        signoff_r17.rst
+R17t   47%       R17's scan netlist      sign-off         -15.17  -3303   n/r     63 (14)   35,980   n/r        signoff_r17.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -235,3 +237,9 @@ the route stage's: its full global route of the repaired design for the
 base, and for the thin revision the larger of that route's (80) and the
 count after its antenna repair (53) (Run record: make signoff of both
 revisions from a clean checkout (R16)).
+
+(14) R17 is make signoff of both revisions in one clean checkout of
+13a24b4 (R16's flow with repair_design after the clock tree, the gates'
+scan-enable spine, the gate lift and the SPEF date left out), ended as one
+command. Columns as in (13); hold and area were not read into the table
+(Run record: make signoff of both revisions from a clean checkout (R17)).

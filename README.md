@@ -58,17 +58,33 @@ first time (-7.926 ns at ss against -28.643), its router leaves 19,500
 violations after its six passes (R13: 23,880) and its route still does not
 converge. The tables below come from R16.
 
-**After R16.** Four flow changes were committed after R16 started and are
-not in its figures; each was judged at the global-route stage only
+**After R16: run R17.** Four flow changes were committed after R16
+started, each judged at the global-route stage first
 (runs/clock_gate_trials.rst, sections 5 and 6): `repair_design` after the
 clock tree for the clock gates' enable nets (`CLOCK_REPAIR_DESIGN`), the
 gates' scan-enable taps on a line of repeaters of their own
 (`SCAN_GATE_SPINE`), delay cells in front of clock gates whose clock comes
 more than 0.5 ns before their clock's mean (`CLOCK_GATE_LIFT`), and
 extraction without the date in the SPEF header, so that a repeated
-extraction no longer changes the ECO stage's stamp. Together they took
-shift setup after the scan repair from -1.679 to -0.764 ns in the base;
-`make signoff` has not run with them.
+extraction no longer changes the ECO stage's stamp. Run R17 is `make
+signoff SIGNOFF_ARGS=--record` of the present flow (commit 13a24b4) from a
+clean checkout (runs/signoff_r17.rst). Its base: SIGNOFF OPEN with the same
+21 checks passed; shift setup -1.303 ns at ss against R16's -1.907, now at
+an east-end register's scan enable rather than a clock gate's; 670 router
+violations after the route (R16 938) and 587 after the ECO (605), DRC 138
+markers (155); but functional setup -3.630 ns at ss against -1.045,
+because the ECO's router took one net of `u_tracker` from 224 to 2,079 um
+of wire after the ECO had resized and moved its driver (the route had
+stood at -0.488 ns before the ECO); LVS shorts 52 (40), antenna nets 151
+(137), clock-pin slew 190.9 ps at 61 pins (203.4 ps at 48). Its thin
+revision: SIGNOFF OPEN with 22 passed; shift -1.790 ns at ss (R16
+-2.778), 18,998 router violations after its six passes (19,500), but
+functional setup -15.173 ns at ss and -1.215 ns at tt (-7.926 and met),
+on an unfinished route whose long nets the ECO does not mend. R17 ran in
+2 h 30 min and ended in `make signoff: done`. The
+tables, signoff/pending and runs/signoff.csv still come from R16 (commit
+7c91be9) and have not been redone from R17, whose figures stand here and
+in its record.
 
 Both revisions' last router violations gather where the centre channel is
 densest after placement (B13's and T13's counts by region): the flow adds 21% of cell area after
@@ -161,8 +177,9 @@ Closed:
   row 350 um from the west end (runs/west_end.rst), confirmed from clean
   checkouts in R11, R12, R13 and R16.
 - `make signoff` from a clean checkout as one command for both revisions:
-  R13 (commit e754675, 4 h 6 min, runs/signoff_r13.rst) and R16 (commit
-  7c91be9, 2 h 37 min, runs/signoff_r16.rst) went from synthesis to both
+  R13 (commit e754675, 4 h 6 min, runs/signoff_r13.rst), R16 (commit
+  7c91be9, 2 h 37 min, runs/signoff_r16.rst) and R17 (commit 13a24b4, 2 h
+  30 min, runs/signoff_r17.rst) went from synthesis to both
   sign-offs, both revisions' views and the pin comparison of their final
   databases without a stop, and runs/signoff.csv holds both revisions'
   figures from R16. `make clock-report`, `make scan-sim` and `make xcheck`
@@ -269,7 +286,9 @@ Open (each is a row in signoff/pending):
 - Release 1.0 is declared on commit e754675 (run R13) and is not signed
   off: neither revision passes sign-off. Each miss stands in
   signoff/pending with its figure from R16 and its cause. The flow changes
-  committed after R16 started have not run in `make signoff`.
+  committed after R16 started ran in R17, which improved shift setup in
+  both revisions but ended with a worse functional miss (an ECO detour in
+  the base, long unrepaired nets in the thin revision).
 - Two mutant survivors are left without a test, because no test at the ports
   can reach them (the bars are met):
   - `u_ring.u_sample.u_sync_stream.stage2` without its reset
