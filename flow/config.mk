@@ -350,5 +350,18 @@ ECO_ROUTE_ITERATIONS_THIN = 1
 # 66 minutes (trial E11).
 ECO_REPAIR             = 1
 ECO_ROUTE_ITERATIONS   = 7
+
+# Guides of the ECO's rerouted nets. A net with a pin outside its old
+# guides (mostly at a cell that the legalizer moved) takes guides over its
+# pin box, widened by ECO_GUIDE_MARGIN um (one gcell) on each side, on every
+# routing layer; up to R17 it took the incremental global router's, which
+# in the congested west ran far around (R17: u_tracker's _40604_ from 223.5
+# to 2,079 um, functional setup at ss -0.488 to -3.605 ns). A touched net
+# whose wire then runs more than twice its pin box's half perimeter
+# (times sqrt(n/4) for n pins over 4) plus ECO_DETOUR_SLACK um is routed
+# once more on the pin-box guides alone.
+ECO_GUIDE_MARGIN       = 6.9
+ECO_DETOUR_SLACK       = 100
+
 ANTENNA_ROUNDS         = 1
 ANTENNA_MAX_VIOLATIONS = 200

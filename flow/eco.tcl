@@ -503,15 +503,7 @@ global_route -end_incremental -allow_congestion
 
 # Old guides back on the touched nets
 proc guides_cover_pins {net boxes} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    lappend pins [$iterm getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getBBox]
-  }
-  foreach pin $pins {
+  foreach pin [signal_pins $net] {
     set covered 0
     foreach box $boxes {
       lassign $box layer via_layer x1 y1 x2 y2
@@ -526,9 +518,76 @@ proc guides_cover_pins {net boxes} {
   }
   return 1
 }
+proc signal_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  return $pins
+}
+
+# Guides over a net's pin box, widened by one gcell and kept inside the
+# die: one on each routing layer, so that every pin is reached on every
+# layer, and one on li1 at each pin, as the global router writes them.
+# Detailed routing then stays within the pins' own box. R17's ECO gave a
+# net with a pin outside its old guides the incremental global router's
+# guides as well, and these ran over 1,049 x 649 um for u_tracker's
+# _40604_ (pin box 103 x 135 um), whose wire the router took from 223.5 to
+# 2,079 um; functional setup at ss went from -0.488 to -3.605 ns.
+proc pin_box_guides {block net} {
+  set pins [signal_pins $net]
+  if {![llength $pins]} {
+    return {}
+  }
+  set gcell [expr {round([[$block getTech] getDbUnitsPerMicron] * $::env(ECO_GUIDE_MARGIN))}]
+  set die [$block getDieArea]
+  set x1 [$die xMax]; set y1 [$die yMax]; set x2 [$die xMin]; set y2 [$die yMin]
+  set boxes {}
+  foreach pin $pins {
+    set x1 [expr {min($x1, [$pin xMin])}]
+    set y1 [expr {min($y1, [$pin yMin])}]
+    set x2 [expr {max($x2, [$pin xMax])}]
+    set y2 [expr {max($y2, [$pin yMax])}]
+    lappend boxes [list li1 met1 \
+      [expr {max([$die xMin], [$pin xMin] - $gcell)}] [expr {max([$die yMin], [$pin yMin] - $gcell)}] \
+      [expr {min([$die xMax], [$pin xMax] + $gcell)}] [expr {min([$die yMax], [$pin yMax] + $gcell)}] \
+      0 0 1]
+  }
+  set x1 [expr {max([$die xMin], $x1 - $gcell)}]
+  set y1 [expr {max([$die yMin], $y1 - $gcell)}]
+  set x2 [expr {min([$die xMax], $x2 + $gcell)}]
+  set y2 [expr {min([$die yMax], $y2 + $gcell)}]
+  set tech [$block getTech]
+  set bottom [[$tech findLayer $::env(MIN_ROUTE_LAYER)] getRoutingLevel]
+  set top [[$tech findLayer $::env(MAX_ROUTE_LAYER)] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set level [$layer getRoutingLevel]
+    if {$level < $bottom || $level > $top} continue
+    lappend boxes [list [$layer getName] [$layer getName] $x1 $y1 $x2 $y2 0 0 0]
+  }
+  return $boxes
+}
+proc set_guides {block net boxes} {
+  set tech [$block getTech]
+  $net clearGuides
+  foreach box $boxes {
+    lassign $box layer via_layer x1 y1 x2 y2 congested jumper to_term
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
+      [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}] \
+      [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+}
 set own 0
 set inherited 0
 set uncovered 0
+set boxed 0
 dict for {name dummy} $touched {
   set net [$block findNet $name]
   if {$name in $created} {
@@ -544,28 +603,22 @@ dict for {name dummy} $touched {
   } else {
     set boxes {}
   }
-  if {![llength $boxes]} continue
   # Old guides alone serve only a net whose pins all lie in them. A net with
-  # a pin outside them keeps the global router's new guides as well, which
-  # reach every pin: E11's scan_en_gates net (net54), given back only its
-  # old guides near the west port, was routed on met1 straight across
-  # u_dly_h0 (1,175 wires at the SRAM's inner met1 in the sign-off's LVS).
-  # On E11's plan 360 of the 713 touched nets had such a pin, mostly at
-  # cells that the legalizer moved, and the global router's own guides ran
-  # over three times the pin box on 55 touched nets.
-  if {[guides_cover_pins $net $boxes]} {
-    $net clearGuides
-  } else {
+  # a pin outside them (mostly at cells that the legalizer moved) takes the
+  # guides over its pin box as well: E11's scan_en_gates net (net54), given
+  # back only its old guides near the west port, was routed on met1
+  # straight across u_dly_h0, and the incremental global router's own
+  # guides, used for such nets up to R17, ran around the congested west.
+  if {![llength $boxes]} {
+    set_guides $block $net [pin_box_guides $block $net]
+    incr boxed
+    continue
+  }
+  if {![guides_cover_pins $net $boxes]} {
+    lappend boxes {*}[pin_box_guides $block $net]
     incr uncovered
   }
-  foreach box $boxes {
-    lassign $box layer via_layer x1 y1 x2 y2 congested jumper to_term
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
-      [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}] \
-      [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $to_term
-  }
+  set_guides $block $net $boxes
   if {$name in $created} {
     incr inherited
   } else {
@@ -573,8 +626,8 @@ dict for {name dummy} $touched {
   }
 }
 lappend lines "eco $eco_mode: $own nets keep their guides, $inherited new nets take their parents',\
-  $uncovered of these with a pin outside them also the global router's,\
-  [expr {[dict size $touched] - $own - $inherited}] only the global router's"
+  $uncovered of these with a pin outside them also the guides over their pin box,\
+  $boxed only the guides over their pin box"
 
 # A router session started on a routed database can stop at once on
 # DRT-1231 at a RESET_B pin whose routed connection it cannot take up again
@@ -603,32 +656,94 @@ lappend lines "eco $eco_mode: $reset_nets reset nets cleared for rerouting on th
 # and when it stops on DRT-1231 the nets of the pins that it names lose
 # their wires, are routed again on their guides, and the router starts once
 # more, up to five times.
-set attempt 0
-while 1 {
-  set route_log $report/eco_${eco_mode}_route_$attempt.log
-  set failed [catch {tee -file $route_log "detailed_route \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-    -output_drc $report/eco_${eco_mode}_drc.rpt \
-    -verbose 1"} message]
-  if {!$failed} break
-  set handle [open $route_log]
-  set text [read $handle]
-  close $handle
-  set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
-  if {![llength $pins] || [incr attempt] > 5} {
-    error "eco $eco_mode: router stopped: $message"
-  }
-  foreach pin $pins {
-    regexp {^(.*)/([^/]+)$} [string map {\\ ""} $pin] -> inst_name term_name
-    set iterm [[$block findInst $inst_name] findITerm $term_name]
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc route_touched {tag} {
+  upvar lines lines signatures signatures touched touched
+  global report eco_mode block
+  set attempt 0
+  while 1 {
+    set route_log $report/eco_${eco_mode}_route_$tag$attempt.log
+    set failed [catch {tee -file $route_log "detailed_route \
+      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+      -output_drc $report/eco_${eco_mode}_drc.rpt \
+      -verbose 1"} message]
+    if {!$failed} break
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+    if {![llength $pins] || [incr attempt] > 5} {
+      error "eco $eco_mode: router stopped: $message"
     }
-    dict unset signatures [$net getName]
-    dict set touched [$net getName] 1
-    lappend lines "eco $eco_mode: router stopped on DRT-1231 at $pin, [$net getName] cleared for rerouting"
+    foreach pin $pins {
+      regexp {^(.*)/([^/]+)$} [string map {\\ ""} $pin] -> inst_name term_name
+      set iterm [[$block findInst $inst_name] findITerm $term_name]
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict unset signatures [$net getName]
+      dict set touched [$net getName] 1
+      lappend lines "eco $eco_mode: router stopped on DRT-1231 at $pin, [$net getName] cleared for rerouting"
+    }
   }
+}
+
+# Touched nets whose wire runs more than twice their pin box's half
+# perimeter plus ECO_DETOUR_SLACK um, as {name wire_um box_um excess_um},
+# longest first. For a net of n pins, n over 4, the bound grows by
+# sqrt(n/4), since a Steiner tree over many pins in a box runs several
+# times the box's half perimeter.
+proc detoured_nets {block touched} {
+  set units [[$block getTech] getDbUnitsPerMicron]
+  set found {}
+  dict for {name dummy} $touched {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set pins [signal_pins $net]
+    if {[llength $pins] < 2} continue
+    set x1 [[lindex $pins 0] xMin]; set y1 [[lindex $pins 0] yMin]
+    set x2 [[lindex $pins 0] xMax]; set y2 [[lindex $pins 0] yMax]
+    foreach pin $pins {
+      set x1 [expr {min($x1, [$pin xMin])}]
+      set y1 [expr {min($y1, [$pin yMin])}]
+      set x2 [expr {max($x2, [$pin xMax])}]
+      set y2 [expr {max($y2, [$pin yMax])}]
+    }
+    set box [expr {double($x2 - $x1 + $y2 - $y1) / $units}]
+    set length [expr {double([$wire length]) / $units}]
+    set spread [expr {max(1.0, sqrt([llength $pins] / 4.0))}]
+    if {$length > 2 * $spread * $box + $::env(ECO_DETOUR_SLACK)} {
+      lappend found [list $name $length $box [expr {$length - $box}]]
+    }
+  }
+  return [lsort -real -decreasing -index 3 $found]
+}
+proc describe_detours {found} {
+  set text {}
+  foreach entry [lrange $found 0 4] {
+    lassign $entry name length box
+    lappend text [format "%s %.1f um on a %.1f um box" $name $length $box]
+  }
+  return [join $text ", "]
+}
+
+route_touched ""
+
+# Touched nets that the router still took far around their pins lose their
+# wires and their other guides, and are routed once more on the guides over
+# their pin box alone.
+set detours [detoured_nets $block $touched]
+lappend lines "eco $eco_mode: [llength $detours] touched nets detoured after the route[expr {[llength $detours] ? ": [describe_detours $detours]" : ""}]"
+if {[llength $detours]} {
+  foreach entry $detours {
+    set net [$block findNet [lindex $entry 0]]
+    odb::dbWire_destroy [$net getWire]
+    set_guides $block $net [pin_box_guides $block $net]
+  }
+  route_touched detour_
+  set detours [detoured_nets $block $touched]
+  lappend lines "eco $eco_mode: [llength $detours] touched nets detoured after the second route[expr {[llength $detours] ? ": [describe_detours $detours]" : ""}]"
 }
 
 # Wires after the router
