@@ -357,9 +357,11 @@ ECO_ROUTE_ITERATIONS   = 7
 # routing layer; up to R17 it took the incremental global router's, which
 # in the congested west ran far around (R17: u_tracker's _40604_ from 223.5
 # to 2,079 um, functional setup at ss -0.488 to -3.605 ns). A touched net
-# whose wire then runs more than twice its pin box's half perimeter
-# (times sqrt(n/4) for n pins over 4) plus ECO_DETOUR_SLACK um is routed
-# once more on the pin-box guides alone.
+# whose wire then runs more than twice its pin box's half perimeter (times
+# sqrt(n/4) for n pins over 4) plus ECO_DETOUR_SLACK um is reported, as are
+# such nets left by the route stage (29 on R17's route), and all keep their
+# wires: routed again on their pin-box guides they took the router from 719
+# to more than 1,400 violations (trials EG2 and EG3).
 ECO_GUIDE_MARGIN       = 6.9
 ECO_DETOUR_SLACK       = 100
 

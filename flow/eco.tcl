@@ -688,18 +688,43 @@ proc route_touched {tag} {
   }
 }
 
-# Touched nets whose wire runs more than twice their pin box's half
-# perimeter plus ECO_DETOUR_SLACK um, as {name wire_um box_um excess_um},
-# longest first. For a net of n pins, n over 4, the bound grows by
-# sqrt(n/4), since a Steiner tree over many pins in a box runs several
-# times the box's half perimeter.
-proc detoured_nets {block touched} {
+# A net's routed wire length in um, from its wire's path points (the same
+# figure as report_wire_length -detailed_route to within a micron; dbWire's
+# own length counts its entries, not its length)
+proc wire_um {block net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set total 0
+  set previous {}
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous]} {
+        set total [expr {$total + abs([lindex $point 0] - [lindex $previous 0]) \
+          + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    }
+  }
+  return [expr {double($total) / [[$block getTech] getDbUnitsPerMicron]}]
+}
+
+# Routed signal nets, clock nets apart, whose wire runs more than twice
+# their pin box's half perimeter plus ECO_DETOUR_SLACK um, as {name wire_um
+# box_um excess_um}, longest excess first. For a net of n pins, n over 4,
+# the bound grows by sqrt(n/4), since a Steiner tree over many pins in a
+# box runs several times the box's half perimeter.
+proc detoured_nets {block} {
   set units [[$block getTech] getDbUnitsPerMicron]
   set found {}
-  dict for {name dummy} $touched {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$net getWire] eq "NULL"} continue
     set pins [signal_pins $net]
     if {[llength $pins] < 2} continue
     set x1 [[lindex $pins 0] xMin]; set y1 [[lindex $pins 0] yMin]
@@ -711,10 +736,10 @@ proc detoured_nets {block touched} {
       set y2 [expr {max($y2, [$pin yMax])}]
     }
     set box [expr {double($x2 - $x1 + $y2 - $y1) / $units}]
-    set length [expr {double([$wire length]) / $units}]
     set spread [expr {max(1.0, sqrt([llength $pins] / 4.0))}]
+    set length [wire_um $block $net]
     if {$length > 2 * $spread * $box + $::env(ECO_DETOUR_SLACK)} {
-      lappend found [list $name $length $box [expr {$length - $box}]]
+      lappend found [list [$net getName] $length $box [expr {$length - $box}]]
     }
   }
   return [lsort -real -decreasing -index 3 $found]
@@ -730,21 +755,32 @@ proc describe_detours {found} {
 
 route_touched ""
 
-# Touched nets that the router still took far around their pins lose their
-# wires and their other guides, and are routed once more on the guides over
-# their pin box alone.
-set detours [detoured_nets $block $touched]
-lappend lines "eco $eco_mode: [llength $detours] touched nets detoured after the route[expr {[llength $detours] ? ": [describe_detours $detours]" : ""}]"
-if {[llength $detours]} {
-  foreach entry $detours {
-    set net [$block findNet [lindex $entry 0]]
-    odb::dbWire_destroy [$net getWire]
-    set_guides $block $net [pin_box_guides $block $net]
+# Detoured signal nets are counted and reported, touched or not, and keep
+# their wires. Routed again on their pin-box guides, all of them (trial
+# EG2) or only the touched ones (EG3), they took the router from 719 to
+# more than 1,400 violations in the congested west (Run record: guides and
+# detours of the timing ECO's router).
+proc excess_mm {found} {
+  set sum 0.0
+  foreach entry $found {
+    set sum [expr {$sum + [lindex $entry 3]}]
   }
-  route_touched detour_
-  set detours [detoured_nets $block $touched]
-  lappend lines "eco $eco_mode: [llength $detours] touched nets detoured after the second route[expr {[llength $detours] ? ": [describe_detours $detours]" : ""}]"
+  return [format %.1f [expr {$sum / 1000.0}]]
 }
+proc touched_only {found touched} {
+  set kept {}
+  foreach entry $found {
+    if {[dict exists $touched [lindex $entry 0]]} {
+      lappend kept $entry
+    }
+  }
+  return $kept
+}
+set detours [detoured_nets $block]
+set touched_detours [touched_only $detours $touched]
+lappend lines "eco $eco_mode: [llength $detours] signal nets detoured after the route\
+  ([excess_mm $detours] mm beyond their boxes), [llength $touched_detours] of them touched\
+  [expr {[llength $touched_detours] ? "([describe_detours $touched_detours])" : ""}]"
 
 # Wires after the router
 set unrouted {}

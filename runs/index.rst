@@ -124,6 +124,10 @@ R16    43%       7c91be9, clean clone    sign-off         -1.045  -73.05  0.025 
 R16t   47%       R16's scan netlist      sign-off         -7.926  -1270   0.013   80 (13)   39,671   0.749      signoff_r16.rst
 R17    43%       13a24b4, clean clone    sign-off         -3.630  -751.6  n/r     0 (14)    587      n/r        signoff_r17.rst
 R17t   47%       R17's scan netlist      sign-off         -15.17  -3303   n/r     63 (14)   35,980   n/r        signoff_r17.rst
+EG1    43%       R17 route, pin-box      ECO              -0.138  -1.052  n/r     n/a (15)  490      n/r        eco_guides.rst
+EG2    43%       EG1, all detours again  ECO (stopped)    n/a     n/a     n/r     n/a (15)  1,994    n/r        eco_guides.rst
+EG3    43%       R19 route, touched      ECO (stopped)    n/a     n/a     n/r     n/a (15)  1,421    n/r        eco_guides.rst
+R18    43%       4a30946, clean clone    ECO (stopped)    n/a     n/a     n/r     0 (15)    719      n/r        eco_guides.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -243,3 +247,16 @@ revisions from a clean checkout (R16)).
 scan-enable spine, the gate lift and the SPEF date left out), ended as one
 command. Columns as in (13); hold and area were not read into the table
 (Run record: make signoff of both revisions from a clean checkout (R17)).
+
+(15) EG1 and EG2 are the timing ECO alone (``make eco -o route`` at four
+threads) on a copy of R17's route database and its extraction, EG3 at
+seven threads on R19's, which is the same route. EG1 reports functional
+setup at ss on the ECO's own extraction and the router's count after its
+second round; EG2 was stopped after its first round and EG3 in the second
+route of its first round, and each reports the router's last count. R18 is make signoff of 4a30946 in a clean
+checkout; it repeated R17 to the figure through the route stage (670
+router violations, 146 antenna nets) and its base ECO's first round
+repeated EG1's (719 router violations), and it was ended during the base
+ECO and the thin route by a shutdown of the machine, so it has no
+sign-off figures (Run record: guides and detours of the timing ECO's
+router (EG1 to EG3)).
