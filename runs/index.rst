@@ -126,8 +126,9 @@ R17    43%       13a24b4, clean clone    sign-off         -3.630  -751.6  n/r   
 R17t   47%       R17's scan netlist      sign-off         -15.17  -3303   n/r     63 (14)   35,980   n/r        signoff_r17.rst
 EG1    43%       R17 route, pin-box      ECO              -0.138  -1.052  n/r     n/a (15)  490      n/r        eco_guides.rst
 EG2    43%       EG1, all detours again  ECO (stopped)    n/a     n/a     n/r     n/a (15)  1,994    n/r        eco_guides.rst
-EG3    43%       R19 route, touched      ECO (stopped)    n/a     n/a     n/r     n/a (15)  1,421    n/r        eco_guides.rst
 R18    43%       4a30946, clean clone    ECO (stopped)    n/a     n/a     n/r     0 (15)    719      n/r        eco_guides.rst
+EG3    43%       R19 route, touched      ECO (stopped)    n/a     n/a     n/r     n/a (15)  1,421    n/r        eco_guides.rst
+R19    43%       4a30946, clean clone    sign-off         -0.158  -1.150  0.026   0 (16)    490      0.757      signoff_r19.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -260,3 +261,10 @@ repeated EG1's (719 router violations), and it was ended during the base
 ECO and the thin route by a shutdown of the machine, so it has no
 sign-off figures (Run record: guides and detours of the timing ECO's
 router (EG1 to EG3)).
+
+(16) R19 is make signoff of 4a30946 in a clean checkout on a slower
+machine, with the thin revision's make stopped by hand during its route,
+so it has no thin row. The base's columns are as in (13), hold is the
+sign-off's worst hold slack over all corners and modes, and its area the
+command's cell area (Run record: make signoff from a clean checkout on a
+slower machine (R19)).
