@@ -21,8 +21,8 @@ sign-off would have ended after the time that the session had left, so the
 thin revision's make was stopped by hand at 02:29, during the second pass
 of its route (its first pass: 108,558 violations in 29 minutes). The base
 was not touched. ``make signoff`` therefore ends in ``FAILED`` for the
-thin revision's part, and the thin revision has no
-figures from R19. Its latest figures are R17's.
+thin revision's part (exit status 2 at 06:10), and the thin revision has
+no figures from R19. Its latest figures are R17's.
 
 The stages and their results are given below, with the time each ended.
 
@@ -42,7 +42,11 @@ Base fill, extraction, GDS          05:20
 Base sign-off                       05:54  SIGNOFF OPEN, 21 checks passed
 Base clock report                   05:59  passes (0 of 13,753 clock-tree pins over the
                                            SDC's limit), refuses its bad input
-Base scan simulation, views         06:00  running when this table was written (section 3)
+Scan simulation, views, xcheck      06:10  scan simulation passes (eight chains) and
+                                           refuses the swapped netlist; views written;
+                                           xcheck passes and refuses its bad RTL; pin
+                                           comparison of the global-route databases
+                                           passes (161 pins); ``make signoff: FAILED``
 ==================================  =====  ==============================================
 
 2. Base
@@ -115,9 +119,10 @@ from ``scan_en`` along the spine to the east-end register
 3. Not run or not checked
 =========================
 
-- The base's scan simulation, views and four-state check were still
-  running when this record was written; their results are in the next
-  version of this record.
+- The pin comparison of the two final databases and its bad-input case
+  (``make pin-compare``, ``make pin-compare-bad``) failed because the
+  thin revision's final database does not exist; ``make signoff`` then
+  compared the global-route databases, which passed.
 
 - The thin revision was not built past the second pass of its route, so
   R19 gives no thin figures, no thin views and no pin comparison of the

@@ -118,7 +118,8 @@ Closed:
   2 h 30 min) ended in `make signoff: done`. The base's results repeat
   from clean checkouts to the last digit (R12 and R13; R17, R18 and R19
   through the route, R19 on another machine). `make clock-report`, `make
-  scan-sim` and `make xcheck` pass and refuse their bad inputs.
+  scan-sim` and `make xcheck` pass and refuse their bad inputs (R19 for
+  the base).
 - Hold at ss, tt and ff in both modes after the ECO, for both revisions
   (R16, R17, and the base in R19).
 - The thin revision as a late change (flow/thin.mk, flow/thin/): the base's
