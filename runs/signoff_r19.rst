@@ -17,7 +17,7 @@ its base ECO.
 R19 ran on a replacement machine of the same size (15 cores, 47 GB, Intel
 Xeon at 2.0 GHz), on which the detailed router took 2.2 to 2.7 times R17's
 minutes for each pass, 2.3 times over all eleven. At that rate the thin revision's route, ECO and
-sign-off would have ended after the time that the session had left, so the
+sign-off would have ended after the time available for the run, so the
 thin revision's make was stopped by hand at 02:29, during the second pass
 of its route (its first pass: 108,558 violations in 29 minutes). The base
 was not touched. ``make signoff`` therefore ends in ``FAILED`` for the
