@@ -88,7 +88,7 @@ module rfi_event (
   logic        stage_last;
   logic [31:0] stage_data;
   logic        load_stage;
-  logic        advance;
+  logic        load_output;
   logic        ev_last;
   logic        last_taken;
 
@@ -107,9 +107,11 @@ module rfi_event (
     end
   end
 
-  // ev_ready reaches only the output registers and the stage flag, which keeps
-  // the FIFO logic out of its 7 ns input budget.
-  assign advance = ~ev_valid | ev_ready;
+  // The output registers load only while ev_valid is low, so every transfer
+  // leaves the link idle for a clock even when a beat waits in the stage.
+  // ev_ready reaches only ev_valid, which keeps the FIFO logic out of its
+  // 7 ns input budget.
+  assign load_output = ~ev_valid & stage_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,13 +130,15 @@ module rfi_event (
         end
         stage_valid <= 1'b1;
         stage_last  <= fetch_second;
-      end else if (advance) begin
+      end else if (load_output) begin
         stage_valid <= 1'b0;
       end
 
-      if (advance) begin
-        ev_valid <= stage_valid;
+      if (load_output) begin
+        ev_valid <= 1'b1;
         ev_last  <= stage_last;
+      end else if (ev_ready) begin
+        ev_valid <= 1'b0;
       end
 
       last_taken <= ev_valid & ev_ready & ev_last;
@@ -144,7 +148,7 @@ module rfi_event (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_data <= '0;
-    end else if (advance && stage_valid) begin
+    end else if (load_output) begin
       ev_data <= stage_data;
     end
   end
