@@ -403,9 +403,25 @@ module rfi_fit #(
   end
 
   // The generator takes offset and chirp OFFSET_TAKEN clocks after its start
-  // pulse, so the angles must be ready by then.
+  // pulse, so the angles must be ready by then. A TIME_SET abandons the fit
+  // but lets the vectoring unit and the dividers finish, and the done of an
+  // abandoned run is ignored.
+  logic vector_live;
+
   always_ff @(posedge clk) begin
-    if (rst_n && rst_sram_n && vector_done) begin
+    if (!rst_sram_n) begin
+      vector_live <= 1'b0;
+    end else if (time_set && state != IDLE) begin
+      vector_live <= 1'b0;
+    end else if (vector_start) begin
+      vector_live <= 1'b1;
+    end else if (vector_done) begin
+      vector_live <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && rst_sram_n && vector_done && vector_live) begin
       assert (state == MODEL && count < 9'(OFFSET_TAKEN));
     end
   end
