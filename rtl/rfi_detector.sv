@@ -205,6 +205,23 @@ module rfi_detector (
     epoch_mask = 13'((14'd1 << (block_shift + 4'd3)) - 14'd1);
   end
 
+  // A change of FLOOR_SHIFT mixes block sizes, so the block that holds the
+  // first sample after it is incomplete, as after a TIME_SET.
+  logic [3:0]  shift_last;
+  logic        shift_changed;
+  logic        block_break;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_last <= 4'd4;
+    end else begin
+      shift_last <= block_shift;
+    end
+  end
+
+  assign shift_changed = (block_shift != shift_last);
+  assign block_break   = load_stage[5] | shift_changed;
+
   logic [30:0] block_sum;
   logic [30:0] block_total;
   logic        block_ok;
@@ -219,6 +236,7 @@ module rfi_detector (
   logic        closed_block;
   logic        closed_epoch;
   logic        closed_valid;
+  logic [3:0]  closed_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,13 +246,15 @@ module rfi_detector (
       closed_block <= 1'b0;
       closed_epoch <= 1'b0;
       closed_valid <= 1'b0;
+      closed_shift <= 4'd4;
     end else begin
       block_sum    <= block_end ? '0 : block_total;
-      block_ok     <= block_end | (block_ok & !load_stage[5]);
+      block_ok     <= block_end | (block_ok & !block_break);
       closed_sum   <= block_total;
       closed_block <= block_end;
       closed_epoch <= epoch_end;
-      closed_valid <= block_ok & !load_stage[5];
+      closed_valid <= block_ok & !block_break;
+      closed_shift <= block_shift;
     end
   end
 
@@ -244,6 +264,7 @@ module rfi_detector (
   logic        epoch_valid;
   logic        floor_ready;
   logic [30:0] floor_source;
+  logic [3:0]  source_shift;
 
   assign smallest    = (closed_valid && closed_sum < block_min) ? closed_sum : block_min;
   assign epoch_valid = epoch_ok & closed_valid;
@@ -254,10 +275,12 @@ module rfi_detector (
       epoch_ok     <= 1'b0;
       floor_ready  <= 1'b0;
       floor_source <= '0;
+      source_shift <= 4'd4;
     end else begin
       floor_ready <= closed_block & closed_epoch & epoch_valid;
       if (closed_block) begin
         floor_source <= smallest;
+        source_shift <= closed_shift;
         if (closed_epoch) begin
           block_min <= '1;
           epoch_ok  <= 1'b1;
@@ -269,12 +292,13 @@ module rfi_detector (
     end
   end
 
-  // Scale the block sum to a 16-sample window
+  // Scale the block sum to a 16-sample window, by the shift that its epoch
+  // closed with
   logic [24:0] floor_scaled;
   logic        scaled_ready;
   logic [24:0] floor_shifted;
 
-  assign floor_shifted = 25'(floor_source >> (block_shift - 4'd4));
+  assign floor_shifted = 25'(floor_source >> (source_shift - 4'd4));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
