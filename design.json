@@ -18,7 +18,7 @@
     "rtl/rfi_input.sv",
     "rtl/rfi_multiplier.sv",
     "rtl/rfi_reset_sync.sv",
-    "rtl/rfi_reset_sync_full.sv",
+    "rtl/rfi_reset_sync_pair.sv",
     "rtl/rfi_ring.sv",
     "rtl/rfi_ring_node.sv",
     "rtl/rfi_ring_sample.sv",

@@ -577,6 +577,9 @@ foreach {match unit ports} [regexp -all -inline {rfi_reset_sync\w*\s+(u_\w+)\s*\
   }
   lappend reset_ports $input
   lappend reset_names $output
+  if {[regexp {\.rst_sync_out_n\s*\(\s*(\w+)\s*\)} $ports -> output]} {
+    lappend reset_names $output
+  }
 }
 set config_names {}
 if {[regexp {rfi_ring\s+u_ring\s*\(([^;]*)\);} $rtl -> ports]} {

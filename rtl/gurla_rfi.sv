@@ -47,11 +47,12 @@ module gurla_rfi #(
   logic ring_sync_rst_n;
   logic rst_sram_n;
 
-  rfi_reset_sync u_rst_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (sample_rst_n)
+  rfi_reset_sync_pair u_rst_sync (
+    .clk             (clk),
+    .rst_in_n        (rst_n),
+    .test_mode       (test_mode),
+    .rst_out_n       (sample_rst_n),
+    .rst_sync_out_n  (rst_sram_n)
   );
 
   rfi_reset_sync u_ring_rst_sync (
@@ -59,13 +60,6 @@ module gurla_rfi #(
     .rst_in_n  (ring_rst_n),
     .test_mode (test_mode),
     .rst_out_n (ring_sync_rst_n)
-  );
-
-  rfi_reset_sync_full u_sram_rst_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_sram_n)
   );
 
   // ---------------------------------------------------------------------------
