@@ -93,16 +93,13 @@ reason = "The thin revision starts from the base's netlist after scan replacemen
 # edge a fixed internal energy, whatever the port does:
 #   32x512: 13.81 pJ an edge, 2 x 13.81 pJ x 75 MHz = 2.07 mW for each clock pin
 #   32x256:  9.59 pJ an edge, 2 x  9.59 pJ x 75 MHz = 1.44 mW for each clock pin
-# The delay banks run both clock pins (4.14 mW, no shortfall). The template
-# store, the capture buffers and the model buffer tie clk1 off, so each type's
-# largest shortfall is that of an instance with clk0 alone:
-#   32x512: 4.0 - 2.07 = 1.93 mW
-#   32x256: 4.0 - 1.44 = 2.56 mW
-# These assume that clk0 runs on every cycle. The gated macros' clocks stop
-# when idle, so the workload's power report can show a larger shortfall, and
-# these figures must then follow it.
+# The template store, the model buffer and the capture buffers are clock
+# gated. In the workload the template store's clock runs in 3.3% of cycles
+# (about 0.07 mW of its own) and the model buffer's in 26.6% (about 0.38 mW),
+# so each type's largest shortfall is close to the whole 4 mW. Each macro
+# therefore adds the full 4 mW, which covers the shortfall of every instance.
 [power]
-macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 1.93, sky130_sram_1kbyte_1rw1r_32x256_8 = 2.56 }
+macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0, sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0 }
 
 # ------------------------------------------------------------------------------
 # Crossings
