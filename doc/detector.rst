@@ -67,14 +67,15 @@ every epoch in which all eight blocks were complete, the floor is loaded with
 
    F = max(floor(B\ :sub:`min` / 2\ :sup:`S - 4`), FLOOR_MIN)
 
-where B\ :sub:`min` is the smallest of the eight block sums. The division
-scales a block sum to one 16-sample window, so F is in the units of P.
+where B\ :sub:`min` is the smallest of the eight block sums and S is the value
+under which the epoch's last block closed. The division scales a block sum to
+one 16-sample window, so F is in the units of P.
 
-A block is incomplete if it holds the first sample after reset, or the first
-sample with a new time after a TIME_SET write. An epoch with an incomplete block
-leaves the floor unchanged. A pulse of 256 samples touches at most five blocks
-of 64, so at the reset value at least three blocks of each epoch hold only
-noise.
+A block is incomplete if it holds the first sample after reset, the first
+sample with a new time after a TIME_SET write, or the first sample after a
+change of S. An epoch with an incomplete block leaves the floor unchanged. A
+pulse of 256 samples touches at most five blocks of 64, so at the reset value
+at least three blocks of each epoch hold only noise.
 
 For Gaussian noise the window power has about 64 degrees of freedom (16
 samples, two polarizations, two components), so its standard deviation is
@@ -168,7 +169,10 @@ TRACK  Following a burst                   Next predicted arrival c, c +/- TOL
 WAIT   Burst ended, next burst expected    burst + ROT +/- (DWELL + TOL)
 =====  ==================================  =========================================
 
-A slot is configured when its PRI is not zero. SLOT_ACTIVE does not change the
+A slot is configured when its PRI is not zero. With PRI 0 a slot takes up no
+new emitter, and a TRACK slot inside its dwell keeps its last window until
+``rst_n`` or a TIME_SET returns it to IDLE. A slot is therefore taken out of
+use by writing PRI 0 and then TIME_SET. SLOT_ACTIVE does not change the
 tracking, so a slot that is disabled and reloaded keeps its prediction. It only
 sets ``trk_slot_ok`` for a trigger reported on that slot.
 
@@ -192,9 +196,10 @@ is chosen in this order:
 2. Otherwise the lowest-numbered configured slot, which is not updated.
 3. Otherwise slot 0.
 
-The round-robin order lets each configured slot test its own interval in turn
-against an unknown emitter. A slot whose interval is wrong misses its window
-and returns to IDLE.
+The pointer is slot 0 after ``rst_n`` and after a TIME_SET. The round-robin
+order lets each configured slot test its own interval in turn against an
+unknown emitter. A slot whose interval is wrong misses its window and returns
+to IDLE.
 
 3.4 Prediction update and rotation
 ----------------------------------
@@ -239,9 +244,12 @@ slot registers are written rarely and with enables. The unit takes one clock
 for an expiry to IDLE, three clocks for a match or acquisition and six clocks
 for an expiry in TRACK.
 
-A slot is busy from the clock after its update is decided until four clocks
-after its last write, the depth of the window compare. A busy slot shows no
-window, cannot match, cannot expire and is not chosen for acquisition.
+An update that starts in clock s (the decision clock, or for a queued trigger
+the clock in which the unit becomes free) works in clocks s + 1 to s + L, where
+L is one, three or six. The next update can start in clock s + L. The slot is
+busy from the clock after the decision through clock s + L + 4, which covers
+the depth of the window compare. A busy slot shows no window, cannot match,
+cannot expire and is not chosen for acquisition.
 
 Each clock the tracker decides for one sample, in the clock in which the
 detector presents that sample's ``det_trigger``. A trigger update has priority.
@@ -270,7 +278,7 @@ DETECT         0x0003   [3:0]        6          FLOOR_SHIFT, block of 2\ :sup:`S
 DETECT         0x0003   [15:8]       0x20       REARM, samples below threshold before rearm, at least 32
 DETECT         0x0003   [31:16]      0x0040     FLOOR_MIN, lower limit of the floor in units of P
 TRACK_TOL      0x0005   [15:0]       0x0040     TOL, half width of a predicted window in clocks
-SLOT_PRI(s)    0x0010   [23:0]       0          Pulse repetition interval in clocks, 0 leaves the slot unused
+SLOT_PRI(s)    0x0010   [23:0]       0          Pulse repetition interval in clocks, 0 for no new emitter
 SLOT_ROT(s)    0x0011   [29:0]       0          Antenna rotation period in clocks
 SLOT_DWELL(s)  0x0012   [23:0]       0          Burst length in clocks
 =============  =======  ===========  =========  =========================================================

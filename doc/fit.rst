@@ -200,7 +200,8 @@ quotient saturates. Otherwise A = min((q + 1) >> 1, 2^(FW-1) - 1).
 
 The scaling is chosen for the full-scale case. A saturated input
 (I = Q = -512 on both polarizations) fitted with a full-scale constant
-template gives abs(m) = 30,350 and A = -8,846 at FW = 16 on both components,
+template gives model words with real parts of 30,350 to 30,351 and imaginary
+parts of -1 to 5, and A = (-8,846, -8,844) for each polarization at FW = 16,
 a little over a quarter of the range. The residual of that case is 0 or
 1 LSB. A template whose envelope peaks below about 0.38 of full scale can
 saturate A on a full-scale pulse, so templates should use the whole
@@ -268,7 +269,9 @@ capture buffer is released. In normal operation the window closes about 230
 clocks after the acceptance.
 
 A TIME_SET pulse abandons a fit in flight. The engine returns to idle,
-releases the capture buffer and sends neither a window nor a record.
+releases the capture buffer and sends neither a window nor a record. A
+vectoring run or division in progress is left to finish, and its result is
+not used.
 A trigger that meets the TIME_SET pulse in the engine's two input clocks is
 dropped without a record, and the spacing rule starts afresh.
 

@@ -77,8 +77,8 @@ A sample captured with ``dc_valid`` low is delayed like any other and leaves wit
 its magnitude as 0.
 
 If ``rst_n`` rises between edges E - 1 and E, the first sample taken after
-the reset is the one captured at edge E + 2. Samples before it are neither
-delayed nor output. The channelizer takes the first sample at edge E + 1042,
+the reset is the one captured at edge E + 4. Samples before it are neither
+delayed nor output. The channelizer takes the first sample at edge E + 1044,
 and every output before it has ``ch_valid``, ``ch_data``, ``ch_sync``,
 ``ch_cancelled`` and ``ch_uncancelled`` at 0.
 
@@ -100,7 +100,7 @@ t0 = ``det_time`` - 32, so the window starts 32 samples before the trigger.
 Triggers are raised only while CTRL.DET_EN and STATUS.CFG_VALID are 1 and
 outside the hold-off after a TIME_SET, and two triggers are at least 33 samples
 apart. The noise floor starts at full scale after ``rst_n``, so no trigger is
-raised in the first 16 x 2\ :sup:`FLOOR_SHIFT` + 18 samples (1,042 at the
+raised in the first 16 x 2\ :sup:`FLOOR_SHIFT` + 17 samples (1,041 at the
 reset value). The trigger rule is given bit for bit in
 *Gurla-RFI Detector and Tracker*.
 
@@ -181,8 +181,10 @@ Every byte appears on ``ring_out_data`` one ``ring_clk`` after it arrived, and
 carries no meaning while ``ring_out_valid`` is low.
 
 A write is executed when its seventh byte arrives. A packet of fewer than seven
-bytes is forwarded with its header changed as above but is not executed. Bytes
-after the seventh, before the idle cycle, are forwarded unchanged and ignored.
+bytes is forwarded with its header changed as above but is not executed. A
+short read replaces the data bytes that it has with the register value, as a
+full read does. Bytes after the seventh, before the idle cycle, are forwarded
+unchanged and ignored.
 A read returns the value that the register holds at the ``ring_clk`` edge at
 which data byte 3 arrives.
 
@@ -253,8 +255,8 @@ DETECT         15:8   REARM        0x20    Samples at or below threshold before 
 DETECT         31:16  FLOOR_MIN    0x0040  Lower bound of the noise floor
 SLOT_EN        7:0    SLOT_EN      0       Requested enable of each slot
 TRACK_TOL      15:0   TRACK_TOL    0x40    Half width of a predicted window, in clocks
-SLOT_PRI(s)    23:0   PRI          0       Pulse repetition interval, in clocks. The slot is tracked while PRI is not 0
-SLOT_ROT(s)    29:0   ROT          0       Antenna rotation period, in clocks (4 to 12 s)
+SLOT_PRI(s)    23:0   PRI          0       Pulse repetition interval, in clocks
+SLOT_ROT(s)    29:0   ROT          0       Antenna rotation period, in clocks
 SLOT_DWELL(s)  23:0   DWELL        0       Dwell length, in clocks
 TIME_SET       31:0   TIME                 Value loaded into the sample time counter
 STATUS_CLR     27:25  CLEAR                Writing 1 clears the matching sticky STATUS bit
@@ -267,6 +269,12 @@ A trigger is raised when 8 P > F T, where P is the window power, F the noise
 floor and T is T_WINDOW while the tracker predicts an arrival and T_NORMAL
 otherwise. SLOT_ACTIVE decides only whether a trigger of the slot can be fitted,
 and tracking goes on for every slot with a PRI.
+
+Radars in the subband turn in 4 to 12 s. Any value of ROT is accepted and is
+used as *Gurla-RFI Detector and Tracker* describes. With PRI 0 a slot takes up
+no new emitter, and a TRACK slot inside its dwell keeps its last window until
+``rst_n`` or a TIME_SET returns it to IDLE. A slot is therefore taken out of
+use by writing PRI 0 and then TIME_SET.
 
 5.3 STATUS
 ----------
@@ -394,13 +402,18 @@ whose beats are on the link. A record that finds the FIFO full is dropped. With
 ``ev_ready`` held low from an empty FIFO, eight records are kept and the ninth
 is dropped. Each drop adds 1 to EV_DROPS, which saturates at 0xFFFF, and 1
 to the count carried in DROPPED of the next record that enters the FIFO, which
-saturates at 127. A record's place becomes free two clocks after the edge at
-which its second beat is transferred, so a record created at the next edge
-still finds the FIFO full. Records that enter the FIFO are never reordered or
-lost afterwards, except by ``rst_n``.
+saturates at 127. A record's place becomes free one clock after the edge at
+which its second beat is transferred, so a record created at that edge still
+finds the FIFO full and one created at the next edge does not. Records that
+enter the FIFO are never reordered or lost afterwards, except by ``rst_n``.
 
-The link carries at most one beat every two clocks, and ``ev_valid`` can be low
-between the beats of a record. The monitor must accept any such gap.
+With ``ev_ready`` high and no other record in the FIFO, the beats of a record
+created at edge e are transferred at edges e + 4 and e + 6. ``ev_valid`` is low
+for at least one clock after every transfer, so the link carries at most one
+beat every two clocks. A beat that follows one that waited with ``ev_ready``
+low is transferred two clocks after it at the earliest. ``ev_valid`` can be low
+for longer between the beats of a record, and the monitor must accept any such
+gap.
 
 8. Configuration transfer
 =========================
@@ -473,10 +486,13 @@ cycle could race.
 -----------------
 
 Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer of their own domain. The logic that drives SRAM pins and
-clock-gate enables is reset by ``rst_sram_n``, which is ``rst_n`` passed through
-a two-stage synchronizer with synchronous assertion and release, so a macro
-write either completes intact or does not start.
+two-stage synchronizer of their own domain. In the sample domain that
+synchronizer drives two pairs of flip-flops. The sample-domain reset comes from
+a pair that it clears asynchronously. ``rst_sram_n``, which resets the logic
+that drives SRAM pins and clock-gate enables, comes from a pair that samples
+it, so its assertion and release are both synchronous and a macro write either
+completes intact or does not start. Both nets release at the same edge, and
+``rst_sram_n`` asserts at the second ``clk`` edge after ``rst_n`` falls.
 
 Each reset must be held low for at least 32 periods of ``clk`` and 4 periods of
 ``ring_clk``, alone or together, and both must be held that long after
@@ -521,14 +537,21 @@ When a TIME_SET word with value V is executed in the sample domain, the sample
 captured in that clock gets time V and later samples count on from it. In the
 same clock every valid fitted window and every queued unfitted window is
 cleared, and a fit in flight is abandoned without a window or a record, because
-its t0 belongs to the old count. Samples of a cleared window that have not left
-yet leave unflagged and uncancelled. No trigger is raised for the samples with
+its t0 belongs to the old count. No trigger is raised for the samples with
 times V to V + 2047, and the first trigger after them is subject to no spacing
 rule.
 
+If the sample with time V is captured at edge L, the channelizer takes the last
+flagged sample of a cleared window at edge L + 7, and every later sample of it
+leaves unflagged and uncancelled. A fit whose record is created at edge L or
+earlier sends its record with its old-count t0, and its window is cleared with
+the others. A fit that would hand over later is abandoned.
+
 The clock at which the word is executed depends on the phase between the two
-clocks and on the words queued before it. With an empty queue it is about 20
-clocks after the last byte of the TIME_SET packet. The sample at which the
+clocks and on the words queued before it. In the func mode with an empty queue,
+the sample with time V is captured 11.5 to 12.5 ``clk`` periods after the
+``ring_clk`` edge that takes the last byte of the TIME_SET packet, or one
+period later where the synchronizer resolves late. The sample at which the
 counter was loaded can be found from the t0 of the next record. Everything else
 the block outputs depends only on differences of sample times and on the
 captured data.

@@ -79,7 +79,11 @@ own domain, which ``test_mode`` bypasses so that scan controls the reset nets.
 The logic that drives SRAM pins and clock-gate enables is reset by
 ``rst_sram_n``, a copy of ``rst_n`` whose assertion is also synchronous. A macro
 input then changes only after a clock edge, and an asynchronous assertion can
-never turn a template write into a write of a wrong word to another slot.
+never turn a template write into a write of a wrong word to another slot. Both
+sample-domain nets come from the one synchronizer through two more flip-flops
+each. The pair for the sample-domain reset is cleared asynchronously by the
+synchronizer, and the pair for ``rst_sram_n`` samples it, so both nets release
+at the same edge.
 
 The ring domain holds the master copy of the configuration. After ``rst_n``
 the ring node copies every register across, and no trigger is raised until the
@@ -469,9 +473,11 @@ met1 rails and the vias. The IR analysis of the routed block replaces this
 estimate.
 
 Every macro counts at least 4 mW at 75 MHz. Its Liberty gives about 2.1 mW for
-each clock pin toggling at 75 MHz, so the sign-off power setting adds, for each
-macro type, only the largest shortfall to 4 mW among its instances in the
-workload.
+each clock pin toggling at 75 MHz, but the template store and the model buffer
+are clock gated and run their clocks in 3.3% and 26.6% of the workload's
+cycles, so their own power is far below 4 mW. The sign-off power setting
+therefore adds the full 4 mW to every macro, which covers the largest shortfall
+of each macro type.
 
 10. Scan
 ========

@@ -39,10 +39,11 @@ loaded at the edge that captures the sample, so ``s_time`` always belongs to
 the sample on ``s_data``. The data and sync registers have no reset. The valid
 flag and the counter are cleared by ``rst_sram_n``.
 
-If ``rst_n`` rises between edges E - 1 and E, both synchronizers release after
-edge E + 1. The sample captured at edge E + 2 has time 0 and a valid flag from
-its pin. The counter holds 0 over that first sample and counts from the
-second, so the reset state before it also shows time 0, with ``s_valid`` low.
+If ``rst_n`` rises between edges E - 1 and E, both sample-domain reset nets
+release after edge E + 3. The sample captured at edge E + 4 has time 0 and a
+valid flag from its pin. The counter holds 0 over that first sample and counts
+from the second, so the reset state before it also shows time 0, with
+``s_valid`` low.
 
 A TIME_SET word makes the ring's sample side raise ``time_set`` for one clock.
 The sample loaded at the next edge gets the written time, and ``s_time_set``
@@ -108,8 +109,8 @@ Bits    Field            Note
 ~~~~~~~~~~~
 
 A fill counter, cleared by ``rst_n``, counts the edges from the first sample
-after the release (edge E + 2) and stops at 1031. The ``d_*`` registers take
-the banks' data from edge E + 1033 on, which is the edge that loads that first
+after the release (edge E + 4) and stops at 1031. The ``d_*`` registers take
+the banks' data from edge E + 1035 on, which is the edge that loads that first
 sample, and ``out_ready`` rises with it. Before that, ``d_valid``, ``d_sync``
 and ``d_data`` are loaded with 0, because the banks still hold samples from
 before the reset or no data at all.
@@ -167,24 +168,28 @@ Bits     Field
 7:0      MAG_V
 =======  ======================================
 
-A record stays in the FIFO until its second beat has been transferred. The
-transfer is registered, and the entry is freed one clock later, so a request at
-the edge after the transfer still finds a full FIFO and one an edge later
-does not. A request that finds eight records stored is dropped. EV_DROPS counts
-the drops since ``rst_n`` and saturates at 0xFFFF. A 7-bit counter, saturating
-at 127, holds the drops since the last stored record and is written into the
-next record that is stored.
+A request is counted at the edge at which ``rec_valid`` rises, which is the
+edge at which the Interface Specification (section 7.2) counts the record as
+created, and the FIFO takes it one edge later. A record stays in the FIFO until
+its second beat has been transferred. The transfer is registered, and the entry
+is freed one clock later, so a request at the edge of the transfer still finds
+a full FIFO and one an edge later does not. A request that finds eight records
+stored is dropped. EV_DROPS counts the drops since ``rst_n`` and saturates at
+0xFFFF. A 7-bit counter, saturating at 127, holds the drops since the last
+stored record and is written into the next record that is stored.
 
 5.2 Beat output
 ~~~~~~~~~~~~~~~
 
 A fetch pointer reads the beats of the stored records in order into a one-beat
 stage register. The output registers ``ev_data`` and ``ev_valid`` load from the
-stage whenever ``ev_valid`` is low or ``ev_ready`` is high. ``ev_ready`` thus
-drives only the output registers, the stage flag and the registered transfer
-flag, and stays off the FIFO logic. The stage is refilled one clock after it
-has been emptied, so the link carries at most one beat every two clocks, and
-records arrive far more slowly than that.
+stage only while ``ev_valid`` is low, and a transfer clears ``ev_valid``.
+``ev_ready`` thus drives only ``ev_valid`` and the registered transfer flag,
+and stays off the FIFO logic. ``ev_valid`` is low for at least one clock after
+every transfer, so the link carries at most one beat every two clocks. The
+beat after one that waited with ``ev_ready`` low is transferred two clocks
+after it at the earliest. The stage is refilled one clock after it has been
+emptied, and records arrive far more slowly than that.
 
 ``ev_valid`` and ``ev_data`` are cleared by ``rst_n``, which empties the FIFO
 and abandons a record whose first beat has been sent. The next record starts
