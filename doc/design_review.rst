@@ -156,3 +156,36 @@ S6  A scan capture cycle that pulses both     Minor     Each capture cycle pulse
     whose hold checks are false.                        specification and the integration notes       one capture on each
                                                         state.                                        clock alone
 ==  ========================================  ========  ============================================  ========================
+
+3. Review of the reset release and the macro power count
+========================================================
+
+The reset structure of the Design Specification, section 3.2, was changed so
+that one synchronizer decides the release of both sample-domain reset nets,
+and every macro now counts the full 4 mW in the power setting. Both changes
+were reviewed against the requirements and the plan alone. The findings are
+given in the table below in the same form.
+
+==  ========================================  ========  ============================================  ========================
+ID  Failing case                              Severity  Fix                                           Covered by
+==  ========================================  ========  ============================================  ========================
+T1  ``rst_n`` falls just before an edge       Serious   None in this change, since the sample-domain  template_reset and
+    while a template write waits. Logic on              reset was asserted asynchronously before it   reload. No reset-domain
+    the asynchronous sample-domain reset                too. The registers that decide a macro write  crossing analysis of the
+    changes inside the setup window of the              (the ring word's request, the fit engine's    whole fan-in of the
+    SRAM-facing registers, which reset two              state, the generator and the capture          SRAM-facing registers
+    edges later on ``rst_sram_n``, so they              control) are on ``rst_sram_n``, and the       was run, so the case
+    can capture a mixed address with the                address and data registers have no reset,     stays open.
+    write enable set.                                   as finding S2 requires.
+
+T2  In shift, a 0 passing through the         Moderate  In ``test_mode`` the reset port clears both   Scan shift simulation
+    synchronizer's second flip-flop clears              pairs instead of the synchronizer, as the     (``make scan-sim``) on
+    the pairs behind it and loses the bits              RTL does.                                     the routed netlist.
+    shifting through them.
+
+T3  4 mW is added on top of each macro's own  Minor     None. The sign-off setting adds one figure    Power and IR in
+    measured power, so the ungated delay                for each macro type. The template store's     sign-off. The reported
+    banks count about 8.1 mW each and the               shortfall is almost the whole 4 mW, so the    power exceeds the
+    block's power is reported high by the               other instances of its type are counted       requirements' count by
+    macros' own power.                                  high. The IR drop stays far below its limit.  the macros' own power.
+==  ========================================  ========  ============================================  ========================

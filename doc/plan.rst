@@ -83,7 +83,8 @@ never turn a template write into a write of a wrong word to another slot. Both
 sample-domain nets come from the one synchronizer through two more flip-flops
 each. The pair for the sample-domain reset is cleared asynchronously by the
 synchronizer, and the pair for ``rst_sram_n`` samples it, so both nets release
-at the same edge.
+at the same edge. In ``test_mode`` the reset port clears both pairs, so that a
+scan shift through the synchronizer cannot.
 
 The ring domain holds the master copy of the configuration. After ``rst_n``
 the ring node copies every register across, and no trigger is raised until the
