@@ -146,7 +146,17 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
   repair_timing -hold -hold_margin 0.05
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -allow_congestion
+  # The incremental reroute can stop on a wrapped edge usage (GRT-0229 with
+  # usage 65,535 in run R20), and is then replaced by a full reroute.
+  if {[catch {global_route -end_incremental -allow_congestion} antenna_reroute_failed]} {
+    puts "incremental reroute after the antenna repair stopped: $antenna_reroute_failed; full reroute"
+    tee -quiet -file $report/global_route_antennas_rerouted.txt "global_route -allow_congestion \
+      -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+      -critical_nets_percentage $::env(ROUTE_CRITICAL_NETS) \
+      -congestion_report_file $report/global_route_antennas_congestion.rpt -verbose"
+    set note "incremental reroute after the antenna repair stopped ($antenna_reroute_failed), routed again in full"
+    set reroute_failed [string trimleft "$reroute_failed; $note" "; "]
+  }
 }
 set overflow_antennas [gcell_overflow]
 puts "global route overflow after the antenna repair $overflow_antennas"
