@@ -69,7 +69,7 @@ endef
 
 PYTHON_EXE ?= python3
 
-.PHONY: density-map overflow-sites overflow-sites-bad macro-views views synth floorplan pdn global-place place cts scan-repair global-route route eco eco-bad final gds clock-report clock-report-bad views reports paths picture picture-routed \
+.PHONY: density-map overflow-sites overflow-sites-bad macro-views views synth floorplan pdn global-place place cts scan-repair global-route route eco eco-bad final gds clock-report clock-report-bad reset-skew reset-skew-bad views reports paths picture picture-routed \
         ci-flow check-floorplan check-floorplan-bad bench scan-netlist scan-sim scan-sim-bad xcheck xcheck-bad \
         signoff signoff-ci signoff-early clean
 
@@ -537,6 +537,24 @@ xcheck-bad:
 	@grep -q "^ERROR.* ev_valid x" $(XCHECK_DIR)/bad/xcheck.log
 	@echo "xcheck refused $(XCHECK_DIR)/bad_rtl with ev_valid out of reset"
 
+# Reset release with the synchronizer's copy of rst_n a clock edge off
+RESET_SKEW_DIR = $(BUILD_ROOT)/reset_skew
+
+reset-skew:
+	tb/reset_skew.sh rtl $(RESET_SKEW_DIR)/rtl
+
+# The copy of the RTL takes rst_sram_n from the first flip-flop of its pair,
+# so the two reset nets release one edge apart.
+reset-skew-bad:
+	@rm -rf $(RESET_SKEW_DIR)/bad_rtl
+	@mkdir -p $(RESET_SKEW_DIR)/bad_rtl
+	@cp rtl/*.sv $(RESET_SKEW_DIR)/bad_rtl/
+	@sed -i 's/^\( *assign rst_sync_out_n *= test_mode ? rst_in_n : sync_hold\)\[1\];/\1[0];/' $(RESET_SKEW_DIR)/bad_rtl/rfi_reset_sync_pair.sv
+	@test "$$(diff rtl/rfi_reset_sync_pair.sv $(RESET_SKEW_DIR)/bad_rtl/rfi_reset_sync_pair.sv | grep -c '^<')" -eq 1
+	@! tb/reset_skew.sh $(RESET_SKEW_DIR)/bad_rtl $(RESET_SKEW_DIR)/bad
+	@grep -q "^ERROR" $(RESET_SKEW_DIR)/bad/reset_skew.log
+	@echo "reset-skew refused $(RESET_SKEW_DIR)/bad_rtl with rst_sram_n one stage early"
+
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The full sign-off of both routed revisions: the command on each, then the
@@ -569,6 +587,8 @@ signoff: global-place
 	fi; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory xcheck-bad || status=1; \
+	$(MAKE) --no-print-directory reset-skew || status=1; \
+	$(MAKE) --no-print-directory reset-skew-bad || status=1; \
 	wait $$thin_pid && thin_ok=1 || status=1; \
 	tail -5 $(THIN_MAKE_LOG); \
 	if (( thin_ok )); then \

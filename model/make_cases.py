@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import json
 import math
 import os
 import sys
@@ -56,6 +57,8 @@ HEAD_ABANDONED = 4
 HEAD_OPTIONS   = 5
 HEAD_RANGES    = 6
 HEAD_TIME_SET  = 7
+HEAD_EXACT     = 8
+HEAD_TEST_MODE = 9
 HEAD_WORDS     = 16
 HEAD_RESIDUALS = 16
 
@@ -144,6 +147,23 @@ SWEEP_FIRST = 62
 SWEEP_LAST  = 80
 SWEEP_STEP  = 3000
 TPL_OFFSETS = 48
+
+# The bench's clocks, as it runs them: clk toggles every period_ns / 2, which
+# the simulator's resolution of 1 ps makes 6.667 ns for 13.333 ns, and
+# ring_clk toggles every 50 ns from a phase that the run's seed sets
+# (tb/gurla_rfi_tb.sv, section Clocks).
+CLK_HALF_NS  = 6.667
+RING_HALF_NS = 50.0
+
+# With an empty queue, the sample that a TIME_SET word gives its value is
+# captured 11.5 to 12.5 clk periods after the ring_clk edge that takes the
+# last byte of the packet (Interface Specification, section 9.4), so at the
+# first clk edge at least 11.5 periods after it; every word of the stream
+# crosses the same way. A zero-delay simulation never resolves late, and
+# placements keep WORD_MARGIN of a period away from a tie. The runs that rely
+# on it check each TIME_SET's clock through the t0 of a record.
+WORD_CROSSING = 11.5
+WORD_MARGIN   = 0.15
 
 # ------------------------------------------------------------------------------
 # Templates and pulses
@@ -242,6 +262,8 @@ class Case:
     def __init__(self, name, length, seed, noise=2.0):
         self.name = name
         self.length = length
+        self.noise = noise
+        self.bench_seed = bench_seed(name)
         self.rng = np.random.default_rng(seed)
         self.rst_n = np.ones(length, dtype=np.int64)
         self.ev_ready = np.ones(length, dtype=np.int64)
@@ -271,6 +293,15 @@ class Case:
         self.length = length
         for name in ("rst_n", "ev_ready", "valid", "sync", "noise_h", "noise_v"):
             setattr(self, name, getattr(self, name)[:length])
+
+    def louder(self, start, noise, ramp):
+        """Noise of the given r.m.s. per component from edge start + ramp on,
+        reached linearly from edge start so that the floor follows it."""
+        gain = np.ones(self.length)
+        gain[start:start + ramp] = np.linspace(1.0, noise / self.noise, ramp, endpoint=False)
+        gain[start + ramp:] = noise / self.noise
+        self.noise_h *= gain
+        self.noise_v *= gain
 
     def reset_sample(self, edge, length=RESET_EDGES):
         self.rst_n[edge:edge + length] = 0
@@ -381,6 +412,26 @@ class Case:
         self.config_event(edge, "time_set", value)
         return edge
 
+    def word_at(self, addr, data, gate):
+        """A write that starts at gate from an idle ring program; returns the
+        edge at which the sample domain executes it, or None when that edge is
+        too close to a tie between two edges."""
+        if self.cursor > gate - 100:
+            raise RuntimeError("%s: ring program busy at edge %d" % (self.name, gate))
+        edge, margin = word_edge(gate, self.bench_seed)
+        if margin < WORD_MARGIN:
+            return None
+        self.wait(gate - 100)
+        self.write(addr, data, gate=gate)
+        return edge
+
+    def time_set_at(self, gate, value):
+        """TIME_SET that starts at gate, placed to the clock (see word_at)."""
+        edge = self.word_at(TIME_SET, value, gate)
+        if edge is not None:
+            self.config_event(edge, "time_set", value & 0xFFFFFFFF)
+        return edge
+
     def load_template(self, slot, points, gap=2, order=None):
         for point in (order if order is not None else range(64)):
             envelope, phase = points[point]
@@ -412,6 +463,44 @@ class Case:
         edge = self.cursor + margin
         self.config_event(edge, "regs", self.regs_view())
         return edge
+
+# ------------------------------------------------------------------------------
+# Ring timing of the bench
+# ------------------------------------------------------------------------------
+
+
+def bench_seed(name):
+    """The seed that design.json gives the run of this case (1 when none)."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")
+    with open(path) as handle:
+        runs = json.load(handle)["bench"]["plusargs"]
+    for run in runs:
+        words = dict(word.lstrip("+").split("=", 1) for word in run.split())
+        if words.get("test") == name:
+            return int(words.get("seed", 1))
+    return 1
+
+
+def word_edge(gate, seed):
+    """Edge at which a ring write, started at edge gate by an idle ring
+    program, is executed, and the distance of that figure from a tie.
+
+    The program looks at the edge count at each falling ring_clk edge and
+    drives the seven bytes from the next falling edge on. The node takes each
+    byte at the rising edge 50 ns later.
+    """
+    period = 2 * CLK_HALF_NS
+    phase = (seed * 7919) % 1000 / 10.0 + 0.37
+
+    def edges_before(time):
+        return math.floor(time / period - 0.5) + 1
+
+    fall = max(1, int((gate - 2) * period / (2 * RING_HALF_NS)) - 2)
+    while edges_before(phase + 2 * RING_HALF_NS * fall) < gate:
+        fall += 1
+    last_byte = phase + 2 * RING_HALF_NS * (fall + 7) + RING_HALF_NS
+    point = last_byte / period - 0.5 + WORD_CROSSING
+    return math.ceil(point), min(point - math.floor(point), math.ceil(point) - point)
 
 # ------------------------------------------------------------------------------
 # Placement of pulses on their trigger edges
@@ -536,16 +625,32 @@ def expiry_scan(high, slot):
     return edge + (slot - (edge - SAMPLE_ZERO)) % 8
 
 
-def finish_run(case):
+def finish_run(case, test_mode=0):
+    """Ends the ring program and the run; test_mode edges are added at the end
+    with test_mode high (see test_mode_tail)."""
     case.end()
     if case.options & OPTION_CYCLIC:
         return
     last = max([pulse.det + 400 for pulse in case.pulses] + [0])
     length = max(last + gm.LATENCY + 200, case.cursor + 600)
     length = (length + 99) // 100 * 100
+    if test_mode:
+        length = test_mode_tail(case, length, test_mode)
     if length > case.length:
         raise RuntimeError("%s: needs %d edges, has %d" % (case.name, length, case.length))
     case.trim(length)
+
+
+def test_mode_tail(case, start, edges):
+    """test_mode rises at edge start, after every output of the run has been
+    judged, and rst_n is then held low for 40 clocks. In test_mode the reset
+    synchronizers are bypassed and rst_n drives the reset nets directly
+    (Interface Specification, section 9.1): every output is 0 while rst_n is
+    low, and the sample path leaves reset when it rises, so that valid samples
+    reach ch_valid again. Returns the length of the run."""
+    case.head_extra[HEAD_TEST_MODE] = start
+    case.reset_sample(start + 100, 40)
+    return start + edges
 
 # ------------------------------------------------------------------------------
 # Runs
@@ -598,7 +703,7 @@ def run_saturated(lead=0):
     pulse.lead = lead
     case.residuals.append((pulse, 8, 4))
     case.lead = lead
-    finish_run(case)
+    finish_run(case, test_mode=2000)
     return case
 
 
@@ -795,8 +900,91 @@ def run_backpressure():
         twin = Shape("twin", 72 + gap, lambda u, gap=gap: 1.0 if u < 36 or u >= 36 + gap else 0.0)
         case.add_pulse(Pulse(twin, det, 200 * np.exp(0.7j), 160 * np.exp(-1.2j), offset=0.02))
         det += 600
+
+    # One record waits with beat 0 on the link while ev_ready is low, for one
+    # to six clocks, and ev_ready then stays high. The link carries at most
+    # one beat every two clocks, also after a beat that waited (Interface
+    # Specification, section 7.2). A refused trigger's record is created 12
+    # clocks after the trigger sample and its beat 0 is due 4 clocks later.
+    det += 400
+    for hold in (1, 2, 3, 6):
+        amp = rng.uniform(150, 250) * np.exp(2j * np.pi * rng.uniform())
+        case.add_pulse(Pulse(shape, det, amp, amp * 0.6j, offset=rng.uniform(-0.05, 0.05), exact=True))
+        case.ev_ready[det - 40:det + 12 + 4 + hold] = 0
+        det += 600
+
+    det = floor_shift_changes(case, det + 400)
     finish_run(case)
     return case
+
+
+def detect_word(shift):
+    return (gm.REG_RESET["DETECT"] & ~0xF) | shift
+
+
+def write_detect(case, gate, shift, epoch_clear=None, after_end=None, old_shift=4):
+    """DETECT with a new FLOOR_SHIFT, the other fields at their reset values;
+    returns the edge at which it is executed. With epoch_clear, the change
+    keeps that many samples away from the end of an epoch of 2^(shift + 3).
+    With after_end, the first sample under the new shift is that many samples
+    after the end of an epoch of the old shift. Detector registers take effect
+    on the sample after the word (Interface Specification, section 10)."""
+    while True:
+        edge, margin = word_edge(gate, case.bench_seed)
+        epoch = 1 << (shift + 3)
+        place = (edge + 1 - SAMPLE_ZERO) % epoch
+        old_place = (edge + 1 - SAMPLE_ZERO) % (1 << (old_shift + 3))
+        if (margin >= WORD_MARGIN and (epoch_clear is None or epoch_clear <= place < epoch - epoch_clear)
+                and (after_end is None or old_place == (after_end - 1) % (1 << (old_shift + 3)))):
+            break
+        gate += 1
+    if case.word_at(DETECT, detect_word(shift), gate) != edge:
+        raise RuntimeError("%s: DETECT write at %d not placed" % (case.name, gate))
+    case.config_event(edge + 1, "regs", case.regs_view())
+    return edge
+
+
+def floor_shift_changes(case, start):
+    """FLOOR_SHIFT raised from 4 to 10 and lowered to 4 again, in noise of
+    3 LSB r.m.s. per component, with strong pulses of 20 samples on H. The
+    block that holds the first sample after a change is incomplete, and a
+    floor is scaled by the shift of its own epoch (Detector and Tracker,
+    section 2.3), so noise alone does not trigger after the rise and every
+    pulse does. Returns the edge after the last pulse."""
+    rng = case.rng
+    burst = Shape("burst", 20, lambda u: 1.0)
+    case.louder(start, 3.0, 4000)
+    gate = max(case.cursor, start + 4000) + 500
+    edge = write_detect(case, gate, 4)
+
+    # the floor of FLOOR_SHIFT 4 settles over many epochs of 128 samples
+    edge = write_detect(case, edge + 3000, 10, epoch_clear=1024)
+    det = edge + 9000
+    for _ in range(24):
+        case.add_pulse(Pulse(burst, det, 150 * np.exp(2j * np.pi * rng.uniform()), 0,
+                             offset=rng.uniform(-0.05, 0.05)))
+        det += 1000
+
+    # and down again, with pulses from the first epochs under the new shift
+    edge = write_detect(case, det, 4)
+    det = edge + 200
+    for _ in range(6):
+        case.add_pulse(Pulse(burst, det, 150 * np.exp(2j * np.pi * rng.uniform()), 0,
+                             offset=rng.uniform(-0.05, 0.05)))
+        det += 700
+
+    # FLOOR_SHIFT raised again 1 to 11 samples after the end of an epoch of
+    # 128 samples, while the floor of that epoch is still on its way from the
+    # block sums: it must be scaled by 4, the shift of its own epoch, and not
+    # by 10. Each time FLOOR_SHIFT 4 comes back for some epochs.
+    for after_end in range(1, 12):
+        edge = write_detect(case, det, 10, epoch_clear=64, after_end=after_end)
+        case.add_pulse(Pulse(burst, edge + 300, 150 * np.exp(2j * np.pi * rng.uniform()), 0,
+                             offset=rng.uniform(-0.05, 0.05)))
+        edge = write_detect(case, edge + 500, 4, old_shift=10)
+        det = edge + 500
+    case.wait(det)
+    return det
 
 
 def run_ring_framing():
@@ -913,8 +1101,64 @@ def run_wrap():
     det = case.cursor + gm.HOLD_OFF + 600
     case.add_pulse(Pulse(short, det, amp * -1j, amp * 0.9, offset=0.035))
     case.head_extra[HEAD_TIME_SET] = 150
+
+    # A TIME_SET abandons a fit in flight in every step of its schedule
+    # (Fit engine and canceller, sections 8 and 9). Offsets count from the
+    # edge of the trigger sample d, at FIT_WIDTH 12: the capture buffer is
+    # frozen in the clock of d + 225, the steps follow from there, and the
+    # hand-over comes at d + 920 (Interface Specification, section 7.2).
+    # A refused trigger 120 clocks after each fitted one gives a record whose
+    # t0 shows the clock at which the TIME_SET before it was executed, and
+    # from the first of these TIME_SETs on that clock must be the planned one.
+    case.head_extra[HEAD_EXACT] = case_time_sets(case) + 1
+    det = abandon_fits(case, short, det + 1400, seed=0x5A)
+    case.add_pulse(Pulse(short, det, amp * 0.7j, -amp, offset=-0.025, exact=True))
     finish_run(case)
     return case
+
+
+ABANDON_STEPS = [
+    ("armed", 170),
+    ("start", 225),
+    ("phase-difference reads", 354),
+    ("their drain", 492),
+    ("angles", 526),
+    ("model generation", 692),
+    ("its drain", 841),
+    ("divisions of the real parts", 866),
+    ("divisions of the imaginary parts", 900),
+    ("magnitudes", 917),
+    ("magnitudes", 918),
+    ("hand-over", 919),
+]
+
+
+def case_time_sets(case):
+    return sum(1 for _, kind, _ in case.events if kind == "time_set")
+
+
+def abandon_fits(case, shape, earliest, seed):
+    """One fitted trigger for each step of ABANDON_STEPS, each abandoned by a
+    TIME_SET that is executed in that step; returns the first edge at which a
+    trigger may be fitted again."""
+    rng = np.random.default_rng(seed)
+    for index, (_, offset) in enumerate(ABANDON_STEPS):
+        gate = max(earliest + offset - 90, case.cursor + 200)
+        while True:
+            edge, margin = word_edge(gate, case.bench_seed)
+            if edge - offset >= earliest and margin >= WORD_MARGIN:
+                break
+            gate += 1
+        det = edge - offset
+        amp = rng.uniform(320, 420) * np.exp(2j * np.pi * rng.uniform())
+        case.add_pulse(Pulse(shape, det, amp, amp * rng.uniform(-1.0, 1.0), offset=rng.uniform(-0.04, 0.04),
+                             exact=True))
+        case.add_pulse(Pulse(shape, det + 120, amp * 1j, amp * 0.5, offset=rng.uniform(-0.04, 0.04)))
+        landed = case.time_set_at(gate, (0x10000000 * (index + 1) + 0x00ABC000 * index) & 0xFFFFFFFF)
+        if landed != edge:
+            raise RuntimeError("%s: TIME_SET of step %d placed at %s, not %d" % (case.name, index, landed, edge))
+        earliest = edge + gm.HOLD_OFF + 200
+    return earliest
 
 
 def run_burst():

@@ -242,7 +242,8 @@ class DetectorTracker:
         self.history = [0] * POWER_WINDOW
         self.power = 0
 
-        # noise floor
+        # noise floor; a change of FLOOR_SHIFT breaks the block of the next sample
+        self.shift_changed = False
         self.block_sum = 0
         self.block_ok = False
         self.block_min = BLOCK_MIN_START
@@ -262,6 +263,22 @@ class DetectorTracker:
         self.in_window = False
 
     # -------------------------------------------------------------------------
+    # Registers written while running
+    # -------------------------------------------------------------------------
+
+    def set_regs(self, regs):
+        """Takes the fields of a configuration change; floor, power window and
+        tracker state stay."""
+        fresh = DetectorTracker(regs)
+        for name in ("t_normal", "t_window", "rearm", "floor_min", "active"):
+            setattr(self, name, getattr(fresh, name))
+        for name in ("tol", "pri", "rot", "dwell"):
+            setattr(self.tracker, name, getattr(fresh.tracker, name))
+        if fresh.floor_shift != self.floor_shift:
+            self.floor_shift = fresh.floor_shift
+            self.shift_changed = True
+
+    # -------------------------------------------------------------------------
     # Front end
     # -------------------------------------------------------------------------
 
@@ -271,17 +288,23 @@ class DetectorTracker:
         return square(magnitude(h_i, h_q)) + square(magnitude(v_i, v_q))
 
     def _floor_step(self, time, p, time_set):
+        # The block that holds the first sample after a TIME_SET or after a
+        # change of FLOOR_SHIFT is incomplete. An epoch with an incomplete
+        # block leaves the floor alone, so a floor that is loaded comes from
+        # eight blocks of one size and is scaled by the shift they closed with.
         shift = self.floor_shift
+        broken = time_set or self.shift_changed
+        self.shift_changed = False
         block_mask = (1 << shift) - 1
         epoch_mask = (1 << (shift + 3)) - 1
         total = self.block_sum + p
         block_end = (time & block_mask) == block_mask
         epoch_end = (time & epoch_mask) == epoch_mask
-        block_valid = self.block_ok and not time_set
+        block_valid = self.block_ok and not broken
 
         if not block_end:
             self.block_sum = total
-            self.block_ok = self.block_ok and not time_set
+            self.block_ok = self.block_ok and not broken
             return
         self.block_sum = 0
         self.block_ok = True

@@ -10,6 +10,7 @@ module gurla_rfi_tb;
   // ---------------------------------------------------------------------------
 
   localparam int LATENCY      = 1040;
+  localparam int RELEASE      = 4;
   localparam int STIMULUS_MAX = 1 << 17;
   localparam int OUT_MAX      = 1 << 15;
   localparam int EVENT_MAX    = 1024;
@@ -29,6 +30,8 @@ module gurla_rfi_tb;
   localparam int HEAD_OPTIONS   = 5;
   localparam int HEAD_RANGES    = 6;
   localparam int HEAD_TIME_SET  = 7;
+  localparam int HEAD_EXACT     = 8;
+  localparam int HEAD_TEST_MODE = 9;
   localparam int HEAD_WORDS     = 16;
 
   localparam int OPTION_FIGURES = 1;
@@ -139,6 +142,7 @@ module gurla_rfi_tb;
   real   period_ns = 13.333;
   bit    loaded    = 1'b0;
 
+  int last_epoch       = 0;
   int stimulus_count   = 0;
   int out_count    = 0;
   int record_count = 0;
@@ -171,6 +175,11 @@ module gurla_rfi_tb;
         || op_count == 0 || op_count > OP_MAX) begin
       $display("BENCH FAIL: case files of %s missing or too large", test_name);
       $finish;
+    end
+    for (int i = 0; i < record_count; i++) begin
+      if (int'(records[i][67:64]) > last_epoch) begin
+        last_epoch = int'(records[i][67:64]);
+      end
     end
     $display("run %s: %0d edges, %0d flagged samples, %0d records, %0d ring operations, seed %0d",
              test_name, stimulus_count, out_count, record_count, op_count, seed);
@@ -230,6 +239,7 @@ module gurla_rfi_tb;
     end else begin
       line = {4'b1100, 40'd0};
     end
+    test_mode  = head[HEAD_TEST_MODE] != 0 && edge_count >= head[HEAD_TEST_MODE];
     file_rst_n = line[43];
     ev_ready   = line[42];
     dc_valid   = line[41];
@@ -287,8 +297,10 @@ module gurla_rfi_tb;
         first_sample = -1;
         sync_edges.delete();
       end else if (in_reset) begin
+        // rst_n rose between edges E - 1 and E, and the first sample taken
+        // is the one of edge E + 4 (Interface Specification, section 3.1)
         in_reset = 1'b0;
-        first_sample = edge_index + 2;
+        first_sample = edge_index + RELEASE;
         last_segment = first_sample;
       end
 
@@ -301,6 +313,9 @@ module gurla_rfi_tb;
       // it at its first clock edge and nothing before that is judged.
       if (!reset_acted) begin
         reset_acted = !rst_n;
+      end else if (test_mode) begin
+        check_test_mode();
+        check_link();
       end else begin
         check_samples(edge_index);
         check_sync(edge_index);
@@ -354,6 +369,25 @@ module gurla_rfi_tb;
     valid_span++;
   endfunction
 
+  // In test_mode rst_n drives the reset nets directly (Interface
+  // Specification, section 9.1), so every output is 0 while it is low, and
+  // the sample path works again once it has risen. The delay of the path is
+  // not judged, since every SRAM wrapper returns its write data in test_mode.
+  bit tm_reset   = 1'b0;
+  bit tm_running = 1'b0;
+
+  function automatic void check_test_mode();
+    if (!rst_n) begin
+      tm_reset = 1'b1;
+      if (ch_valid || ch_sync || ch_cancelled != 2'b00 || ch_uncancelled || ch_data != '0) begin
+        fail($sformatf("outputs not 0 while rst_n is low in test_mode (valid %0b sync %0b flags %0b%02b)",
+                       ch_valid, ch_sync, ch_uncancelled, ch_cancelled));
+      end
+    end else if (tm_reset && ch_valid === 1'b1) begin
+      tm_running = 1'b1;
+    end
+  endfunction
+
   // latency measured on the sync marks
   function automatic void check_sync(input longint edge_index);
     if (!ch_sync) return;
@@ -371,22 +405,36 @@ module gurla_rfi_tb;
     void'(sync_edges.pop_front());
   endfunction
 
+  // The link carries at most one beat every two clocks, also after a beat
+  // that waited with ev_ready low (Interface Specification, section 7.2).
+  bit          beat_before   = 1'b0;
+  bit          beat_waited   = 1'b0;
+
   function automatic void check_link();
+    automatic bit beat = ev_valid === 1'b1 && ev_ready === 1'b1;
     if (!rst_n) begin
       if (ev_valid) begin
         fail("ev_valid high in reset");
       end
       hold_beat = 1'b0;
+      beat_before = 1'b0;
+      beat_waited = 1'b0;
       return;
     end
     if (hold_beat && (ev_valid !== 1'b1 || ev_data !== hold_data)) begin
       fail($sformatf("stalled beat changed from %08h to %08h (valid %0b)", hold_data, ev_data, ev_valid));
     end
-    if (ev_valid && ev_ready) begin
+    if (beat && beat_before) begin
+      fail($sformatf("beat %08h transferred in the clock after the beat before it%s", ev_data,
+                     beat_waited ? ", which had waited with ev_ready low" : ""));
+    end
+    if (beat) begin
       take_beat(ev_data);
+      beat_waited = hold_beat;
     end
     hold_beat = ev_valid && !ev_ready;
     hold_data = ev_data;
+    beat_before = beat;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -488,6 +536,11 @@ module gurla_rfi_tb;
       if (!shift_known[epoch]) begin
         if (shift > longint'(head[HEAD_TIME_SET]) || shift < -longint'(head[HEAD_TIME_SET])) begin
           fail($sformatf("record t0 %08h is %0d samples from %08h after TIME_SET", got_t0, shift, want_t0));
+        end
+        // from epoch HEAD_EXACT on, each TIME_SET is placed to the clock in a
+        // step of a fit, and a record shows that it was executed there
+        if (head[HEAD_EXACT] != 0 && epoch >= int'(head[HEAD_EXACT]) && shift != 0) begin
+          fail($sformatf("TIME_SET %0d executed %0d clocks away from the clock it was placed at", epoch, -shift));
         end
         time_shift[epoch] = shift;
         shift_known[epoch] = 1'b1;
@@ -871,6 +924,16 @@ module gurla_rfi_tb;
     end
     if (record_pointer < record_count) begin
       fail($sformatf("%0d of %0d records missing", record_count - record_pointer, record_count));
+    end
+    if (head[HEAD_EXACT] != 0) begin
+      for (int k = int'(head[HEAD_EXACT]); k <= last_epoch; k++) begin
+        if (!shift_known[k]) begin
+          fail($sformatf("no record shows where TIME_SET %0d was executed", k));
+        end
+      end
+    end
+    if (head[HEAD_TEST_MODE] != 0 && !(tm_reset && tm_running)) begin
+      fail("in test_mode the sample path did not leave reset when rst_n rose");
     end
     if (abandoned != int'(head[HEAD_ABANDONED])) begin
       fail($sformatf("%0d records abandoned, expected %0d", abandoned, head[HEAD_ABANDONED]));
