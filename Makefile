@@ -531,7 +531,7 @@ xcheck-bad:
 	@rm -rf $(XCHECK_DIR)/bad_rtl
 	@mkdir -p $(XCHECK_DIR)/bad_rtl
 	@cp rtl/*.sv $(XCHECK_DIR)/bad_rtl/
-	@sed -i '/^ *ev_valid *<= 1.b0;$$/d' $(XCHECK_DIR)/bad_rtl/rfi_event.sv
+	@sed -i '0,/^ *ev_valid *<= 1.b0;$$/{//d}' $(XCHECK_DIR)/bad_rtl/rfi_event.sv
 	@test "$$(diff rtl/rfi_event.sv $(XCHECK_DIR)/bad_rtl/rfi_event.sv | grep -c '^<')" -eq 1
 	@! tb/xcheck.sh $(XCHECK_DIR)/bad_rtl $(XCHECK_DIR)/bad
 	@grep -q "^ERROR.* ev_valid x" $(XCHECK_DIR)/bad/xcheck.log
