@@ -129,6 +129,8 @@ EG2    43%       EG1, all detours again  ECO (stopped)    n/a     n/a     n/r   
 R18    43%       4a30946, clean clone    ECO (stopped)    n/a     n/a     n/r     0 (15)    719      n/r        eco_guides.rst
 EG3    43%       R19 route, touched      ECO (stopped)    n/a     n/a     n/r     n/a (15)  1,421    n/r        eco_guides.rst
 R19    43%       4a30946, clean clone    sign-off         -0.158  -1.150  0.026   0 (16)    490      0.757      signoff_r19.rst
+R20    43%       96c4522, clean clone    sign-off         -2.178  -279.3  0.030   0 (17)    4,776    0.757      signoff_r20.rst
+R20t   47%       R20's scan netlist      route stage      n/a     n/a     n/a     658 (17)  n/a      n/a        signoff_r20.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -268,3 +270,9 @@ so it has no thin row. The base's columns are as in (13), hold is the
 sign-off's worst hold slack over all corners and modes, and its area the
 command's cell area (Run record: make signoff from a clean checkout on a
 slower machine (R19)).
+
+(17) R20 lays out the RTL after its four repairs, in a clean checkout of
+96c4522 that took 81dc706 after its base global-route stage stopped on
+GRT-0229. The base's columns are as in (16).  The thin revision stopped at the
+route stage's gate with 658 overflowing gcells (Run record: the repaired
+RTL laid out and signed off (R20)).

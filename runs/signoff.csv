@@ -2,19 +2,19 @@ name,figure,value
 gurla_rfi,bench_latency_cycles,1040
 gurla_rfi,bench_pulse_spacing_cycles,1300
 gurla_rfi,bench_samples_per_cycle,1
-gurla_rfi,cell_area_um2,756881
+gurla_rfi,cell_area_um2,756815
 gurla_rfi,core_area_um2,3.46963e+06
 gurla_rfi,die_area_um2,3.55171e+06
-gurla_rfi,excepted_endpoints,9626
+gurla_rfi,excepted_endpoints,9628
 gurla_rfi,exceptions,13
-gurla_rfi,hold_slack_ns,0.025876
+gurla_rfi,hold_slack_ns,0.029873
 gurla_rfi,max_delays_ns,13.333
 gurla_rfi,period_ns,13.333
-gurla_rfi,power_mw,83.9809
-gurla_rfi,setup_slack_ns,-1.29686
-gurla_rfi,synth_cells,55494
-gurla_rfi,timed_endpoints,68341
-gurla_rfi,wire_length_um,3.51253e+06
+gurla_rfi,power_mw,98.4266
+gurla_rfi,setup_slack_ns,-3.17866
+gurla_rfi,synth_cells,55415
+gurla_rfi,timed_endpoints,68402
+gurla_rfi,wire_length_um,3.53577e+06
 gurla_rfi_thin,bench_latency_cycles,1040
 gurla_rfi_thin,bench_pulse_spacing_cycles,1300
 gurla_rfi_thin,bench_samples_per_cycle,1
