@@ -100,19 +100,20 @@ Static IR drop limit    3% per rail of 1.60 V
 ======================  =========================================================
 
 The block's own share of that limit, from the sign-off command's static
-analysis of runs R12 and R13 (the same figures) with ideal supplies at the
-met5 strap ends and the workload's activity at tt: 6.57 mV on VPWR (0.37%)
-and 6.68 mV on VGND (0.37%), both at clock buffers in the centre channel
-near x = 1,765 um, so the block takes about an eighth of the 3% and leaves
-the rest to the chip's grid up to the strap ends. The thin revision's share
-in R13, on its unfinished route, is 6.98 mV on VPWR (0.39%) and 7.00 mV on
-VGND (0.39%), both at buffers in the input strip near x = 1,250 um.
+analysis of run R20 with ideal supplies at the met5 strap ends and the
+workload's activity at tt: 7.33 mV on VPWR (0.41%) and 7.64 mV on VGND
+(0.42%), both at ``u_delay.u_dly_h1.u_sram``, so the block takes about a
+seventh of the 3% and leaves the rest to the chip's grid up to the strap
+ends. The block's power in that workload is 98.43 mW, 51.89 mW of it in the
+macros. The thin revision has no IR figure with this count, because R20 did
+not route it.
 
-Each SRAM counts at least 4 mW at 75 MHz. The sign-off power figure adds, for
-each macro type, the largest shortfall to 4 mW among its instances: 1.93 mW
-for ``sky130_sram_2kbyte_1rw1r_32x512_8`` and 2.56 mW for
-``sky130_sram_1kbyte_1rw1r_32x256_8``, which assumes that clk0 runs on every
-cycle. The SRAM figures rest on their typical-only Liberty and are estimates.
+Each SRAM counts at least 4 mW at 75 MHz. The template store and the model
+buffer are clock gated and run their clocks in 3.3% and 26.6% of the
+workload's cycles, so the sign-off power figure adds the full 4 mW to every
+macro, which covers each macro type's largest shortfall and counts the
+ungated delay banks high. The SRAM figures rest on their typical-only
+Liberty and are estimates.
 
 5. Scan
 =======

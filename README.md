@@ -10,47 +10,48 @@ the block is configured over a byte-wide register ring on its own clock. The
 block is one flat level, `gurla_rfi`, on sky130hd with eight SRAM macros. Its
 late revision `gurla_rfi_thin` loses a strip at the south edge.
 
-<img src="runs/gurla_rfi_routed.png" width="720" alt="Base outline at 2.93:1 routed, run R19 after its ECO, met5 straps hidden">
+<img src="runs/gurla_rfi_routed.png" width="720" alt="Base outline at 2.93:1 routed, run R20 after its ECO, met5 straps hidden">
 
-Base outline at 2.93:1, routed and taken through the timing ECO in run R19
-(490 router violations left), met5 straps hidden. The thin
-revision's picture, runs/gurla_rfi_thin_routed.png, is from run R16.
+Base outline at 2.93:1, routed and taken through the timing ECO in run R20
+(4,776 router violations left), met5 straps hidden. The thin revision's
+picture, runs/gurla_rfi_thin_routed.png, is from run R16, on the RTL before
+the repairs.
 
 ## Status
 
-**Not signed off.** Neither revision passes sign-off: the `signoff`
-command ends in SIGNOFF OPEN for both in their latest runs (R19 for the
-base, R17 for the thin revision), and every check that fails stands in
-signoff/pending with its figure and cause. **Release 1.0** is declared
-on commit e754675 and its run R13 (Run record: make signoff of both
-revisions from a clean checkout (R13)) and is not signed off.
+**Not signed off.** Neither revision passes sign-off. R20, the first layout
+of the repaired RTL, routed the base, and the `signoff` command ends in
+SIGNOFF OPEN for it (21 checks passed; routing, antenna, drc, lvs, slack,
+clocks and electrical open). Every check that fails stands in
+signoff/pending with its figure and cause. The thin revision
+stopped in its route stage in R20 (global route overflow 658 against the
+gate of 100), so it has no routed database on the repaired RTL. **Release
+1.0** is declared on commit e754675 and its run R13 (Run record: make
+signoff of both revisions from a clean checkout (R13)), on the RTL before
+the repairs, and is not signed off.
 
-The latest figures come from run R19, `make signoff SIGNOFF_ARGS=--record`
-in a clean clone of commit 4a30946 with build/ linked to an empty folder
-(Run record: make signoff from a clean checkout on a slower machine
-(R19)). R19 ran on a replacement machine whose detailed router took about
-2.3 times the earlier minutes per pass, so the thin revision's part was
-stopped by hand during its route, and the thin revision's latest figures
-are those of run R17 (commit 13a24b4, Run record: make signoff of both
-revisions from a clean checkout (R17)). The base's part of R19 ran from
-synthesis through its sign-off untouched. runs/signoff.csv holds the
-base's figures from R19 and the thin revision's from R16, since R17's
-record was written only in its own checkout.
+The figures come from run R20 (Run record: the repaired RTL laid out and
+signed off (R20)), a clean clone of 96c4522 with the testbench of the new
+release figure and build/ linked to an empty folder, which took 81dc706
+after its base global-route stage stopped on the router's wrapped edge
+usage. The flow at the current commit differs from the run's only in files
+that build no database (the testbench and its tests, the model and its
+cases, `make reset-skew`, the bad-input case of `make xcheck-bad`,
+documents and records). runs/signoff.csv holds R20's base figures.
 
-In R19 the base's functional setup at ss is -0.158 ns after the ECO (16
-endpoints, TNS -1.15 ns), against -3.630 ns in R17, because the ECO's
-rerouted nets whose pins moved now take guides over their own pin box
-(4a30946) instead of the incremental global router's, which had taken one
-`u_tracker` net from 224 to 2,079 um. The router leaves 490 violations
-after the ECO (R17 587), shift setup misses by 1.297 ns at ss at the scan
-enable spine's far taps, and the clock-pin slew is 191 ps at 61 pins
-against 150 ps. The flow at the current commit differs from 4a30946 only in
-the ECO's report of detoured nets (e1b1030), which changes no database.
+In R20 the base router ended its eleven passes at 1,173 violations (R19
+670), and the timing ECO's reroute took that to 4,966 after its functional
+round and 4,776 after its shift round (R19 490). Functional setup at ss is
+-2.178 ns after the ECO (R19 -0.158) and shift setup -3.179 ns (R19
+-1.297); hold is met everywhere. Every macro now counts the full 4 mW, so
+the workload's power is 98.43 mW and the IR drop 0.42%.
 
 ## Targets and results
 
-The base table comes from run R19 (commit 4a30946), the thin table from
-run R17 (commit 13a24b4), and from the runs that their last columns name.
+The base table comes from run R20 (the repaired RTL, commit 96c4522 with
+81dc706) and from the runs that its last
+column names. The thin table gives R20's result and, on the RTL before the
+repairs, run R17 (commit 13a24b4).
 
 Base revision `gurla_rfi` (43%):
 
@@ -59,32 +60,30 @@ Base revision `gurla_rfi` (43%):
 | Latency exactly 1,040 clocks for every sample | 1,040, asserted for every sample of every run | testbench, all runs |
 | Both polarizations on every clock | 1.000 samples per clock per polarization | testbench, workload |
 | Next pulse accepted 1,300 clocks after the last | 1,300 (1,299 is refused) | testbench, workload and spacing |
-| About 40,000 cells | 55,494 cells at `FIT_WIDTH` 12 (planned size corrected) | Run record: first synthesis and the fit word width; R19 |
-| Starting utilization 43%, about 3:1 | 42.99%, die 3224.1 x 1101.6 um (2.93:1) | Design Specification 7.1 |
-| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -0.158 ns at ss after the ECO (16 endpoints, TNS -1.15 ns); met at tt | R19 |
-| Hold at ss and ff with 50 ps uncertainty | met at ss, tt and ff in both modes after the ECO (worst 0.026 ns, at ff) | R19 |
-| Scan shift at 20 MHz | -1.297 ns at ss after the ECO, `scan_en` to a register's scan enable in the south row's east half (4,224 endpoints); met at tt | R19 |
-| Signals on met1 to met4, met5 for supply only | held by the router's layer setting and the CI check | make ci-flow |
-| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes) | R19 |
-| Power from the workload | 83.98 mW at tt_025C_1v80, each macro counted at 4 mW or more | R19 |
-| Static IR drop at most 3% per rail | passes (6.56 mV, 0.36%), fed at the met5 strap ends alone | R19 |
-| Routing, DRC, LVS, antennas | 670 router violations after the route, 490 after the ECO (462 routing faults, all west of x = 500 um, and 81 shorts in sign-off), 115 DRC markers in 6 rules, 35 LVS shorts and 4 faults at the template SRAM's edge from one ECO net over the macro, 148 antenna nets | R19 |
-| Clock trees | clock-pin slew 191 ps at tt against 150 (61 pins); port skew passes (0.498 ns against 0.5 in func at ss, 1.105 against 1.5 in shift); `make clock-report` passes (13,753 clock-tree pins within the SDC's limit at ss and ff in both modes, clk skew 1.844 ns at ss) and refuses its bad input | R19 |
+| About 40,000 cells | 55,415 cells at `FIT_WIDTH` 12 (planned size corrected) | Run record: first synthesis and the fit word width; R20 |
+| Starting utilization 43%, about 3:1 | 42.95%, die 3224.1 x 1101.6 um (2.93:1) | Design Specification 7.1, R20 |
+| 75 MHz at ss_100C_1v60 with 400 ps uncertainty and 5% OCV | -2.178 ns at ss after the ECO (326 endpoints, TNS -279.3 ns); met at tt | R20 |
+| Hold at ss and ff with 50 ps uncertainty | met at ss, tt and ff in both modes after the ECO (worst 0.030 ns, at ff) | R20 |
+| Scan shift at 20 MHz | -3.179 ns at ss after the ECO, `scan_en` to `u_canceller.data[39]_reg/SCE` (9,827 endpoints); met at tt | R20 |
+| Signals on met1 to met4, met5 for supply only | held by the router's layer setting, the CI check and the routing check (`top_layer` passes) | make ci-flow, R20 |
+| Port budgets (5.3, 6.0, 7.0, 45 ns) | constrained and checked (`constrained` passes) | R20 |
+| Power from the workload | 98.43 mW at tt_025C_1v80, every macro counted at its own power plus 4 mW | R20 |
+| Static IR drop at most 3% per rail | passes (7.64 mV, 0.42%), fed at the met5 strap ends alone | R20 |
+| Routing, DRC, LVS, antennas | 1,173 router violations after the route, 4,776 after the ECO; the routing check finds 4,414 faults, 4,375 of them west of x = 500 um, and 1,492 shorts; 282 antenna nets; 860 DRC markers in 10 rules (m1.2 384, m2.2 372); 49 LVS shorts, VPWR with VGND among them | R20 |
+| Clock trees | clock-pin slew 166.6 ps at tt against 150 (19 pins); port skew 0.519 ns against 0.5 in func at ss (5 registers), 1.060 against 1.5 in shift; `make clock-report` passes (13,762 clock-tree pins within the SDC's limit at ss and ff in both modes) and refuses its bad input | R20 |
+| Reset release at one edge for both sample-domain nets | `crossings` passes (one synchronizer for `rst_n`); `make reset-skew` passes with the synchronizer's copy of `rst_n` an edge late or early, and refuses a copy of the RTL whose nets release an edge apart | R20, make reset-skew |
 
 Thin revision `gurla_rfi_thin` (47%), built from the base's scan-inserted
 netlist:
 
 | Target (the specification's) | Result | Run |
 |---|---|---|
-| Function as the base | `frozen` passes (logic and pin order of the base's scan-inserted netlist kept), `equiv` and `gatesim` pass | R17 |
-| Starting utilization 47% | 46.87%, die 3224.1 x 1063.5 um (3.03:1), die area 3,428,937 um2 (goal at most 3,428,938) | Design Specification 7.1, R17 |
-| Pins as the base's | `make pin-compare` passes on both final databases (161 pins, nothing moved on the north, west and east edges, the south pins in order and position) and refuses a moved pin | R13, R16, R17 |
-| 75 MHz at ss_100C_1v60 | -15.173 ns at ss after the ECO, on the unfinished route; -1.215 ns at tt | R17 |
-| Hold at ss and ff | met at ss, tt and ff in both modes | R17 |
-| Scan shift at 20 MHz | -1.790 ns at ss, `scan_en` to an east-end register's scan enable; met at tt | R17 |
-| Routing, DRC, LVS, antennas | 18,998 router violations after six passes, 35,980 after the ECO (22,377 routing faults and 9,648 shorts in sign-off), 7,598 DRC markers, 623 LVS shorts and 7,264 faults at the SRAMs' inner met1, 299 antenna nets | R17 |
-| Clock trees | clock-pin slew 235.0 ps at tt (156 pins over 150), port skew 0.829 ns in func (14 registers over 0.5) | R17 |
-| Power and IR | 83.77 mW; 6.81 mV (0.38%), passes | R16 |
+| Starting utilization 47% | 47.14%, die 3224.1 x 1060.8 um (3.04:1), die area 3,420,168 um2 (goal at most 3,428,938) | Design Specification 7.1, R20 |
+| Routed and signed off | not reached: the route stage's global route overflowed in 658 gcells after its antenna repair, against the gate of 100 | R20 |
+| Function as the base, pins as the base's | on the RTL before the repairs: `frozen`, `equiv`, `gatesim` and `make pin-compare` passed | R17 |
+| 75 MHz at ss_100C_1v60 | on the RTL before the repairs: -15.173 ns at ss after the ECO, on the unfinished route; -1.215 ns at tt | R17 |
+| Routing, DRC, LVS, antennas | on the RTL before the repairs: 18,998 router violations after six passes, 35,980 after the ECO, 7,598 DRC markers, 623 LVS shorts | R17 |
+| Power and IR | no figure with the full 4 mW count; 83.77 mW and 6.81 mV with the earlier count | R16 |
 
 ## Closed and open
 
@@ -96,10 +95,16 @@ Closed:
   that none does, and the integration notes (Gurla-RFI Integration Notes)
   with the pin table, clocks, resets, supply and views.
 - Bit-exact reference model (model/) that generates the testbench cases.
-- Complete RTL at full size, eight macros included, frozen at 52f4aa3.
-- Self-checking testbench of twelve runs, passing in about 2 s, with
+- Complete RTL at full size, eight macros included, with the four repairs
+  after R19 (section RTL freeze).
+- Self-checking testbench of twelve runs, passing in about 4.5 s, with
   coverage over 90% and the mutant bars met; coverage runs in CI. The run
-  template_reset asserts `rst_n` in every clock of a template write.
+  template_reset asserts `rst_n` in every clock of a template write. Every
+  run checks the event link's beat spacing; wrap abandons a fit by
+  TIME_SET in each step of its schedule; backpressure changes FLOOR_SHIFT
+  with noise alone; saturated ends in test_mode. `make reset-skew` (in CI)
+  releases `rst_n` with the synchronizer's copy an edge off. Each of these
+  tests failed on the RTL before the repairs.
 - Flow from synthesis to GDS driven by make: the base outline at 2.93:1,
   keep-outs at the SRAM pin edges sized by their pin counts, scan chains
   through lanes, the scan enable spine along the centre channel with the
@@ -112,16 +117,16 @@ Closed:
 - Routing diagnosis (`make diagnose`, `make overflow-sites` and `make
   density-map`); the first two refuse their bad inputs.
 - Zero overflow at the start of detailed routing for the base, from clean
-  checkouts in R11, R12, R13, R16, R17 and R19.
+  checkouts in R11, R12, R13, R16, R17, R19 and R20.
 - `make signoff` from a clean checkout as one command for both revisions:
   R13 (e754675, 4 h 6 min), R16 (7c91be9, 2 h 37 min) and R17 (13a24b4,
   2 h 30 min) ended in `make signoff: done`. The base's results repeat
   from clean checkouts to the last digit (R12 and R13; R17, R18 and R19
   through the route, R19 on another machine). `make clock-report`, `make
-  scan-sim` and `make xcheck` pass and refuse their bad inputs (R19 for
-  the base).
+  scan-sim` and `make xcheck` pass and refuse their bad inputs (R20 for
+  the base, xcheck's bad input after 4b483af).
 - Hold at ss, tt and ff in both modes after the ECO, for both revisions
-  (R16, R17, and the base in R19).
+  (R16, R17, and the base in R19 and R20).
 - The thin revision as a late change (flow/thin.mk, flow/thin/): the base's
   scan-inserted netlist and chain order, an outline 14 rows shorter at the
   south edge, pins and met5 straps kept from the north-west corner. `make
@@ -129,71 +134,71 @@ Closed:
   and R17 (161 pins, nothing moved on the three kept edges, the south pins
   in order and position) and refuses a moved pin (`make pin-compare-bad`).
   The thin revision's `frozen`, `equiv`, `gatesim`, `rtl`, `power`, `ir`
-  and `goals` checks pass (R13, R14, R16, R17).
+  and `goals` checks pass (R13, R14, R16, R17, on the RTL before the
+  repairs).
 - The RTL comparison (`rtl`) passes: every register of the RTL pairs with
-  one of the netlist.
+  one of the netlist, and `equiv` and `gatesim` pass (R20). The crossing
+  check passes with the one reset synchronizer (R20).
 
 Open (each is a row in signoff/pending):
 
-- Routing is not clean. R19 started the base's detailed routing at zero
-  overflow and ended its eleven passes with 670 violations, the same as
-  R17 to the figure, in 138 minutes at seven threads on this machine
-  (R17: 60 minutes), against the 90-minute budget. The ECO took that to
-  490, and the sign-off finds 462 routing faults, all west of x = 500 um
-  where the centre channel is densest (170 in one 100 um square), 81
-  shorts, 115 DRC markers in 6 rules (m1.2 84, m2.2 20, npc.2 6), and 35 LVS shorts, VPWR with VGND among them. The gate
-  on overflow is 100 gcells, not 0 (`ROUTE_MAX_OVERFLOW`). The route stage
-  repairs antennas on its guides, but 148 nets break the rule on the
-  router's wires, and the antenna round after the router runs only at 200
-  violations or fewer, so it did not run. Run to 25 passes on R12's route
-  (trial B13, 183 minutes) the router left 97 violations, 59 of them in one
-  100 um square at the channel's west end (Run record: first detailed
-  route of the thin revision (T13, B13)).
-- The timing ECO's guides over a pin box reach over macros. In R19 the
-  ECO rerouted `net3019`, whose pin box spans the 2 kbyte template SRAM,
-  across the macro on met3 and met4: all 25 routing faults on those layers
-  and 4 LVS faults at the macro's edge are on that net. Routing the
-  detoured nets once more after the ECO's route made the router's count
-  worse in trials EG2 and EG3 (719 to 1,994 and to 1,421), so the flow
-  only reports them (Run record: guides and detours of the timing ECO's
-  router (EG1 to EG3)).
-- Setup: -0.158 ns at ss in the operating mode (16 endpoints, TNS -1.15,
-  inside `u_tracker`), met at tt; 209 pins over the 1.5 ns slew limit and
-  7 over their capacitance at ss, and an SRAM read-data pin
-  (`u_fit.u_model.u_sram/dout0[26]`) over its 27.56 fF at tt and ff. The
-  router gives that pin's net (two pins, 80.5 um of half perimeter) 448 um
-  of wire on R19's final database.
-- Shift-mode setup misses by 1.297 ns at ss (4,224 endpoints) and is met
-  at tt. The worst path runs from `scan_en` through the port buffer and
-  three of the spine's `buf_16` repeaters, each about 0.75 ns at about
-  0.3 pF of wire and taps on the extracted route, then a tap, a branch
-  and a leaf, to the scan enable of `u_canceller.data[108]_reg` in the
-  south row's east half (setup time 0.52 ns at ss). That register's clock
-  arrives 0.98 ns before the clk pin from which the SDC counts the 45 ns
-  input delay (the sign-off's mean-arrival reference), so the path has
-  3.1 ns for 4.3 ns of buffers and wire. A budget per capture clock was
-  refused by the sign-off's crossing check (Run record: estimates, global
-  route and route R8, section 5).
-- The clock trees: 61 clock pins over the 150 ps slew bar at tt (191 ps,
-  R19, the same as R17). Moving the leaf drivers or splitting their leaf
-  nets made the global-route stage's timing worse, so both are settings,
-  off (`CLOCK_LEAF_PULL`, `CLOCK_LEAF_SPLIT`) (Run record: clock tree
-  buffers and scan enable spine; Run record: clock gate trees and ring
-  clock alignment).
-- The thin revision: its router does not converge within its budget of six
-  passes (R17: 18,998 violations in 73 minutes; trial T13: 9,702 after
-  eleven passes in 232 minutes, 84% of them west of x = 500 um), its ECO
-  on that unfinished route makes the route worse, and its functional setup
-  after the ECO is -15.173 ns at ss and -1.215 ns at tt (R17). `make
-  check-floorplan` fails its centre region at 64.6% and its north macros'
-  grid. In R19 it was stopped by hand during its second router pass.
-- Time: on this machine the detailed router takes about 2.3 times the
-  minutes per pass that R17 took, so one `make signoff` of both revisions
-  side by side would take about six hours (an estimate from R17's 2 h 30
-  min; not run).
-- Release 1.0 is declared on commit e754675 (run R13) and is not signed
-  off: neither revision passes sign-off. Each miss stands in
-  signoff/pending with its latest figure and its cause.
+- Routing is not clean. R20 started the base's detailed routing at zero
+  overflow and ended its eleven passes with 1,173 violations (R19 670) in
+  117 minutes at seven threads, against the 90-minute budget. The timing
+  ECO's reroute of 170 nets changed 1,714 other nets and took the router
+  to 4,966, then 4,776; the routing check finds 4,414 faults, 4,375 of them
+  west of x = 500 um where the centre channel is densest, and 1,492 shorts.
+  The GDS has 860 DRC markers in 10 rules (m1.2 384, m2.2 372, m3.2 52)
+  and LVS finds 49 shorts, VPWR with VGND among them, from the unfinished
+  route. 282 nets break the antenna rule, and the antenna round after the router
+  runs only at 200 violations or fewer. The gate on overflow is 100 gcells,
+  not 0 (`ROUTE_MAX_OVERFLOW`). Why the ECO's reroute grew the count so
+  much more than in R19 was not analysed.
+- The timing ECO's guides over a pin box can reach over macros: in R19 it
+  routed `net3019` across the template SRAM (25 routing faults and 4 LVS
+  faults). The flow does not leave macros out of those guides yet (Run
+  record: guides and detours of the timing ECO's router (EG1 to EG3)).
+- Setup: -2.178 ns at ss in the operating mode after the ECO (326
+  endpoints, TNS -279.3, inside `u_tracker`, the same path as in R19), met
+  at tt; 227 pins over the 1.5 ns slew limit at ss (worst at the scan enable
+  taps `net54_tap1_*`) and 3 over their capacitance, the SRAM read-data pins
+  `u_fit.u_model.u_sram/dout0[25]` (122.7 fF) and
+  `u_fit.u_template.u_sram/dout0[28]` (71.7 fF) against 27.56 fF.
+- Shift-mode setup misses by 3.179 ns at ss (9,827 endpoints; R19 1.297)
+  and is met at tt, on the path from `scan_en` along the spine to
+  `u_canceller.data[39]_reg/SCE`; the shift round of the ECO could not
+  improve it. The clock side of this miss is described in Run record:
+  estimates, global route and route R8, section 5.
+- The clock trees: 19 clock pins over the 150 ps slew bar at tt (166.6 ps)
+  and port skew 0.519 ns against 0.5 at 5 clk port registers in func at ss
+  (R20).
+- The thin revision: rebuilt from the repaired RTL's netlist, its route
+  stage's global route overflowed in 658 gcells after its antenna repair
+  (R17 on the earlier RTL: 11), so detailed routing did not start. It has no
+  sign-off, power or IR on the repaired RTL and with the full 4 mW count.
+  `make check-floorplan` fails its centre region at 64.6% and its north
+  macros' grid (R11's placement).
+- Time: one `make signoff` of both revisions does not fit the time of a
+  session on this machine. In R20 the base alone took from 18:22 to 23:12
+  to its GDS.
+- Release 1.0 is declared on commit e754675 (run R13), on the RTL before
+  the repairs, and is not signed off.
+- Review finding T1 (Gurla-RFI Design Review, section 3): the asynchronous
+  assertion of the sample-domain reset against the SRAM-facing registers on
+  `rst_sram_n`. No reset-domain crossing analysis of their fan-in was run.
+- The bench runs only `FIT_WIDTH` 12, because sign-off takes no parameter
+  override, so the repairs were not simulated at 16. The reset release
+  with skew is a bench of its own (`make reset-skew`), since the sign-off
+  bench may not reach inside the design.
+- The reference model still frees a FIFO place two clocks after a record's
+  second beat, where the Interface Specification, section 7.2, now says one
+  clock; no run reaches the difference.
+- The Interface Specification, section 10, says that detector and tracker
+  registers take effect on the sample after their word; THRESH and
+  FLOOR_MIN take effect at the next floor update (Detector and Tracker,
+  section 2.4), and FLOOR_SHIFT at the next block. The Design
+  Specification, section 5.1, gives only the real part of the full-scale
+  example's amplitude (-8,846; the imaginary part is -8,844).
 
 - Two mutant survivors are left without a test, because no test at the ports
   can reach them (the bars are met):
@@ -224,22 +229,26 @@ Open (each is a row in signoff/pending):
 
 ## RTL freeze
 
-The RTL is frozen at commit 52f4aa3, the last commit that changed rtl/. The
-runs of both outlines called for no RTL change. Synthesis now maps register
-arrays element by element, so every register of the RTL pairs with one of
-the netlist (Run record: RTL comparison of the netlist), and the gate-level
-simulation passed every testbench run on the netlist of the floorplan. From
-here on an RTL change needs a reason from a report, a review or a failing
-test. The outline figures, by the utilization definition of the Design Specification,
-section 7.1, are:
+The RTL was frozen at commit 52f4aa3 for runs R6 to R19. Four repairs
+changed it after R19: the event link keeps one beat every two clocks after
+a stalled beat (63ab5ef), the fit engine's angle check ignores a vectoring
+run abandoned by TIME_SET (a032939, simulation only), a change of
+FLOOR_SHIFT makes its block incomplete and an epoch is scaled by its own
+shift (1dcc19c), and one synchronizer decides the release of both
+sample-domain reset nets (7a82fd8), which moves the first sample after a
+reset from edge E + 2 to E + 4. Each has a test that fails on the RTL of
+9a52cc0 (8b119d9). R20 is the first layout of the repaired RTL. Every
+register of the RTL pairs with one of the netlist (Run record: RTL
+comparison of the netlist). The outline figures of R20, by the utilization
+definition of the Design Specification, section 7.1, are:
 
 | Figure | Base revision (43%) | Thin revision (47%) |
 |---|---|---|
-| Standard-cell area entering the floorplan | 633,977 um2 | 633,977 um2 |
-| Utilization | 42.99% | 46.87% |
-| Core | 3213.1 x 1079.8 um | 3213.1 x 1041.8 um |
-| Die | 3224.1 x 1101.6 um (2.93:1) | 3224.1 x 1063.5 um (3.03:1) |
-| die_area_um2 | 3,551,713 (limit 3,580,000) | 3,428,937 (goal of the thin configuration: at most 3,428,938) |
+| Standard-cell area entering the floorplan | 633,448 um2 | 633,357 um2 |
+| Utilization | 42.95% | 47.14% |
+| Core | 3213.1 x 1079.8 um | 3213.1 x 1039.0 um |
+| Die | 3224.1 x 1101.6 um (2.93:1) | 3224.1 x 1060.8 um (3.04:1) |
+| die_area_um2 | 3,551,713 (limit 3,580,000) | 3,420,168 (goal of the thin configuration: at most 3,428,938) |
 
 ## Tools
 
@@ -259,7 +268,8 @@ bash .ci/run
 ```
 
 It runs `signoff run signoff/gurla_rfi.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with its own checks (`make ci-flow`), the
+`make reset-skew` with its bad-input case, the flow through global placement
+with its own checks (`make ci-flow`), the
 early sign-off check on the placed database, the floorplan check with its
 bad-input case, and the thin revision's global placement with its early
 sign-off check.
@@ -280,7 +290,9 @@ start above `ROUTE_MAX_OVERFLOW`; the thin revision's stops after
 `ROUTE_ITERATIONS_THIN` passes and its ECO's after `ECO_ROUTE_ITERATIONS_THIN`),
 `make eco` (timing
 ECO on the routed database), `make final` (fill, extraction, final timing),
-`make gds`, `make views`, `make picture-routed`, `make clock-report`,
+`make gds`, `make views`, `make picture-routed`, `make clock-report`, `make reset-skew` and `make
+reset-skew-bad` (the reset release with the synchronizer's copy of `rst_n`
+an edge off, which the sign-off bench cannot force),
 `make signoff` (both revisions built side by side once the base has its
 global placement, then the full `signoff` run of each and the project's own
 scripts; `SIGNOFF_ARGS=--record` renews runs/signoff.csv), `make bench`
