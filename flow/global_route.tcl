@@ -132,13 +132,17 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
 # repaired once its estimated ratio comes within ANTENNA_RATIO_MARGIN percent
 # of the limit: at 30 the repair put 5,039 diodes into G13's channel (R9),
 # where R6a's detailed routes broke the rule on 753 nets.
-repair_antennas_on_kept sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -allow_congestion
-check_placement -verbose
-
-# The antenna repair reroutes the nets that it touches, and some came back
-# far longer (a 0.6 pF net with a 6 ns slew in run G11), so slew,
-# capacitance and setup are repaired once more on the new routes.
+# Without the timing repair (the thin revision) these routes serve only the
+# report, and the route stage repairs antennas on guides of its own. Diodes
+# placed here would stay in the channel: in run R20 the thin revision's
+# 3,536 diodes raised the overflow from 117 to 497 gcells.
 if {$::env(GLOBAL_ROUTE_REPAIR)} {
+  repair_antennas_on_kept sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -allow_congestion
+  check_placement -verbose
+
+  # The antenna repair reroutes the nets that it touches, and some came back
+  # far longer (a 0.6 pF net with a 6 ns slew in run G11), so slew,
+  # capacitance and setup are repaired once more on the new routes.
   estimate_parasitics -global_routing
   global_route -start_incremental -allow_congestion
   repair_design
@@ -157,10 +161,10 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
     set note "incremental reroute after the antenna repair stopped ($antenna_reroute_failed), routed again in full"
     set reroute_failed [string trimleft "$reroute_failed; $note" "; "]
   }
+  set overflow_antennas [gcell_overflow]
+  puts "global route overflow after the antenna repair $overflow_antennas"
+  set overflow [expr {max($overflow, $overflow_antennas)}]
 }
-set overflow_antennas [gcell_overflow]
-puts "global route overflow after the antenna repair $overflow_antennas"
-set overflow [expr {max($overflow, $overflow_antennas)}]
 check_antennas -report_file $report/global_route_antennas.txt
 
 # -----------------------------------------------------------------------------
