@@ -57,7 +57,7 @@ puts [create_unit_fences $block $::env(NORTH_ROW) $::env(SOUTH_ROW) \
 # overflowed, and are removed after global placement like the caps below.
 foreach entry $::env(PLACE_SCREENS) {
   set screen [split $entry ,]
-  if {[llength $screen] != 5 || ![string is double -strict [join $screen ""]]} {
+  if {[llength $screen] != 5 || [lsearch -not [lmap value $screen {string is double -strict $value}] 1] >= 0} {
     error "PLACE_SCREENS entry '$entry' is not 'x1,y1,x2,y2,percent'"
   }
   lassign $screen x1 y1 x2 y2 percent
