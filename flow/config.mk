@@ -305,11 +305,10 @@ GLOBAL_ROUTE_REPAIR_THIN = 0
 # design, which the route stage runs first when ROUTE_FINAL_REROUTE is set.
 ROUTE_MAX_OVERFLOW  = 100
 # The thin revision's guides overflow in the west end of its centre channel
-# once the route stage's antenna repair has placed its diodes there (151
-# gcells before the repair and 343 after it in trial T1, 3,410 diodes). Its
-# router stops after six passes and sign-off judges the result as it
-# stands, so its gate is wider.
-ROUTE_MAX_OVERFLOW_THIN = 400
+# before any antenna repair (151 gcells in trial T3). Its router stops after
+# six passes and sign-off judges the result as it stands, so its gate is
+# wider.
+ROUTE_MAX_OVERFLOW_THIN = 200
 ROUTE_FINAL_REROUTE = 1
 
 # The antenna repair on the global routes treats a net as breaking the rule
@@ -321,6 +320,12 @@ ANTENNA_RATIO_MARGIN = 10
 # guides (267 nets over the rule) a margin of 10 put in 1,246 diodes and
 # left 7 nets, 20 put in 2,169 and left 8.
 ROUTE_ANTENNA_MARGIN = 10
+# In the thin revision's channel the margin's extra diodes cost more room
+# than they save: on one set of guides a margin of 10 put in 3,410 diodes
+# and left 343 overflowing gcells and 358 nets over the rule after routing
+# again with them (trial T1), a margin of 0 put in 2,860 and left 105 and
+# 373 (T3).
+ROUTE_ANTENNA_MARGIN_THIN = 0
 
 # The route stage routes again, alone, every clock net whose guides run
 # over this many times its pin box plus 50 um (0 leaves it out).

@@ -64,7 +64,8 @@ global-route-thin: scan-repair-thin
 	@$(MAKE) --no-print-directory global-route BUILD=$(THIN) GLOBAL_ROUTE_REPAIR=$(GLOBAL_ROUTE_REPAIR_THIN) -o scan-repair
 
 route-thin: global-route-thin
-	@$(MAKE) --no-print-directory route BUILD=$(THIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_THIN) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW_THIN) -o global-route
+	@$(MAKE) --no-print-directory route BUILD=$(THIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_THIN) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW_THIN) \
+	  ROUTE_ANTENNA_MARGIN=$(ROUTE_ANTENNA_MARGIN_THIN) -o global-route
 
 eco-thin: route-thin
 	@$(MAKE) --no-print-directory eco BUILD=$(THIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS_THIN) -o route
