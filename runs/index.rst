@@ -131,6 +131,10 @@ EG3    43%       R19 route, touched      ECO (stopped)    n/a     n/a     n/r   
 R19    43%       4a30946, clean clone    sign-off         -0.158  -1.150  0.026   0 (16)    490      0.757      signoff_r19.rst
 R20    43%       96c4522, clean clone    sign-off         -2.178  -279.3  0.030   0 (17)    4,776    0.757      signoff_r20.rst
 R20t   47%       R20's scan netlist      route stage      n/a     n/a     n/a     658 (17)  n/a      n/a        signoff_r20.rst
+T1     47%       R20t, no diodes at GR   route stage      n/a     n/a     n/a     343 (18)  n/a      n/a        signoff_r21.rst
+T2     47%       T1, density screen      global route     n/a     n/a     n/a     1,488     n/a      n/a        signoff_r21.rst
+T3     47%       T1, antenna margin 0    route stage      n/a     n/a     n/a     151 (18)  n/a      n/a        signoff_r21.rst
+R21t   47%       f2a2bce, clean clone    sign-off         -2.941  -507.6  -0.087  151 (18)  50,024   0.747      signoff_r21.rst
 =====  ========  ======================  ===============  ======  ======  ======  ========  =======  =========  ======================
 
 (1) Standard-cell area of the synthesized netlist before scan, at width 12.
@@ -276,3 +280,11 @@ slower machine (R19)).
 GRT-0229. The base's columns are as in (16).  The thin revision stopped at the
 route stage's gate with 658 overflowing gcells (Run record: the repaired
 RTL laid out and signed off (R20)).
+
+(18) T1 to T3 are trials of the thin revision on R20's databases, R21 is
+``make gds-thin`` and the thin revision's sign-off in a clean checkout of
+f2a2bce. Overflow is the route stage's gate figure, the larger of its
+counts before and after its antenna repair (T1 343 after it, T3 and R21
+151 before it). R21t's columns are as in (16), with the worst hold
+slack of all modes and corners (Run record: the thin revision routed on
+the repaired RTL (R21)).

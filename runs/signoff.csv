@@ -18,16 +18,16 @@ gurla_rfi,wire_length_um,3.53577e+06
 gurla_rfi_thin,bench_latency_cycles,1040
 gurla_rfi_thin,bench_pulse_spacing_cycles,1300
 gurla_rfi_thin,bench_samples_per_cycle,1
-gurla_rfi_thin,cell_area_um2,749265
-gurla_rfi_thin,core_area_um2,3.34728e+06
-gurla_rfi_thin,die_area_um2,3.42894e+06
-gurla_rfi_thin,excepted_endpoints,9722
+gurla_rfi_thin,cell_area_um2,747312
+gurla_rfi_thin,core_area_um2,3.33854e+06
+gurla_rfi_thin,die_area_um2,3.42017e+06
+gurla_rfi_thin,excepted_endpoints,9680
 gurla_rfi_thin,exceptions,13
-gurla_rfi_thin,hold_slack_ns,0.012535
+gurla_rfi_thin,hold_slack_ns,-0.086838
 gurla_rfi_thin,max_delays_ns,13.333
 gurla_rfi_thin,period_ns,13.333
-gurla_rfi_thin,power_mw,83.7671
-gurla_rfi_thin,setup_slack_ns,-7.92636
-gurla_rfi_thin,synth_cells,55478
-gurla_rfi_thin,timed_endpoints,68389
-gurla_rfi_thin,wire_length_um,3.69752e+06
+gurla_rfi_thin,power_mw,98.8182
+gurla_rfi_thin,setup_slack_ns,-3.20999
+gurla_rfi_thin,synth_cells,55399
+gurla_rfi_thin,timed_endpoints,68428
+gurla_rfi_thin,wire_length_um,3.64041e+06
