@@ -8,7 +8,7 @@ Gurla-RFI Integration Notes
 Gurla-RFI is one flat hard block, ``gurla_rfi``, on sky130hd with eight sky130
 SRAM macros. It sits between the down-converter on its north edge and the
 channelizer on its south edge. The late revision ``gurla_rfi_thin`` is the same
-scan-inserted netlist in an outline that is 38.08 um shorter at its south edge.
+scan-inserted netlist in an outline that is 40.80 um shorter at its south edge.
 The port behaviour is given in the Gurla-RFI Interface Specification and the
 outline in the Gurla-RFI Design Specification, section 7. The outlines are
 given in the table below.
@@ -16,8 +16,8 @@ given in the table below.
 ==============  ===============  ===============  ===========
 Revision        Die (um)         Core (um)        Utilization
 ==============  ===============  ===============  ===========
-gurla_rfi       3224.1 x 1101.6  3213.1 x 1079.8  42.99%
-gurla_rfi_thin  3224.1 x 1063.5  3213.1 x 1041.8  46.87%
+gurla_rfi       3224.1 x 1101.6  3213.1 x 1079.8  42.95%
+gurla_rfi_thin  3224.1 x 1060.8  3213.1 x 1039.0  47.14%
 ==============  ===============  ===============  ===========
 
 The core is inset 5.52 um from the west and east die edges and 10.88 um from
@@ -31,7 +31,7 @@ Signal pins are 0.28 x 1.0 um on met2 on the north and south edges and
 along the edge from the die's west edge for the north and south edges and
 downward from the die's north edge for the west and east edges. Both
 revisions share every figure in the table below, except that the south pins
-lie 38.08 um higher in ``gurla_rfi_thin``, at the same positions along the
+lie 40.80 um higher in ``gurla_rfi_thin``, at the same positions along the
 edge. ``make pin-compare`` compares the two revisions' pin shapes and fails
 on any other change. The views include each revision's pin file with every
 pin.
@@ -105,8 +105,8 @@ workload's activity at tt: 7.33 mV on VPWR (0.41%) and 7.64 mV on VGND
 (0.42%), both at ``u_delay.u_dly_h1.u_sram``, so the block takes about a
 seventh of the 3% and leaves the rest to the chip's grid up to the strap
 ends. The block's power in that workload is 98.43 mW, 51.89 mW of it in the
-macros. The thin revision has no IR figure with this count, because R20 did
-not route it.
+macros. The thin revision's analysis in run R21 reads 7.68 mV on VPWR
+(0.43%) and 7.84 mV on VGND (0.44%) at 98.82 mW.
 
 Each SRAM counts at least 4 mW at 75 MHz. The template store and the model
 buffer are clock gated and run their clocks in 3.3% and 26.6% of the

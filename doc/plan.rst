@@ -322,22 +322,22 @@ height follows as
    H = (1.995 mm\ :sup:`2` + A\ :sub:`cells` / U) / 3.21 mm
 
 for a cell area A\ :sub:`cells` and utilization U, rounded to whole rows. The
-netlist that enters the floorplan holds 633,977 um\ :sup:`2` of standard cells
-(``make floorplan`` at commit 433907e), which gives the outlines in the table
+netlist of the repaired RTL that enters the floorplan holds 633,448 um\ :sup:`2`
+of standard cells (runs R20 and R21), which gives the outlines in the table
 below.
 
 ==============  ===========  ===============  ===============  ============  ==============
 Revision        Utilization  Core (um)        Die (um)         Aspect ratio  Centre channel
 ==============  ===========  ===============  ===============  ============  ==============
-gurla_rfi       42.99%       3213.1 x 1079.8  3224.1 x 1101.6  2.93          211 um
-gurla_rfi_thin  46.87%       3213.1 x 1041.8  3224.1 x 1063.5  3.03          173 um
+gurla_rfi       42.95%       3213.1 x 1079.8  3224.1 x 1101.6  2.93          211 um
+gurla_rfi_thin  47.14%       3213.1 x 1039.0  3224.1 x 1060.8  3.04          171 um
 ==============  ===========  ===============  ===============  ============  ==============
 
-The base die covers 3,551,633 um\ :sup:`2`. The height is the squeezed
+The base die covers 3,551,713 um\ :sup:`2`. The height is the squeezed
 dimension, between the down-converter and the channelizer, and the width
 gained over a 2.6:1 outline went into the north-row gaps and the south row's
-west end and logic gap. The thin revision loses 14 rows (38.08 um) at its
-south edge. The aspect ratio stays within 2.9 to 3.1 for both.
+west end and logic gap. The thin revision loses 15 rows (40.80 um) at its
+south edge, the fewest that reach 47%. The aspect ratio stays within 2.9 to 3.1 for both.
 
 7.2 Macro rows
 --------------

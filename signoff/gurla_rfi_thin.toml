@@ -35,10 +35,11 @@ reason = "The thin revision is the late change on the frozen base: the same scan
 # Outline
 # ------------------------------------------------------------------------------
 
-# 47% of the free core with the base's 633,977 um2 of standard cells. The core
-# loses 14 rows (38.08 um) at the south edge, which leaves 3224.14 x 1063.52 um
-# of die, 3,428,937.4 um2. The bound follows the base outline and must be
-# renewed with it.
+# 47% of the free core with the base's 633,977 um2 of standard cells of an
+# earlier netlist: the core lost 14 rows (38.08 um) at the south edge, which
+# left 3224.14 x 1063.52 um of die, 3,428,937.4 um2. The repaired RTL's
+# 633,448 um2 take 15 rows (3224.14 x 1060.80 um). The bound follows the base
+# outline and must be renewed with it.
 [[goal]]
 figure = "die_area_um2"
 max    = 3428938
