@@ -192,8 +192,8 @@ Open (each is a row in signoff/pending):
   of its own (`ROUTE_MAX_OVERFLOW_THIN`, 200). `make check-floorplan`
   fails its centre region at 64.6% and its north macros' grid (R11's
   placement).
-- Time: one `make signoff` of both revisions does not fit the time of a
-  session on this machine. In R20 the base alone took from 18:22 to 23:12
+- Time: one `make signoff` of both revisions takes more than six hours
+  on this machine. In R20 the base alone took from 18:22 to 23:12
   to its GDS, and in R21 the thin revision took from 01:01 to 04:49 to its
   sign-off. R20 and R21 are therefore two runs, not one `make signoff`.
 - Release 1.0 is declared on commit e754675 (run R13), on the RTL before
