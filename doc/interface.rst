@@ -584,8 +584,11 @@ Configuration change during a fit
    The slot is latched at acceptance. A disable of that slot clears SLOT_ACTIVE
    at once, while SLOT_IDLE waits for the settle time and the hand-over. FIT_EN
    and SLOT_ACTIVE are read only when a trigger is accepted, so a change during
-   a fit does not affect the fit in flight. Detector and tracker registers take
-   effect on the sample after their word is executed.
+   a fit does not affect the fit in flight. Detector and tracker registers are
+   read from the sample after their word is executed. THRESH and FLOOR_MIN
+   enter the thresholds at the next floor update (*Gurla-RFI Detector and
+   Tracker*, section 2.4), and a change of FLOOR_SHIFT makes its block
+   incomplete (section 2.3).
 
 Disable and trigger together
    A trigger of a slot whose disable is executed within a few clocks of it may

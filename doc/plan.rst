@@ -215,8 +215,9 @@ pulse would wrap the 35-bit accumulator and turn the amplitude's sign.
 
 The amplitude is the quotient of a projection and the energy with
 2 ``FIT_WIDTH`` - 13 fraction bits, saturated to the word. A saturated input
-fitted with a full-scale constant-envelope template gives -8,846 at 16, about a
-quarter of the range, so full-scale pulses keep their sign with room to spare.
+fitted with a full-scale constant-envelope template gives A = (-8,846, -8,844)
+at 16, about a quarter of the range, so full-scale pulses keep their sign with
+room to spare.
 
 Each accumulator is a one-cycle loop and cannot be pipelined. It is split into
 segments of about 12 bits with a registered carry between them, and the carries

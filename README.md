@@ -208,12 +208,6 @@ Open (each is a row in signoff/pending):
 - The reference model still frees a FIFO place two clocks after a record's
   second beat, where the Interface Specification, section 7.2, now says one
   clock; no run reaches the difference.
-- The Interface Specification, section 10, says that detector and tracker
-  registers take effect on the sample after their word; THRESH and
-  FLOOR_MIN take effect at the next floor update (Detector and Tracker,
-  section 2.4), and FLOOR_SHIFT at the next block. The Design
-  Specification, section 5.1, gives only the real part of the full-scale
-  example's amplitude (-8,846; the imaginary part is -8,844).
 
 - Two mutant survivors are left without a test, because no test at the ports
   can reach them (the bars are met):
