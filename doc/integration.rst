@@ -130,7 +130,11 @@ input and output budget.
 ``make views`` and ``make views-thin`` write each revision's views into
 ``build/gurla_rfi/views`` and ``build/gurla_rfi_thin/views``, named after the
 module, as listed below. Each timing model is written in a session with only
-its own corner loaded. The SDC files are written from the block's
+its own corner loaded, and without the driving cell that the block's
+constraints set on its inputs, since the chip's own drivers take its place:
+with it, the model would count that cell's delay at the clock port into
+every arc, and the chip would read the block's outputs late and its hold
+margins too large. The SDC files are written from the block's
 constraints with every value in place and read no other file.
 
 =============================  ===============================================

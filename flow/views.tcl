@@ -92,7 +92,20 @@ foreach lib $::env(SRAM_LIBS) {
   read_liberty $lib
 }
 read_spef $::env(STAGE_DIR)/final_$corner.spef
+
+# The model leaves out the ports' driving cell, since the chip's own drivers
+# take its place. write_timing_model would count the cell's delay at the clock
+# port into every arc (36 ps of clock to output in R20's fast model), so that
+# the chip would see the block's outputs late and its hold margins too large.
+set ::views_drives_left_out 0
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {
+  incr ::views_drives_left_out
+}
 read_sdc constraints/func.sdc
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+puts "views: $::views_drives_left_out set_driving_cell command(s) left out of the model's constraints"
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN)_$corner $out/$::env(DESIGN)_$corner.lib

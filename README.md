@@ -41,7 +41,9 @@ builds the base as R20 did: it differs in files that build no database
 the bad-input case of `make xcheck-bad`, documents and records), in the
 thin revision's settings, in the global-route stage's antenna repair,
 which now runs only with the timing repair (the base's case, its steps
-unchanged), and in the parsing of density screens, of which none is set.
+unchanged), in the parsing of density screens, of which none is set, and
+in the block's timing models, now written without the ports' driving cell
+(the views of R20 and R21 count its delay into every arc).
 runs/signoff.csv holds R20's base and R21's thin figures.
 
 In R20 the base router ended its eleven passes at 1,173 violations (R19
@@ -120,7 +122,8 @@ Closed:
   shift) that routes nets with a moved pin on guides over their pin box, fill, extraction,
   final timing per mode and corner, GDS, block views (`make views`: GDS,
   LEF, netlist, pin file, SPEF and timing model per corner, each corner in
-  a session of its own, SDC per mode) and `make signoff`.
+  a session of its own and without the ports' driving cell, SDC per mode)
+  and `make signoff`.
 - Routing diagnosis (`make diagnose`, `make overflow-sites` and `make
   density-map`); the first two refuse their bad inputs.
 - Zero overflow at the start of detailed routing for the base, from clean
